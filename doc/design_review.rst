@@ -1,0 +1,203 @@
+Design review of the architecture plan
+======================================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show, each with its
+failing case. Findings DR-1 to DR-11 come from that review. Findings R2-1 to
+R2-5 come from the same kind of review of the behaviour that was settled after
+it. The plan was then fixed, and *Davao-PYU specification* and *Davao-PYU
+ports and registers* are the result.
+
+The last column names the bench run, script or check that covers each row.
+A cover that does not exist yet is marked "not built yet". The table claims
+no result. Results are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Every beat of core 0 goes to pair 0 at one a cycle while its running
+       thread loads from pair 0 every second cycle. Each load left a beat in
+       the four-beat buffer, which overflowed after eight cycles, so a slot
+       never landed, and a parked thread resumed in cycle 9.
+     - high
+     - One-beat buffer per pair. An access takes a pair only when its buffer
+       is empty, so a beat is written at most one cycle late. Landed is set
+       at the write, and the resume comes in cycle 4, or 5 after a load.
+     - Partition bench ``test=stream_pair``, with a row scoreboard,
+       ``test=wake_bound`` for ``wake_to_resume_max``, and ``test=cases``
+       with ``stream_with_loads.stim``
+   * - DR-2
+     - After a reset of ``rst_n`` alone, a fill of line A from before the
+       reset, with the same ARID as a new fill of line B, completes the new
+       fill with A's data and no error.
+     - high
+     - ``rst_n`` is the AXI4 port's ARESETn, so the memory side drops every
+       outstanding read, and so does the bench's memory model. A beat for a
+       slot with nothing in flight is dropped and counted.
+     - Top bench ``test=rst_alone``, and partition bench ``test=cases`` with
+       ``reset_in_flight.stim``
+   * - DR-3
+     - With toggle-synchronized settings, a reset of one domain alone left
+       the clk copies depending on how many writes had come before. Enable
+       was kept while the tick period was lost, or the reverse.
+     - high
+     - Request and acknowledge handshake. Every setting is sent again after
+       either reset, settings are held while the clk domain is in reset, and
+       a command then completes with PSLVERR and no effect.
+     - Top bench ``test=rst_alone`` and ``test=preset_alone``, after odd and
+       even numbers of writes, with an access in the first cycle after each
+       reset
+   * - DR-4
+     - BIST started with 20 fills queued. Fill writes between a march write
+       and its read fail a good bank, or, with the march first, beats are
+       lost and a count never reaches zero.
+     - medium
+     - The partition stops accepting yields and accesses and marches only
+       once everything has drained. The wait is bounded because the read
+       channel is never stalled. Revised by R2-5.
+     - Top bench ``test=bist`` on RTL and both netlists, and partition bench
+       ``test=bist_traffic``
+   * - DR-5
+     - With the phase gates driven straight from the ``scan_en`` pin, a fall
+       at 1,300 ps opened every gate at 1,666 ps, so partitions 4 to 7
+       captured instead of taking their last shift bit, and nothing fixed the
+       number of capture pulses.
+     - medium
+     - ``scan_en`` is sampled on clk once a window. The gates change only at
+       the phase counter's wrap with a closed cycle on each side, capture
+       gives exactly two pulses, and the scan enable at the flops is the
+       generator's registered copy.
+     - Top bench ``test=scan_static`` checks the phase-0 pulses over shift,
+       capture and shift through ``scan_phase``, and the formal check
+       ``tests/cases/clkgen_wrap_read.sby`` checks that only the sample at the
+       end of counter 2 decides a window. A check of the other phases and the
+       scan shift simulation through every chain with one capture are not
+       built yet.
+   * - DR-6
+     - With ``core_resume_ready`` registered, the partition still offers
+       thread A after the core took it, and A resumes twice. Waiting for the
+       registered accept halves the rate, so 32 threads take 64 cycles.
+     - medium
+     - ``core_resume_ready`` acts in its own cycle, which leaves 428 ps inside
+       the partition after the 380-ps port budget and uncertainty.
+     - Partition bench ``test=burst``, with ``resume_per_kcycle`` and a check
+       that no thread resumes twice
+   * - DR-7
+     - A thread that resumed on its first line of four had to fetch the other
+       three again to wait for them, so 12 beats came twice. A yield that
+       needed a third fill held ``core_yield_ready`` low for every thread of
+       the core for up to a round trip.
+     - medium
+     - A fetch mask beside the wait mask, so a slot can be waited for without
+       a new request. A slot counts up to three fills, and only a fourth
+       waits at the head of the yield queue, for at most one round trip.
+     - Partition bench ``test=reyield``, ``test=cases`` with
+       ``fourth_fill.stim`` and ``wait_again_unfetched.stim``, and
+       ``make model``
+   * - DR-8
+     - Four SRAMs of 2,809 um2 and 4,400 um2 of cells in 75 by 140 um are
+       62% over the rows beside the SRAMs but 69% by signoff's figure. With
+       two stacks side by side, the outer stack's pins faced the back of the
+       inner one.
+     - high
+     - Utilization is defined as cells with taps, without fill, over the core
+       less the SRAMs, and the outline follows from it by formula. The stacks
+       stand against the west and east edges with every pin edge facing
+       logic.
+     - The floorplan check (``scripts/check_floorplan``). Its run in CI is
+       not built yet.
+   * - DR-9
+     - Just east of the west column the spine carries about 920 wires and the
+       12-um channel about 530. Under a 17-um corridor with stock M5 straps
+       and no M6, the partition's drop at the corridor edge was 2.7 to
+       4.1 mV, over its share.
+     - medium
+     - Corridors of about 17 um of M6 over each row, sized from the first
+       floorplan's wire count. Denser M5 straps under them, and the drop
+       limit split 0.7% to the partition and 1.7% to the top.
+     - The top's global route with no overflow, and the signoff ir check of
+       the partition. Neither has run yet.
+   * - DR-10
+     - The kit's SRAM Liberty charges every clock edge, so an idle SRAM drew
+       3.36 mW instead of 0.2 mW. A partition M6 strap between M7 taps 33 um
+       apart dropped 0.93%, which neither share counted.
+     - medium
+     - Each SRAM's clock is gated with its access, and signoff gets an SRAM
+       power view with 3.5 mW and 0.2 mW made by a committed script. M7
+       straps land on partition M6 at most 20 um apart, and that segment is
+       in the top's share.
+     - Signoff power and ir checks at both levels, on the SRAM power view
+       that ``scripts/sram_power_view.py`` makes. ``scripts/shift_ir`` is not
+       built yet.
+   * - DR-11
+     - The cell ceilings of 80,000 and 40,000 were read against a size check
+       at 1.5 times the estimate. Six fixed chains cannot take the 8,750
+       flops of a 70,000-cell partition at 1,000 each.
+     - medium
+     - Partly accepted. The size check is 1.5 times the locked figure, so the
+       ceilings stand at twice the estimate. The chain count comes from the
+       first synthesis by formula, and the partition's scan width is a
+       parameter.
+     - ``scripts/check_chains``, which fails on a chain over 1,000 cells.
+       Not built yet.
+   * - R2-1
+     - Thread 4 stores to slot 1 and then yields, fetching slot 1. The
+       request leaves at once, while the store waits in the access queue
+       behind beats for the pair, and it lands among the new line's beats,
+       so the resumed thread reads a stale word.
+     - high
+     - A request waits at the head of the request queue while the access
+       queue holds an access to the same thread and slot.
+     - Partition bench ``test=store_fetch``, and ``test=cases`` with
+       ``store_before_fetch.stim``
+   * - R2-2
+     - A yield that waits for and fetches slot 0 raised the slot's count only
+       when its request was issued. A wake evaluated in between saw the count
+       at zero, and the thread woke at once as landed on the old data. Its
+       timeout also started late.
+     - high
+     - The thread is parked when its yield is taken. Masks, mode, class and
+       timeout are loaded and the counts raised in that cycle, and only the
+       requests are queued, eight at most.
+     - Partition bench ``test=reyield``, ``test=cases`` with
+       ``fetch_not_issued.stim`` and ``land_at_accept.stim``, and
+       ``make model``
+   * - R2-3
+     - The generator knew only ``scan_en``. In functional mode ``scan_en`` is
+       low, as in capture, so after reset the gates gave two pulses and
+       closed, and the functional clock stopped.
+     - high
+     - A static input ``test_mode``. While it is low every gate is open and
+       ``scan_en`` is ignored, and while it is high the shift and capture
+       sequence applies. Case analysis sets it to 0 in func and 1 in shift.
+     - Every top bench run holds ``test_mode`` low and needs the clock
+       (``test=workload``), and ``test=scan_static`` returns to functional
+       mode after shift and capture
+   * - R2-4
+     - The phase counter is internal and not scanned, so a tester cannot tell
+       in which of the four clk cycles phase 0 pulses, and scan pins timed
+       1.3 ns against a phase clock can be whole clk periods off.
+     - medium
+     - An output ``scan_phase``, a register on ``shift_clk0`` outside every
+       chain, that toggles at each of its pulses. The tester aligns the scan
+       pins to it.
+     - Top bench ``test=scan_static`` checks the ``scan_phase`` edges. The
+       scan shift simulation aligned to it is not built yet.
+   * - R2-5
+     - With threads parked at taking (R2-2), the fix of DR-4 stopped issuing
+       requests at ``bist_start``. Fetches already accepted kept their counts
+       above zero, so the march never began.
+     - high
+     - On ``bist_start`` the partition stops accepting yields and accesses
+       but issues every fetch that it has accepted. The march begins when
+       every count is zero and every queue is empty, and threads that wake
+       are still offered.
+     - Partition bench ``test=bist_traffic`` and top bench ``test=bist``
