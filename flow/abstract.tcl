@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# The views are written from the SDC without its driving cells, because the view writer would
+# count the clock port's driver into every arc and the top would read hold too optimistic.
+set ::sdc_without_drivers 1
+load_stage $::env(ABSTRACT_SOURCE)
+set block [layout_block]
+set views $::env(VIEWS_DIR)
+file mkdir $views
+set corner_names {SS slow TT typical FF fast}
+
+# TIMING VIEW
+estimate_parasitics -placement
+set name ${level}_[dict get $corner_names $corner]
+write_timing_model -library_name $name -cell_name $level $views/$name.lib
+
+# ABSTRACT
+# Every layer that the partition uses is blocked whole, except the spine corridor on its top
+# routing layer, which stays open for the top's wires. The corridor obstruction itself is
+# removed first so that it does not appear among the shapes.
+if {$corner eq "SS"} {
+  source $layout_dir/plan.tcl
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $corridor_layer} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $views/$level.full.lef
+  set file [open $views/$level.full.lef]
+  set text [read $file]
+  close $file
+  lassign $corridor x0 y0 x1 y1
+  set die [$block getDieArea]
+  set open_rect [format "RECT  %s %s %s %s ;" [um [$die xMin]] $y1 [um [$die xMax]] [um [$die yMax]]]
+  set start [string first "  OBS" $text]
+  set obstructions [string range $text $start end]
+  if {$start < 0 || ![regsub "(LAYER $corridor_layer ;\\s*)RECT\[^;\]*;" $obstructions "\\1$open_rect" obstructions]} {
+    error "no $corridor_layer obstruction in the abstract"
+  }
+  set text [string range $text 0 [expr {$start - 1}]]$obstructions
+  set file [open $views/$level.lef w]
+  puts -nonewline $file $text
+  close $file
+  file delete $views/$level.full.lef
+  puts "Abstract: $corridor_layer obstruction from y = $y1 um, corridor below it left open"
+}

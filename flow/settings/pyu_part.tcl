@@ -1,0 +1,84 @@
+# LIBRARIES
+set cell_vts {R L SL}
+set macro_lefs [list $platform/lef/fakeram_256x64.lef]
+# The SRAM has a typical view only, so every corner reads it.
+set macro_libs [dict create \
+  SS [list $platform/lib/NLDM/fakeram_256x64.lib] \
+  TT [list $platform/lib/NLDM/fakeram_256x64.lib] \
+  FF [list $platform/lib/NLDM/fakeram_256x64.lib]]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set utilization 0.62
+set aspect_ratio 1.87                  ;# core height over width
+set core_margin 1.08
+set outline_grid 0.576                 ;# common pitch of M3 to M7 tracks
+set sram_master fakeram_256x64
+set macro_halo {2.0 2.0}               ;# x and y
+set sram_pin_clearance 10.0            ;# logic in front of each SRAM pin edge
+set sram_stack_gap 0.0
+set tap_distance 25
+
+# SPINE CORRIDOR
+# Horizontal tracks of M2, M4 and M6 in the channel between the rows take part of the spine,
+# and the rest runs on M6 over the spine edge of each row. The wire count is the most nets that
+# span one vertical line through the top's partitions, as the top's first placement counts
+# them (1,104 over partitions 0 and 4, against the plan's estimate of 920).
+set spine_wires 1104
+set spine_channel 12.0
+set routing_track_use 0.69
+set spine_layers {M2 0.036 M4 0.048 M6 0.064}
+set corridor_layer M6
+
+# PINS
+set pin_layer M5
+set pin_length 0.192
+set pin_edge_margin 3.0
+set pin_sides {north {core_*} south {*}}
+set core_edge_order {
+  core_yield_valid core_yield_ready core_yield_thread core_yield_mask core_yield_fetch
+  core_yield_all core_yield_prio core_yield_timeout core_yield_lines
+  core_ls_valid core_ls_ready core_ls_write core_ls_addr {core_ls_wdata core_ls_rdata} core_ls_rvalid
+  core_resume_valid core_resume_ready core_resume_thread core_resume_cause core_resume_landed core_resume_error
+}
+set spine_edge_order {
+  fill_data[63:0]
+  fill_valid fill_thread fill_slot fill_last fill_resp
+  clk rst_n
+  req_valid req_ready req_thread req_slot req_line
+  cfg_tick cfg_enable bist_start bist_done bist_fail stat_drop
+  scan_en scan_in scan_out
+  fill_data[127:64]
+}
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set corridor_m5_width 0.6              ;# pairs midway between the regular ones, under the corridor
+
+# SCAN
+set scan_clock clk
+set scan_chain_parameter {CHAINS {rtl/pyu_part.sv rtl/pyu_pkg.sv}}
+set scan_exclude {}
+set scan_phase_gates {}
+set scan_default_phase 0
+set scan_max_length 1000
+set scan_pin_edge south
+
+# PLACEMENT
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.68
+
+# ROUTING
+set max_routing_layer M6
+set max_supply_layer M6
+
+# PICTURE
+set picture_width 400

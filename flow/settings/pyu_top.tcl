@@ -1,0 +1,116 @@
+# LIBRARIES
+set part_views [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/pyu_part/views"}]
+set cell_vts {R L SL}
+set macro_lefs [list $part_views/pyu_part.lef]
+set macro_libs [dict create \
+  SS [list $part_views/pyu_part_slow.lib] \
+  TT [list $part_views/pyu_part_typical.lib] \
+  FF [list $part_views/pyu_part_fast.lib]]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set die_aspect 1.3                     ;# width over height
+set core_margin 1.08
+set outline_grid 0.576                 ;# common pitch of M3 to M7 tracks
+set partition_master pyu_part
+set edge_strip 4.032                   ;# core link port buffers between a row and the die edge
+set spine_channel 12.096
+set channel_limit 12.0
+# Channels between partitions carry only wires, so they are kept narrow and the width that the
+# die's proportion leaves goes to the west column, where a thousand pins and the AXI ends meet.
+set channel_width 5.76
+set macro_halo {0 0.54}                ;# x is set to half the channel, so channels get no rows
+set east_least 14.0                    ;# rows under 14 um beside a macro get no tap
+set column_density 0.5
+set tap_distance 25
+
+# REGIONS
+# A region is a band of a column at the spine's height, a box of a column just above that band,
+# or a quarter of the spine channel's height (0 the lowest) between two positions counted in
+# partition columns from the west.
+set regions {
+  bus_west {west} {u_bus_west.*}
+  bus_east {east} {u_bus_east.* u_gate_east.*}
+  clock {west above} {u_clkgen.* u_gate_west.*}
+  column_0 {spine 0.0 1.0 0} {g_node1*0*.u_node.* g_column*0*.u_column.* g_pair*0*.u_gate.*}
+  column_1 {spine 1.0 2.0 0} {g_node1*1*.u_node.* g_column*1*.u_column.* g_pair*1*.u_gate.*}
+  column_2 {spine 2.0 3.0 0} {g_node1*2*.u_node.* g_column*2*.u_column.* g_pair*2*.u_gate.*}
+  column_3 {spine 3.0 4.0 0} {g_node1*3*.u_node.* g_column*3*.u_column.* g_pair*3*.u_gate.*}
+  root {spine 0.0 0.5 1} {u_node3.* u_gate_spine.*}
+  node2_0 {spine 0.5 1.5 1} {g_node2*0*.u_node.*}
+  fill {spine 1.5 2.5 1} {u_fill.*}
+  node2_1 {spine 2.5 3.5 1} {g_node2*1*.u_node.*}
+}
+# The west column is sized for these registers and the logic between them.
+set west_column {
+  u_axi_ar.* u_axi_r.* u_node3.* u_regs.* u_cdc.* u_clkgen.* u_reset.* u_tick.* u_drops.*
+  u_marker.* u_gate_west.* u_bus_west.*
+}
+
+# PINS
+set pin_length 0.192
+set pin_edge_margin 3.0
+set core_pin_layer M5
+set side_pin_layer M4
+set side_pin_pitch 0.192
+set pin_sides {
+  north {core0_* core1_* core2_* core3_*}
+  south {core4_* core5_* core6_* core7_*}
+  east {bus_out*}
+  west {*}
+}
+set west_edge_order {
+  apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr pclk presetn
+  m_axi_arvalid m_axi_arready m_axi_araddr m_axi_arid m_axi_arlen m_axi_arsize m_axi_arburst
+  m_axi_arlock m_axi_arcache m_axi_arprot m_axi_arqos
+  bus_in[575:288]
+  clk rst_n
+  bus_in[287:0]
+  m_axi_rvalid m_axi_rready m_axi_rid m_axi_rresp m_axi_rlast m_axi_rdata
+  test_mode scan_en scan_phase {scan_in scan_out}
+}
+set east_edge_order {bus_out}
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_spacing 0.192
+set m7_pitch 17.28                     ;# at most 20 um between landings on partition M6
+set m8_width 1.6
+set m8_spacing 2.4
+set m8_pitch 8.0
+set m9_width 1.6
+set m9_spacing 2.4
+set m9_pitch 8.0
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# SCAN
+set scan_clock clk
+set scan_chain_parameter {TOP_CHAINS {rtl/pyu_top.sv rtl/pyu_pkg.sv}}
+set scan_exclude {*u_sync_* u_clkgen.* u_marker.* u_reset.* u_regs.*}
+set scan_phase_gates {
+  g_pair*0*.u_gate.u_icg 0 g_pair*1*.u_gate.u_icg 1 g_pair*2*.u_gate.u_icg 2 g_pair*3*.u_gate.u_icg 3
+  u_gate_west.u_icg 0 u_gate_spine.u_icg 0 u_gate_east.u_icg 0
+}
+set scan_default_phase 0
+set scan_max_length 1000
+set scan_pin_edge west
+
+# PLACEMENT
+set port_buffer BUFx4_ASAP7_75t_R
+set place_density 0.55
+
+# ROUTING
+set max_routing_layer M7
+set max_supply_layer M9
+
+# PICTURE
+set picture_width 1400
