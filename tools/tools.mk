@@ -1,0 +1,24 @@
+# THREADS
+# Runs repeat exactly only at a fixed thread count.
+TOOL_THREADS := 4
+
+# SYNTHESIS
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE = gatesyn --run-record $(1) $(SYNTH_SCRIPT)
+SYNTH_SUMMARY = @grep -h -E 'FLOW-04[0-2]' $(1) || true
+
+# EQUIVALENCE
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
+EQUIVALENCE = tools/eqcheck.sh
+EQUIV_WALL := 3600
+
+# SIMULATION
+SIM_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
+SIMULATE = poppy sim --threads $(TOOL_THREADS)
+SIM_REPORT_LINES := -e '^poppy: '
+
+# PLACE AND ROUTE
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
+PNR = laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
+PNR_RECORD = laypnr --run-record $(1) -no_init -no_splash -exit -threads $(TOOL_THREADS)
