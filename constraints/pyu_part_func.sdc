@@ -1,0 +1,63 @@
+# CLOCK
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The kit's SRAM has a typical view only, so its own delays and checks take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# MODE
+# Functional mode and capture run with scan_en low. The layout sets sdc_test_pins_free instead,
+# so that its hold repair also sees the shift paths.
+set test_pins_free [expr {[info exists ::sdc_test_pins_free] && $::sdc_test_pins_free}]
+if {!$test_pins_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+# The timing views for the top are written with sdc_without_drivers set, because the view writer
+# would count the clock port's driving cell into every arc.
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Core links meet 330 ps at the top's pins. Between those pins and ours stand the top's port
+# buffer (BUFx4, 42 ps at SS into 2 fF) and 4 um of wire, so 380 ps is taken outside.
+# Spine ports are registered at the top within 200 um. Clock to output (76 ps) and two buffered
+# 100 um segments (95 ps each) give 266 ps, and 300 ps is taken outside in both directions.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set core_inputs [get_ports core_* -filter "direction == input"]
+set core_outputs [get_ports core_* -filter "direction == output"]
+set_input_delay {*}$outside -max 380 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 380 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+set spine_inputs [get_ports {rst_n fill_* req_ready cfg_* bist_start}]
+set spine_outputs [get_ports {req_valid req_thread* req_slot* req_line* bist_done bist_fail* stat_drop}]
+set_input_delay {*}$outside -max 300 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 300 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Scan pins carry no data in this mode. They keep a nominal 100 ps outside so that their paths stay
+# timed, and shift mode holds them to 1.3 ns.
+set scan_inputs [get_ports scan_in*]
+if {$test_pins_free} {
+  set scan_inputs [get_ports {scan_en scan_in*}]
+}
+set_input_delay {*}$outside -max 100 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

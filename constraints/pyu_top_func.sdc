@@ -1,0 +1,82 @@
+# CLOCKS
+create_clock -name clk -period 833 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Functional mode and capture run with test_mode low, which opens every phase gate, and with
+# scan_en low. The layout sets sdc_test_pins_free instead, because its timer passes no clock
+# through a gate whose enable is held at 1, and so that its hold repair also sees shift paths.
+set test_pins_free [expr {[info exists ::sdc_test_pins_free] && $::sdc_test_pins_free}]
+if {!$test_pins_free} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# CROSSINGS
+# pclk is asynchronous to clk. Settings, commands and status cross only by request and
+# acknowledge through two-flop synchronizers, so each direction keeps a bound of one clk period
+# from launch to capture and needs no hold check.
+set_max_delay -ignore_clock_latency 833 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# rst_n and presetn are asynchronous inputs that reach only the first stages of their reset
+# synchronizers, which keep the same bound.
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set axi_inputs [get_ports m_axi_* -filter "direction == input"]
+set axi_outputs [get_ports m_axi_* -filter "direction == output"]
+set_input_delay {*}$outside -max 420 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 420 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs
+
+set core_inputs [get_ports core* -filter "direction == input"]
+set core_outputs [get_ports core* -filter "direction == output"]
+set_input_delay {*}$outside -max 330 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 330 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+set_input_delay {*}$outside -max 375 [get_ports bus_in*]
+set_input_delay {*}$outside -min 0 [get_ports bus_in*]
+set_output_delay {*}$outside -max 375 [get_ports bus_out*]
+set_output_delay {*}$outside -min 0 [get_ports bus_out*]
+
+# Scan pins carry no data in this mode. They keep a nominal 100 ps outside so that their paths stay
+# timed, and shift mode holds them to 1.3 ns.
+set scan_inputs [get_ports scan_in*]
+if {$test_pins_free} {
+  set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+}
+set_input_delay {*}$outside -max 100 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 100 [get_ports {scan_out* scan_phase}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out* scan_phase}]
+
+# APB
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports apb_* -filter "direction == input"]
+set apb_outputs [get_ports apb_* -filter "direction == output"]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs

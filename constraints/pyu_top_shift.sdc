@@ -1,0 +1,111 @@
+# CLOCKS
+create_clock -name clk -period 833 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# PHASE CLOCKS
+# Phase gate k passes one clk pulse in four, one clk period after gate k-1, so each phase clock
+# is generated on its gates' outputs from the edges of clk. The top's own regions and partitions
+# 0 and 1 take phase 0, and each later pair of partitions the next phase.
+create_generated_clock -name shift_clk0 -source [get_ports clk] -master_clock clk -edges {1 2 9} \
+  [get_pins {g_pair\[0\].u_gate.u_icg/GCLK u_gate_west.u_icg/GCLK u_gate_spine.u_icg/GCLK u_gate_east.u_icg/GCLK}]
+create_generated_clock -name shift_clk1 -source [get_ports clk] -master_clock clk -edges {3 4 11} \
+  [get_pins {g_pair\[1\].u_gate.u_icg/GCLK}]
+create_generated_clock -name shift_clk2 -source [get_ports clk] -master_clock clk -edges {5 6 13} \
+  [get_pins {g_pair\[2\].u_gate.u_icg/GCLK}]
+create_generated_clock -name shift_clk3 -source [get_ports clk] -master_clock clk -edges {7 8 15} \
+  [get_pins {g_pair\[3\].u_gate.u_icg/GCLK}]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# test_mode high hands the phase gates to the shift clock generator. scan_en stays free, because
+# it is timed as a scan pin here.
+set_case_analysis 1 [get_ports test_mode]
+
+# CROSSINGS
+# pclk is asynchronous to the phase 0 clock that the clk side of the register block takes in
+# shift. Each direction keeps a bound of one clk period and needs no hold check.
+set_max_delay -ignore_clock_latency 833 -from [get_clocks pclk] -to [get_clocks shift_clk0]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks shift_clk0] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks shift_clk0]
+set_false_path -hold -from [get_clocks shift_clk0] -to [get_clocks pclk]
+
+# rst_n and presetn are asynchronous inputs that reach only the first stages of their reset
+# synchronizers, which keep the same bound.
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Each port is timed against the phase clock of the registers behind it, with its functional
+# budget, and the scan pins against the phase of their chain at 1.3 ns.
+source /opt/signoff/sdc.tcl
+for {set phase 0} {$phase < 4} {incr phase} {
+  set outside($phase) [at_mean_arrival shift_clk$phase]
+}
+
+set axi_inputs [get_ports m_axi_* -filter "direction == input"]
+set axi_outputs [get_ports m_axi_* -filter "direction == output"]
+set_input_delay {*}$outside(0) -max 420 $axi_inputs
+set_input_delay {*}$outside(0) -min 0 $axi_inputs
+set_output_delay {*}$outside(0) -max 420 $axi_outputs
+set_output_delay {*}$outside(0) -min 0 $axi_outputs
+
+set_input_delay {*}$outside(0) -max 375 [get_ports bus_in*]
+set_input_delay {*}$outside(0) -min 0 [get_ports bus_in*]
+set_output_delay {*}$outside(0) -max 375 [get_ports bus_out*]
+set_output_delay {*}$outside(0) -min 0 [get_ports bus_out*]
+
+for {set core 0} {$core < 8} {incr core} {
+  set phase [expr {$core / 2}]
+  set core_inputs [get_ports core${core}_* -filter "direction == input"]
+  set core_outputs [get_ports core${core}_* -filter "direction == output"]
+  set_input_delay {*}$outside($phase) -max 330 $core_inputs
+  set_input_delay {*}$outside($phase) -min 0 $core_inputs
+  set_output_delay {*}$outside($phase) -max 330 $core_outputs
+  set_output_delay {*}$outside($phase) -min 0 $core_outputs
+}
+
+# SCAN PINS
+# Partition p owns scan bits 6p to 6p+5 and the top's chains follow from bit 48, all on phase 0.
+set part_chains 6
+set chains [llength [get_ports scan_in\[*\]]]
+for {set bit 0} {$bit < $chains} {incr bit} {
+  set phase [expr {$bit < 8 * $part_chains ? $bit / (2 * $part_chains) : 0}]
+  set_input_delay {*}$outside($phase) -max 1300 [get_ports scan_in\[$bit\]]
+  set_input_delay {*}$outside($phase) -min 0 [get_ports scan_in\[$bit\]]
+  set_output_delay {*}$outside($phase) -max 1300 [get_ports scan_out\[$bit\]]
+  set_output_delay {*}$outside($phase) -min 0 [get_ports scan_out\[$bit\]]
+}
+
+# The tester aligns scan_en and the marker to phase 0.
+set_input_delay {*}$outside(0) -max 1300 [get_ports scan_en]
+set_input_delay {*}$outside(0) -min 0 [get_ports scan_en]
+
+# The generator samples scan_en on every clk edge but reads its copy only at the wrap of the phase
+# counter, two clk periods after the shift frame's phase 0 edge that the pin is timed from. Earlier
+# samples are overwritten before that, so setup is checked at the second clk edge and hold at the
+# launch edge. The formal check of the generator (make formal) proves both facts.
+set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to [get_pins {u_clkgen.scan_en_q*/D}]
+set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_pins {u_clkgen.scan_en_q*/D}]
+set_output_delay {*}$outside(0) -max 1300 [get_ports scan_phase]
+set_output_delay {*}$outside(0) -min 0 [get_ports scan_phase]
+
+# APB
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports apb_* -filter "direction == input"]
+set apb_outputs [get_ports apb_* -filter "direction == output"]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
