@@ -31,8 +31,9 @@ TOP_RTL := $(RTL_COMMON) $(sort $(wildcard rtl/pyu_top*.sv)) rtl/pyu_part.sv
 PART_DIR := $(BUILD)/pyu_part
 TOP_DIR := $(BUILD)/pyu_top
 
-# The top takes the partition as a black box, timed by its slow view once the layout has written it.
-PART_VIEW ?= $(wildcard $(PART_DIR)/views/pyu_part_slow.lib)
+# The top takes the partition as a black box, timed by the slow view that the partition's layout
+# writes, so the partition is laid out before the top is synthesized.
+PART_VIEW ?= $(PART_DIR)/views/pyu_part_slow.lib
 
 # SYNTHESIS
 PART_SYNTH_SETTINGS = pyu_part $(PART_RTL) constraints/pyu_part_func.sdc $(call SYNTHESIZE,-) $(TOOL_THREADS) $(SYNTH_VERSION)

@@ -108,3 +108,9 @@ early-top: build/pyu_top/layout/place.odb
 
 CI_FLOW_TARGETS += layout-part check-floorplan-part check-floorplan-cases early-part \
   layout-top check-floorplan-top early-top
+
+# BUMP SOURCES
+# Sign-off feeds the top's grid at the bump points that the power grid stage found.
+.PHONY: bump-sources
+bump-sources: build/pyu_top/layout/pdn.odb
+	cp build/pyu_top/layout/power_sources.toml signoff/pyu_top.sources.toml
