@@ -100,10 +100,10 @@ check-floorplan-cases: build/pyu_part/layout/place.odb
 	$(call check_floorplan_case,pyu_part,tests/cases/pyu_part_corridor_wire.def,,corridor)
 	$(call check_floorplan_case,pyu_part,build/pyu_part/layout/place.def,SETTINGS=tests/cases/pyu_part_layer_m7.tcl,routing_layers)
 
-early-part: build/pyu_part/layout/place.odb
+early-part: build/pyu_part/layout/place.odb build/views/fakeram_256x64.lib
 	$(SIGNOFF) run signoff/pyu_part.toml --early build/pyu_part/layout/place.def
 
-early-top: build/pyu_top/layout/place.odb
+early-top: build/pyu_top/layout/place.odb build/views/fakeram_256x64.lib build/pyu_part/views/pyu_part.lef
 	$(SIGNOFF) run signoff/pyu_top.toml --early build/pyu_top/layout/place.def
 
 CI_FLOW_TARGETS += layout-part check-floorplan-part check-floorplan-cases early-part \

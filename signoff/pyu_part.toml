@@ -43,14 +43,6 @@ output_ns = [0.0, 1.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
