@@ -147,8 +147,16 @@ if {$level eq "pyu_top"} {
       set narrowest [expr {min($narrowest, $gap)}]
     }
   }
+  set row_edges [lsort -real [lmap inst $macros { lindex [box [$inst getBBox]] 1 }]]
+  set lower_top [tcl::mathfunc::max {*}[lmap inst $macros {
+    lassign [box [$inst getBBox]] x0 y0 x1 y1
+    expr {$y0 < [lindex $row_edges end] ? $y1 : 0.0}
+  }]]
+  set spine_gap [expr {[lindex $row_edges end] - $lower_top}]
+  set widest [expr {max($widest, $spine_gap)}]
   result channels [expr {$widest <= 12.0 && [dict size $rows] == 2}] \
-    [format "%d rows, widest channel between partitions %.3f um, 12 um allowed" [dict size $rows] $widest]
+    [format "%d rows, widest channel between partitions %.3f um (between rows %.3f um), 12 um allowed" \
+      [dict size $rows] $widest $spine_gap]
   # Channels between partitions hold wires only, so the keep-out is half the narrowest.
   set macro_halo [list [expr {$narrowest / 2}] [lindex $macro_halo 1]]
 }

@@ -14,7 +14,7 @@ set core_margin 1.08
 set outline_grid 0.576                 ;# common pitch of M3 to M7 tracks
 set partition_master pyu_part
 set edge_strip 4.032                   ;# core link port buffers between a row and the die edge
-set spine_channel 12.096
+set spine_channel 11.52                  ;# 20 track pitches, within the 12 um channel limit
 set channel_limit 12.0
 # Channels between partitions carry only wires, so they are kept narrow and the width that the
 # die's proportion leaves goes to the west column, where a thousand pins and the AXI ends meet.
