@@ -114,3 +114,11 @@ CI_FLOW_TARGETS += layout-part check-floorplan-part check-floorplan-cases early-
 .PHONY: bump-sources
 bump-sources: build/pyu_top/layout/pdn.odb
 	cp build/pyu_top/layout/power_sources.toml signoff/pyu_top.sources.toml
+
+# DOCUMENT PICTURES
+# The README and the run records show the placed layouts at a small size.
+.PHONY: doc-pictures
+doc-pictures: build/pyu_part/layout.png build/pyu_top/layout.png
+	mkdir -p doc/images
+	convert build/pyu_top/layout.png -resize 560x doc/images/pyu_top_layout.png
+	convert build/pyu_part/layout.png -resize 200x doc/images/pyu_part_layout.png
