@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 BUILD := build
 SIGNOFF ?= signoff
@@ -161,7 +162,7 @@ sim-top:
 # The flow adds its targets to CI_FLOW_TARGETS, and may name its last netlist of each level in
 # CI_PART_NETLIST and CI_TOP_NETLIST. A level that the flow does not place has its early
 # sign-off run on the synthesized netlist.
-CI_ONLY ?= lock,design,bench
+CI_ONLY ?= lock,design,bench,mutants
 CI_FLOW_TARGETS ?=
 CI_PART_NETLIST ?= $(PART_DIR)/synth.v
 CI_TOP_NETLIST ?= $(TOP_DIR)/synth.v
@@ -184,7 +185,10 @@ ci-equivalence: $(CI_FLOW_TARGETS)
 	$(MAKE) equiv-part PART_NETLIST=$(CI_PART_NETLIST)
 	$(MAKE) equiv-top TOP_NETLIST=$(CI_TOP_NETLIST)
 
-ci: ci-signoff formal synth-part synth-top $(CI_FLOW_TARGETS) $(CI_EARLY) ci-equivalence
+CI_STEPS := ci-signoff formal synth-part synth-top $(CI_FLOW_TARGETS) $(CI_EARLY) ci-equivalence
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # CLEAN
 clean:

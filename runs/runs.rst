@@ -1,0 +1,75 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS with ideal clocks until
+the clock tree is built. Overflow and DRC counts stay empty until routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 14 10 10 10 8 8 12
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - ``a9eecbc``
+     - both
+     - synthesis
+     - +8 / 0 (estimate)
+     - 0
+     -
+     -
+     -
+     - 2,620.3 / 1,111.2
+   * - R02
+     - ``fef5cad``
+     - ``pyu_part``
+     - placement
+     - +62.1
+     - 0
+     - +17.3
+     -
+     -
+     - 3,086.7
+   * - R02
+     - ``fef5cad``
+     - ``pyu_top``
+     - placement
+     - +44.5
+     - 0
+     - +9.4
+     -
+     -
+     - 2,299.3
+   * - R03
+     - ``9fb3f1e``
+     - ``pyu_top``
+     - placement
+     - +23.2
+     - 0
+     - +8.2
+     -
+     -
+     - 2,295.9
+
+Bench and sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 20 62
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - B01
+     - ``83c6d35``
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on ``pyu_part``, ``--only lock,design,bench`` on ``pyu_top``
+     - all passed; see ``b01_benches.rst``
