@@ -159,17 +159,21 @@ no result. Results are in the run records.
      - Partition bench ``test=store_fetch``, and ``test=cases`` with
        ``store_before_fetch.stim``
    * - R2-2
-     - A yield that waits for and fetches slot 0 raised the slot's count only
-       when its request was issued. A wake evaluated in between saw the count
-       at zero, and the thread woke at once as landed on the old data. Its
-       timeout also started late.
+     - Thread B fetched slot 0 earlier without waiting for it, and then yields
+       to wait for slot 0 alone, fetching nothing. Its yield is queued behind
+       thread A's, which is held at the head of the yield queue by a fourth
+       fill or a full request queue. B's last beat lands while B is still
+       queued, not parked, so B resumes only after A is taken, up to a memory
+       round trip later instead of within six cycles of the beat, and its
+       timeout starts late.
      - high
-     - The thread is parked when its yield is taken. Masks, mode, class and
-       timeout are loaded and the counts raised in that cycle, and only the
-       requests are queued, eight at most.
-     - Partition bench ``test=reyield``, ``test=cases`` with
-       ``fetch_not_issued.stim`` and ``land_at_accept.stim``, and
-       ``make model``
+     - Each cycle takes at most one yield, the head if it is not held, and
+       otherwise the oldest queued yield that fetches nothing. Such a yield
+       needs no request room and no fill, so only BIST holds it. It is taken
+       exactly as the head would be, parked with its wait state and timeout
+       loaded and its wake evaluated in that cycle. Yields that fetch are
+       still taken in order, so requests keep their order.
+     - Partition bench ``test=blocked_head``
    * - R2-3
      - The generator knew only ``scan_en``. In functional mode ``scan_en`` is
        low, as in capture, so after reset the gates gave two pulses and

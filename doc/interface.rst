@@ -346,8 +346,8 @@ pair ``slot[1]``, the SRAM row of beat b of slot s of thread t is
 Yields
 ~~~~~~
 
-A yield is transferred into a four-entry yield queue. At the head of the
-queue it is *taken*, at most one a cycle, and taking it parks the thread.
+A yield is transferred into a four-entry yield queue and is *taken* from
+there, at most one a cycle. Taking a yield parks the thread.
 
 ``core_yield_ready`` is high in cycle n exactly when all of these hold:
 
@@ -357,17 +357,26 @@ queue it is *taken*, at most one a cycle, and taking it parks the thread.
   running a BIST in cycle n-1 (see `Memory BIST`_), and
 * ``rst_n`` was presented high in cycle n-1.
 
-The head yield is taken in the first cycle, from the one after its transfer
-on, in which both of these hold, judged on the state at the start of that
-cycle:
+A yield can be taken from the cycle after its transfer on. The head of the
+queue is held while either of these applies, judged on the state at the
+start of the cycle:
 
-* the request queue has room for all its fetches (eight requests at most,
-  not counting the one presented on ``req_*``), and
-* no fetched slot has three fills in flight. This is the fourth-fill wait. It
+* the request queue has no room for all its fetches (eight requests at most,
+  not counting the one presented on ``req_*``), or
+* a fetched slot has three fills in flight. This is the fourth-fill wait. It
   lasts until that slot's oldest fill has its last beat written, at most one
-  memory round trip, and the yields behind it wait too.
+  memory round trip.
 
-In the cycle in which a yield is taken:
+In every cycle outside a BIST, the head is taken if it is not held.
+Otherwise the oldest yield in the queue with fetch mask 0 is taken, if there
+is one. Such a yield needs no request and no fill, so neither hold applies to
+it. Yields that fetch are taken only at the head, in the order of their
+transfers, so their requests keep that order. The yields behind the taken one
+move up, and ``core_yield_ready`` keeps the rule above. Outside a BIST, every
+cycle therefore takes either a yield with fetch mask 0 or one ahead of it, so
+such a yield transferred in cycle n is taken in cycle n+4 at the latest.
+
+In the cycle in which a yield is taken, at the head or past it:
 
 * the thread's wait mask, wake mode, class and timeout are loaded,
 * every fetched slot's count of fills in flight goes up by one, so a fetched
@@ -652,7 +661,16 @@ Where requests meet
    * - A yield that would need a fourth fill in one slot
      - It waits at the head of the yield queue until that slot's oldest fill
        has its last beat written, and is taken in the following cycle. Yields
-       behind it wait, and ``core_yield_ready`` falls when four are queued.
+       behind it that fetch wait too, and ``core_yield_ready`` falls when four
+       are queued.
+   * - A held head and a yield behind it that fetches nothing
+     - While the head is held, the yield is taken past it in the first cycle,
+       from the one after its transfer, in which no older yield that fetches
+       nothing is queued. It is parked and its timeout loaded then. A slot
+       that landed while it was queued counts as landed at the taking, as for
+       any yield whose wait already holds. A yield that fetches stays behind
+       the head, and a slot that it waits on without fetching counts only
+       from its taking.
    * - A yield that waits for slots in flight without fetching them
      - No request. It wakes when they land, or at once if they have landed.
    * - A timeout and a last beat in one cycle

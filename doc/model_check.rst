@@ -395,6 +395,9 @@ What the models leave out
   accesses. With three yields, three fetches and three accesses it passed in
   280 s (run ``pipeline_q2``, 5,969,666 states, before the stray beat input
   was added), which is too close to the limit for ``make model``.
+* Taking a yield that fetches nothing past a held head. Both models take
+  yields only at the head, so that rule rests on the partition bench
+  (``test=blocked_head``, ``test=reyield``) and was not model-checked.
 * Fairness. Liveness is checked as reachability, so a schedule that starves a
   thread forever is not found.
 

@@ -74,16 +74,18 @@ store port reaches the banks from the core edge.
 * **Yield queue.** A yield names the thread, a wait mask and a fetch mask over
   the four slots, a 34-bit line address per fetched slot, the wake mode (all
   or any), a priority class (0 to 3, 3 highest) and a 16-bit timeout in
-  ticks. It is accepted into a four-entry queue. At the head of the queue it
-  is taken, which parks the thread. Its fetches go to an eight-entry request
-  queue and from there to the top, one request per line.
+  ticks. It is accepted into a four-entry queue and taken from there, which
+  parks the thread. Yields that fetch are taken in order at the head. When the
+  head is held, the oldest queued yield that fetches nothing is taken past
+  it. Fetches go to an eight-entry request queue and from there to the top,
+  one request per line.
 * **Fill tracker.** Each of the THREADS x 4 slots counts its fills in flight
   (0 to 3) and the beats of the current fill. The fills of one slot share one
   AXI ID, so they return in order, and a slot has landed when its count is
   zero. A slot that is waited for but not fetched issues no request, so a
   thread can wait again for lines that are still in flight. Only a fourth
   fill of one slot makes the head of the yield queue wait, for at most one
-  memory round trip.
+  memory round trip, and only yields that fetch wait behind it.
 * **Wait queue.** Every parked thread has a timeout counter that counts the
   ticks sent by the register block. The wake condition is evaluated from the
   landed and waited masks.
@@ -137,12 +139,22 @@ Cycle 0 is the cycle in which the last beat is presented at the partition's
 
 The partition's bound is six cycles from the last beat at its input to the
 resume at its output, with no other thread ready, and firmware budgets assume
-it. The design takes four cycles, or five when a load held the pair, which
-leaves one cycle that may be spent on splitting the wake evaluation if timing
-needs it. The six-cycle bound is stated at the partition's ports. The spine
-adds a fixed two cycles from the R port to ``fill_*``, so from the R port the
-design takes 2 + 4 = 6 cycles, or 7 when a load held the pair, and the bound
-seen from the R port is 2 + 6 = 8.
+it. It holds for a parked thread and, outside BIST, for a thread whose yield
+fetches nothing and is still in the yield queue when the last beat is
+presented. Such a yield is taken past a head that waits for request room or
+a fourth fill. Every cycle takes it or one of the at most three yields ahead
+of it, so it is taken by cycle 3 and wakes no later than cycle 3. A yield
+that fetches stays in order behind the head. A last beat that comes while it
+is queued, for a slot that it waits on without fetching, can therefore
+resume it up to a memory round trip later, and the bound does not cover it.
+
+The design takes four cycles for a parked thread, or five when a load held
+the pair. A queued yield can use all six, so the wake evaluation cannot be
+split over two cycles without breaking the bound. The six-cycle bound is
+stated at the partition's ports. The spine adds a fixed two cycles from the
+R port to ``fill_*``, so from the R port the design takes 2 + 4 = 6 cycles,
+or 7 when a load held the pair, and the bound seen from the R port is
+2 + 6 = 8.
 
 A slot is landed only when its last beat is written, so a load accepted after
 the resume reads the fill's data. The partition bench measures the bound as

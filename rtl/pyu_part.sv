@@ -73,15 +73,18 @@ module pyu_part
   // Chains are stitched in the layout, so the RTL leaves the scan pins open.
   assign scan_out = '0;
 
-  // YIELD HEAD
+  // YIELD HEAD AND TAKEN YIELD
   logic                       head_accept;
   logic [THREAD_BITS-1:0]     head_thread;
-  logic [SLOTS-1:0]           head_mask;
   logic [SLOTS-1:0]           head_fetch;
   logic [SLOTS*LINE_BITS-1:0] head_lines;
-  logic                       head_all;
-  logic [PRIO_BITS-1:0]       head_prio;
-  logic [TIMEOUT_BITS-1:0]    head_timeout;
+  logic                       taken;
+  logic [THREAD_BITS-1:0]     taken_thread;
+  logic [SLOTS-1:0]           taken_mask;
+  logic [SLOTS-1:0]           taken_fetch;
+  logic                       taken_all;
+  logic [PRIO_BITS-1:0]       taken_prio;
+  logic [TIMEOUT_BITS-1:0]    taken_timeout;
   logic                       fill_limit;
   logic [3:0]                 request_space;
   logic                       request_empty;
@@ -162,12 +165,15 @@ module pyu_part
     .request_space     (request_space),
     .head_accept       (head_accept),
     .head_thread       (head_thread),
-    .head_mask         (head_mask),
     .head_fetch        (head_fetch),
     .head_lines        (head_lines),
-    .head_all          (head_all),
-    .head_prio         (head_prio),
-    .head_timeout      (head_timeout)
+    .taken             (taken),
+    .taken_thread      (taken_thread),
+    .taken_mask        (taken_mask),
+    .taken_fetch       (taken_fetch),
+    .taken_all         (taken_all),
+    .taken_prio        (taken_prio),
+    .taken_timeout     (taken_timeout)
   );
 
   pyu_part_tracker #(
@@ -213,13 +219,13 @@ module pyu_part
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .cfg_tick     (cfg_tick),
-    .head_accept  (head_accept),
-    .head_thread  (head_thread),
-    .head_mask    (head_mask),
-    .head_fetch   (head_fetch),
-    .head_all     (head_all),
-    .head_prio    (head_prio),
-    .head_timeout (head_timeout),
+    .head_accept  (taken),
+    .head_thread  (taken_thread),
+    .head_mask    (taken_mask),
+    .head_fetch   (taken_fetch),
+    .head_all     (taken_all),
+    .head_prio    (taken_prio),
+    .head_timeout (taken_timeout),
     .slot_landed  (slot_landed),
     .slot_error   (slot_error),
     .wake         (wake),
