@@ -52,7 +52,8 @@
       "+test=bist_traffic",
       "+test=resets",
       "+test=cases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=blocked_head"
     ]
   },
   "spec": "doc/specification.rst",

@@ -218,6 +218,8 @@ module pyu_part_tb;
   bit     manual_return = 0;
   int     error_pct = 0;
   int     fast_thread = -1;
+  int     slow_thread = -1;
+  int     slow_latency = 200;
   int     returns_held = -1;
   int     req_mode = 0;                 // 0 always, 1 random, 2 credit, 3 never
   int     req_pct = 100;
@@ -254,6 +256,7 @@ module pyu_part_tb;
     j.burst = 0;
     j.due = manual_return ? INF : now() + random_range(lat_min, lat_max);
     if (thread == fast_thread) j.due = now() + 1;
+    if (thread == slow_thread) j.due = now() + slow_latency;
     for (int b = 0; b < 4; b++) begin
       bit hit = random_range(0, 99) < error_pct;
       j.resp[b] = hit ? 2'(random_range(1, 3)) : 2'd0;
@@ -596,7 +599,10 @@ module pyu_part_tb;
   endfunction
 
   // Bench bookkeeping of the handshakes of the cycle just sampled.
-  bit in_reset = 0;
+  bit     in_reset = 0;
+  bit     offer_open = 0;               // the offer of the cycle just sampled was not taken
+  longint last_beat_at [128];
+  longint offered_at [32];
 
   function automatic void observe();
     longint cycle = now() - 1;
@@ -610,9 +616,13 @@ module pyu_part_tb;
       loads_out.delete();
       for (int t = 0; t < 32; t++) busy[t] = 0;
       req_credit = 0;
+      offer_open = 0;
       return;
     end
     in_reset = 0;
+    if (ports.fill_valid && ports.fill_last) last_beat_at[{ports.fill_thread, ports.fill_slot}] = cycle;
+    if (ports.resume_valid && !offer_open) offered_at[ports.resume_thread] = cycle;
+    offer_open = ports.resume_valid && !ports.resume_ready;
     if (ports.yield_valid && ports.yield_ready && yields.size() != 0) begin
       yield_taken[ports.yield_thread] = cycle;
       last_yield_accept = cycle;
@@ -991,17 +1001,24 @@ module pyu_part_tb;
       wait_free(5, 100);
       wait_requests(issued + 1);
     end
+    // Yields that fetch stay behind the held head and fill the queue. Thread 7 fetches
+    // nothing, so it is taken past them from the last place.
     issued = requests_seen;
     yield_thread(5, 4'b0000, 4'b0001, 1, 0, 0);
-    yield_thread(6, 4'b0000, 4'b0000, 1, 3, 0);
-    for (int t = 7; t < 13; t++) yield_thread(t, 4'b0000, 4'b0000, 1, 0, 0);
+    yield_thread(6, 4'b0000, 4'b0010, 1, 3, 0);
+    yield_thread(8, 4'b0000, 4'b0010, 1, 0, 0);
+    yield_thread(7, 4'b0000, 4'b0000, 1, 0, 0);
+    yield_thread(9, 4'b0000, 4'b0010, 1, 2, 0);
+    for (int t = 10; t < 13; t++) yield_thread(t, 4'b0000, 4'b0000, 1, 0, 0);
     step(40);
-    if (requests_seen != issued) bench_fail("a fourth fill of one slot was issued before the oldest landed");
-    if (!busy[5] || !busy[6]) bench_fail("threads behind a fourth-fill wait resumed before it");
-    if (yields.size() == 0) bench_fail("the yield link kept accepting behind a fourth-fill wait");
+    if (requests_seen != issued) bench_fail("a request was issued behind a fourth-fill wait");
+    if (!busy[5] || !busy[6] || !busy[8] || !busy[9]) bench_fail("a fetching yield behind a fourth-fill wait was taken");
+    if (busy[7]) bench_fail("a yield without fetches did not pass a fourth-fill wait");
+    if (yields.size() != 3) bench_fail("the yield link kept accepting with four fetching yields queued");
     release_now(5, 0);
-    wait_requests(issued + 1);
+    wait_requests(issued + 4);
     for (int t = 5; t < 13; t++) wait_free(t);
+    for (int t = 6; t < 10; t++) if (t != 7) release_now(t, 1);
     release_now(5, 0);
     release_now(5, 0);
     step(10);
@@ -1291,6 +1308,7 @@ module pyu_part_tb;
   // TEST bist_traffic
   task automatic test_bist_traffic();
     longint start;
+    int     issued;
     lat_min = 30;
     lat_max = 80;
     req_mode = 1;
@@ -1373,6 +1391,34 @@ module pyu_part_tb;
     if (!ports.bist_done) bench_fail("second BIST did not finish");
     fill_slots(1, 4'b0110);
     check_slots(1, 4'b0110);
+
+    // A yield without fetches behind a held head is transferred with bist_start, so it is
+    // in the queue once the BIST runs and must wait for the march like the head.
+    manual_return = 1;
+    for (int i = 0; i < 3; i++) begin
+      issued = requests_seen;
+      yield_thread(2, 4'b0000, 4'b0001, 1, 0, 0);
+      wait_free(2, 100);
+      wait_requests(issued + 1);
+    end
+    issued = requests_seen;
+    yield_thread(2, 4'b0001, 4'b0001, 1, 0, 0);
+    step(4);
+    yield_thread(3, 4'b0000, 4'b0000, 1, 0, 0);
+    bist_pulse = 1;
+    step(20);
+    if (!busy[3] || yields.size() != 0) bench_fail("a yield without fetches was taken past a held head during BIST");
+    for (int i = 0; i < 3; i++) release_now(2, 0);
+    start = now();
+    while (!ports.bist_done && now() - start < 30000) step();
+    if (!ports.bist_done) bench_fail("BIST behind a held head did not finish");
+    if (!busy[3]) bench_fail("a yield without fetches resumed before the march ended");
+    wait_free(3, 100);
+    wait_requests(issued + 1);
+    release_now(2, 0);
+    wait_free(2);
+    manual_return = 0;
+    wait_quiet();
   endtask
 
   // TEST resets
@@ -1591,6 +1637,135 @@ module pyu_part_tb;
     $display("NOTE %0d cases", count);
   endtask
 
+  // TEST blocked_head
+  // The waiter fetches slot 0 without waiting, then yields to wait for it behind the holder's
+  // held yield, and the fill of slot 0 returns while the head is still held.
+  task automatic blocked_round(bit by_room, int holder, int waiter, int filler, output int latency);
+    int     issued;
+    longint start;
+    string  hold = by_room ? "a full request queue" : "a fourth-fill wait";
+    latency = -1;
+    manual_return = 1;
+    req_mode = 0;
+    resume_mode = 0;
+
+    // the waiter's fill stays with the responder until the bench releases it
+    issued = requests_seen;
+    yield_thread(waiter, 4'b0000, 4'b0001, 1, 0, 0);
+    wait_free(waiter, 100);
+    wait_requests(issued + 1);
+    expect_resume(waiter, 3, 4'b0000);
+
+    // hold the head
+    if (by_room) begin
+      req_mode = 3;
+      manual_return = 0;
+      yield_thread(filler, 4'b0000, 4'b1111, 1, 1, 0);
+      yield_thread(filler + 1, 4'b0000, 4'b1111, 1, 1, 0);
+      yield_thread(filler + 2, 4'b0000, 4'b0001, 1, 1, 0);
+      start = now();
+      while (!(ports.req_valid && model.requests_queued() == REQ_QUEUE) && now() - start < 100) step();
+      if (!ports.req_valid || model.requests_queued() != REQ_QUEUE) bench_fail("the request queue and req_* did not fill");
+      for (int t = filler; t < filler + 3; t++) wait_free(t, 100);
+      yield_thread(holder, 4'b0001, 4'b0001, 1, 2, 0);
+      // a yield without wait goes ahead, so the waiter is the second taken past the head
+      yield_thread(filler + 3, 4'b0000, 4'b0000, 1, 3, 0);
+    end else begin
+      slow_thread = holder;
+      for (int i = 0; i < 3; i++) begin
+        issued = requests_seen;
+        yield_thread(holder, 4'b0000, 4'b0001, 1, 2, 0);
+        wait_free(holder, 100);
+        wait_requests(issued + 1);
+      end
+      if (model.in_flight({holder[4:0], 2'd0}) != 3)
+        bench_fail($sformatf("thread %0d slot 0 has %0d fills in flight, 3 expected", holder, model.in_flight({holder[4:0], 2'd0})));
+      yield_thread(holder, 4'b0001, 4'b0001, 1, 2, 0);
+      // a fetching yield keeps its place behind the head
+      yield_thread(filler, 4'b0000, 4'b0010, 1, 3, 0);
+    end
+    issued = requests_seen;
+    yield_thread(waiter, 4'b0001, 4'b0000, 1, 0, 0);
+    wait_links(100);
+    if (by_room) wait_free(filler + 3, 100);
+    step(6);
+    if (ports.resume_valid) bench_fail("a thread was still offered when the waiter's fill was released");
+    if (!model.queued(holder)) bench_fail($sformatf("thread %0d was taken before the waiter's fill was released", holder));
+
+    // the measured fill
+    release_now(waiter, 0);
+    start = now();
+    while (busy[waiter] && now() - start < slow_latency) step();
+    if (!busy[waiter]) begin
+      latency = int'(offered_at[waiter] - last_beat_at[{waiter[4:0], 2'd0}]);
+      $display("NOTE blocked by %s: last beat of thread %0d in cycle %0d, offered in cycle %0d",
+               hold, waiter, last_beat_at[{waiter[4:0], 2'd0}], offered_at[waiter]);
+      if (!model.queued(holder))
+        bench_fail($sformatf("thread %0d left the yield queue before thread %0d resumed", holder, waiter));
+      if (requests_seen != issued) bench_fail($sformatf("a request was issued while %s held the head", hold));
+      if (!by_room && !busy[filler]) bench_fail("a fetching yield behind a held head was taken");
+    end
+
+    // release the head
+    if (by_room) begin
+      while (now() - start < slow_latency) step();
+
+      // One request leaves in the cycle in which the first yield without fetches is
+      // transferred, so the holder is taken next and the two yields meet behind the
+      // next held head, where the older must go first.
+      yield_thread(filler + 4, 4'b0000, 4'b0001, 1, 0, 0);
+      wait_links(100);
+      step(2);
+      req_credit = 1;
+      req_mode = 2;
+      yield_thread(filler + 5, 4'b0000, 4'b0000, 1, 0, 0);
+      yield_thread(filler + 6, 4'b0000, 4'b0000, 1, 0, 0);
+      wait_free(filler + 5, 100);
+      wait_free(filler + 6, 100);
+      if (!busy[filler + 5] && !busy[filler + 6] && offered_at[filler + 5] >= offered_at[filler + 6])
+        bench_fail("the younger of two yields without fetches was taken first past a held head");
+      if (!busy[filler + 4]) bench_fail("a yield held by the request queue's room was taken");
+      req_mode = 0;
+    end
+    wait_free(waiter, 4 * slow_latency);
+    if (busy[waiter]) begin
+      // the figure is then a lower bound
+      latency = int'(now() - last_beat_at[{waiter[4:0], 2'd0}]);
+      $display("NOTE blocked by %s: thread %0d not resumed %0d cycles after its last beat", hold, waiter, latency);
+    end else if (latency < 0) begin
+      latency = int'(offered_at[waiter] - last_beat_at[{waiter[4:0], 2'd0}]);
+      $display("NOTE blocked by %s: thread %0d resumed only after thread %0d was taken, %0d cycles after its last beat",
+               hold, waiter, holder, latency);
+    end
+    expect_resume(waiter, 0, 4'b0001);
+    if (!by_room) begin
+      wait_requests(issued + 2, 4 * slow_latency);
+      release_now(filler, 1);
+    end
+    wait_free(holder, 8 * slow_latency);
+    expect_resume(holder, 0, 4'b0001);
+    slow_thread = -1;
+    manual_return = 0;
+    wait_quiet();
+    check_slots(holder, 4'b0001);
+    check_slots(waiter, 4'b0001);
+  endtask
+
+  task automatic test_blocked_head();
+    int latency;
+    int worst = -1;
+    lat_min = 4;
+    lat_max = 12;
+    blocked_round(0, 2, 1, 3, latency);
+    if (latency > worst) worst = latency;
+    blocked_round(1, 6, 5, 8, latency);
+    if (latency > worst) worst = latency;
+    $display("FIGURE blocked_wake_to_resume_max %0d", worst);
+    if (worst < 0) bench_fail("no resume was measured behind a held head");
+    if (worst > WAKE_BOUND)
+      bench_fail($sformatf("a wait behind a held head resumed %0d cycles after its last beat, bound %0d", worst, WAKE_BOUND));
+  endtask
+
   // TEST random
   task automatic test_random();
     for (int phase = 0; phase < 8; phase++) begin
@@ -1653,6 +1828,7 @@ module pyu_part_tb;
       "resets":       test_resets();
       "cases":        test_cases();
       "random":       test_random();
+      "blocked_head": test_blocked_head();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
     step(20);

@@ -7,6 +7,8 @@ package pyu_ref_pkg;
   //   pyu_ref::parked(t)      thread t is queued, parked, ready or offered
   //   pyu_ref::quiet()        nothing queued, parked, in flight or outstanding
   //   pyu_ref::in_flight(s)   fills of slot s ({thread, slot}) whose last beat has not been seen
+  //   pyu_ref::queued(t)      thread t is in the yield queue, not yet taken
+  //   pyu_ref::requests_queued()  requests in the request queue, not counting req_*
   //   pyu_ref::errors         mismatches so far, each printed as a MISMATCH line
   //   pyu_ref::report()       one line of counts
   //   pyu_ref::verbose        print when threads are taken and wake
@@ -251,6 +253,14 @@ package pyu_ref_pkg;
 
     function int in_flight(int s);
       return fills[s].size();
+    endfunction
+
+    function bit queued(int t);
+      return state[t] == QUEUED;
+    endfunction
+
+    function int requests_queued();
+      return reqq.size();
     endfunction
 
     function bit quiet();
@@ -567,8 +577,17 @@ package pyu_ref_pkg;
       if (verbose) $display("MODEL %0d thread %0d wakes with cause %0d", now, t, cause);
     endfunction
 
+    // fourth-fill wait and request queue room, on the state at the start of the cycle
+    function automatic bit head_clear(yield_t y);
+      if (reqq.size() + $countones(y.fetch) > REQ_QUEUE) return 0;
+      for (int s = 0; s < 4; s++) begin
+        if (y.fetch[s] && count[y.thread * 4 + s] >= MAX_FILLS) return 0;
+      end
+      return 1;
+    endfunction
+
     function void cycle(pyu_ports_t p);
-      bit       take;
+      int       take;
       bit       move;
       bit       drained_lo;
       bit       drained_hi;
@@ -610,11 +629,15 @@ package pyu_ref_pkg;
       for (int s = 0; s < THREADS * 4; s++) error_now[s] = 0;
 
       // decisions on the state at the start of the cycle
-      take = 0;
-      if (yq.size() != 0 && yq[0].y <= now - 1 && !running() && reqq.size() + $countones(yq[0].fetch) <= REQ_QUEUE) begin
-        take = 1;
-        for (int s = 0; s < 4; s++) begin
-          if (yq[0].fetch[s] && count[yq[0].thread * 4 + s] >= MAX_FILLS) take = 0;
+      // A held head lets the oldest yield without fetches go ahead of it. Yields with fetches
+      // keep their order, so their requests still leave in the order of transfer.
+      take = -1;
+      if (yq.size() != 0 && !running()) begin
+        if (yq[0].y <= now - 1 && head_clear(yq[0])) take = 0;
+        else begin
+          for (int i = 1; i < yq.size(); i++) begin
+            if (take < 0 && yq[i].y <= now - 1 && yq[i].fetch == 0) take = i;
+          end
         end
       end
       move = (!req_valid_q || (p.req_valid && p.req_ready)) && reqq.size() != 0;
@@ -733,12 +756,13 @@ package pyu_ref_pkg;
         offer_thread = (next >= 0) ? next : 0;
       end
 
-      // take the head yield
-      if (take) begin
-        yield_t   y = yq.pop_front();
+      // take one yield
+      if (take >= 0) begin
+        yield_t   y = yq[take];
         int       t = y.thread;
         bit [3:0] landed;
-        if (verbose) $display("MODEL %0d thread %0d taken", now, t);
+        yq.delete(take);
+        if (verbose) $display("MODEL %0d thread %0d taken%s", now, t, (take == 0) ? "" : $sformatf(" from position %0d", take));
         current[t] = y;
         taken_at[t] = now;
         counter[t] = y.timeout;
