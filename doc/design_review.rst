@@ -196,9 +196,12 @@ no result. Results are in the run records.
      - Top bench ``test=scan_static`` checks the ``scan_phase`` edges. The
        scan shift simulation aligned to it is not built yet.
    * - R2-5
-     - With threads parked at taking (R2-2), the fix of DR-4 stopped issuing
-       requests at ``bist_start``. Fetches already accepted kept their counts
-       above zero, so the march never began.
+     - A yield's fetched slots are counted when it is taken, so when the fix
+       of DR-4 stopped issuing requests at ``bist_start``, fetches taken but
+       not yet issued kept their counts above zero and the march never began.
+       With every request issued, the last beat could start the march while
+       two accepted loads still waited for the pair, and they returned march
+       data.
      - high
      - On ``bist_start`` the partition stops accepting yields and accesses
        but issues every fetch that it has accepted. The march begins when
