@@ -1060,6 +1060,50 @@ module pyu_part_tb;
     expect_resume(7, 0, 4'b0100);
     check_slots(7, 4'b0100);
     wait_quiet();
+    for (int t = 0; t < 32; t++) fourth_fill_round(t, (t + 1 + t / 8) % 32);
+  endtask
+
+  // FOURTH FILL IN EVERY THREAD AND SLOT
+  // Three fills are in flight in every slot of the thread. Another thread's fetch of the same
+  // slots is taken at once, the thread's own fetch of each slot waits for one fill, and a wait
+  // on those slots without fetching neither wakes at its taking nor misses the landed slots.
+  task automatic fourth_fill_round(int thread, int other);
+    int issued;
+    manual_return = 1;
+    for (int i = 0; i < 3; i++) begin
+      issued = requests_seen;
+      yield_thread(thread, 4'b0000, 4'b1111, 1, 0, 0);
+      wait_free(thread, 100);
+      wait_requests(issued + 4);
+    end
+    issued = requests_seen;
+    yield_thread(other, 4'b0000, 4'b1111, 1, 0, 0);
+    wait_free(other, 100);
+    wait_requests(issued + 4);
+
+    for (int s = 0; s < 4; s++) begin
+      issued = requests_seen;
+      yield_thread(thread, 4'b0000, 4'b0001 << s, 1, 0, 0);
+      step(8);
+      if (!model.queued(thread)) bench_fail($sformatf("thread %0d was taken for a fourth fill of slot %0d", thread, s));
+      release_now(thread, s);
+      wait_free(thread, 100);
+      wait_requests(issued + 1);
+    end
+
+    yield_thread(thread, 4'b1111, 4'b0000, 0, 0, 0);
+    step(10);
+    if (!busy[thread]) bench_fail($sformatf("thread %0d woke on slots that were all in flight", thread));
+    for (int s = 0; s < 4; s++) begin
+      while (unreleased(thread, s) != 0) void'(release_fill(thread, s));
+      void'(release_fill(other, s));
+    end
+    wait_free(thread);
+    manual_return = 0;
+    wait_quiet();
+    yield_thread(thread, 4'b1111, 4'b0000, 1, 0, 0);
+    wait_free(thread, 100);
+    expect_resume(thread, 0, 4'b1111);
   endtask
 
   // TEST timeout
@@ -1230,6 +1274,38 @@ module pyu_part_tb;
     wait_free(10, 100);
     expect_resume(10, 0, 4'b0101, 4'b0000);
     wait_quiet();
+    for (int t = 0; t < 32; t++) for (int s = 0; s < 4; s++) buffered_last_round(t, s);
+    wait_quiet();
+  endtask
+
+  // BUFFERED LAST BEATS IN EVERY THREAD AND SLOT
+  // A load takes the pair as another thread's last beat of the slot is seen, so the buffer
+  // holds a last beat while the thread's own fill streams in behind it. Each of those beats is
+  // kept, and a stray beat behind the thread's own buffered last beat is dropped.
+  task automatic buffered_last_round(int thread, int slot);
+    int     other = (thread + 1 + slot) % 32;
+    int     drops_before;
+    int     issued = requests_seen;
+    longint start;
+    manual_return = 1;
+    yield_thread(other, 4'b0000, 4'b0001 << slot, 1, 0, 0);
+    yield_thread(thread, 4'b0000, 4'b0001 << slot, 1, 0, 0);
+    wait_requests(issued + 2);
+    wait_free(thread, 100);
+    wait_free(other, 100);
+    step(2);
+    drops_before = drops_seen;
+    start = now();
+    void'(release_fill(other, slot));
+    access(0, word_addr((thread + 2) % 32, slot, thread % 4, slot % 2), '0, start + 3);
+    step();
+    void'(release_fill(thread, slot));
+    while (now() < start + 8) step();
+    push_raw_beat(thread, slot, thread % 2, 0, random_beat());
+    step(12);
+    if (drops_seen - drops_before != 1)
+      bench_fail($sformatf("%0d stat_drop pulses around the buffered last beats of thread %0d slot %0d, 1 expected",
+                           drops_seen - drops_before, thread, slot));
   endtask
 
   // TEST store_fetch
@@ -1303,6 +1379,36 @@ module pyu_part_tb;
     if (held_store == 0 || held_load == 0) bench_fail("no request was held behind a queued access of its slot");
     check_slots(20, 4'b0101);
     check_slots(21, 4'b0010);
+    request_neighbours();
+  endtask
+
+  // REQUESTS BESIDE QUEUED ACCESSES
+  // Only an access with the head's thread and slot holds a request. In every thread and slot an
+  // access to another slot of the thread, or to the slot of another thread, is queued in the
+  // cycle in which the request moves, and the model checks that it still leaves in that cycle.
+  // Three accesses per slot put each kind into both entries of the load and store queue.
+  task automatic request_neighbours();
+    longint start;
+    int     issued;
+    manual_return = 0;
+    lat_min = 4;
+    lat_max = 12;
+    for (int t = 0; t < 32; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int other_thread = (kind == 1) ? (t + 1 + s) % 32 : t;
+          int other_slot = (kind == 1) ? s : (s + 1 + ((t + kind) % 3)) % 4;
+          wait_links();
+          issued = requests_seen;
+          start = now();
+          yield_thread(t, 4'b0000, 4'b0001 << s, 1, 0, 0);
+          access(0, word_addr(other_thread, other_slot, t % 4, s % 2), '0, start + 1);
+          wait_free(t, 100);
+          wait_requests(issued + 1, 100);
+        end
+      end
+    end
+    wait_quiet();
   endtask
 
   // TEST bist_traffic

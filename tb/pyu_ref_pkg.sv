@@ -25,7 +25,6 @@ package pyu_ref_pkg;
   localparam int MAX_FILLS   = 3;
   localparam int WAKE_BOUND  = 6;
   localparam int HISTORY     = 8;
-  localparam int REQ_STALL   = 16;      // request timing is bounded below only
   localparam int MARCH       = 10 * ROWS + 2;  // march start to bist_done
   localparam int BIST_LIMIT  = 40000;
 
@@ -177,7 +176,6 @@ package pyu_ref_pkg;
     request_t      req_q;
     bit            move_q;                // the queue head should be on req_* in the next cycle
     string         hold_q;                // why it should not
-    int            req_late;
     access_t       lsq [$];
     read_t         reads [$];
     write_t        hist [1024][$];
@@ -294,7 +292,6 @@ package pyu_ref_pkg;
       reqq.delete();
       req_valid_q = 0;
       move_q = 0;
-      req_late = 0;
       lsq.delete();
       reads.delete();
       yield_ready_q = 0;
@@ -433,9 +430,8 @@ package pyu_ref_pkg;
       if (p.stat_drop != drop_q) fail($sformatf("stat_drop %0d, expected %0d", p.stat_drop, drop_q));
 
       // request output
-      // Requests are checked for order, for the rule that holds the head, and for a stall bound.
-      // The model follows the partition's request register, so the queue room that holds yields
-      // stays true.
+      // The head moves onto req_* at the end of every cycle in which req_* is free and no
+      // queued access has its slot, so both the cycle and the order are checked.
       if (req_valid_q) begin
         if (!p.req_valid || p.req_thread != req_q.thread || p.req_slot != req_q.slot || p.req_line != req_q.line)
           fail($sformatf("request thread %0d slot %0d changed or dropped before its transfer", req_q.thread, req_q.slot));
@@ -458,12 +454,9 @@ package pyu_ref_pkg;
         req_q.line = p.req_line;
         req_valid_q = 1;
       end else if (move_q) begin
-        if (++req_late > REQ_STALL) begin
-          fail($sformatf("request thread %0d slot %0d not presented %0d cycles after it could move", reqq[0].thread, reqq[0].slot, req_late));
-          req_late = 0;
-        end
+        fail($sformatf("request thread %0d slot %0d (yield transferred in cycle %0d) not presented, although req_* was free and no access of its slot was queued",
+                       reqq[0].thread, reqq[0].slot, reqq[0].y));
       end
-      if (p.req_valid) req_late = 0;
       if (!p.req_valid && (p.req_thread != 0 || p.req_slot != 0 || p.req_line != 0)) fail("request payload not 0 while req_valid is low");
 
       // resume output
