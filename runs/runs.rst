@@ -73,3 +73,7 @@ Bench and sign-off runs:
      - ``83c6d35``
      - ``signoff run --only lock,design,bench,mutants,coverage`` on ``pyu_part``, ``--only lock,design,bench`` on ``pyu_top``
      - all passed; see ``b01_benches.rst``
+   * - B02
+     - ``aef2ac6``
+     - ``signoff run --only lock,design,bench,mutants`` on ``pyu_part``
+     - 30 of 30 and 20 of 20 mutants caught; see ``b02_mutants.rst``
