@@ -22,3 +22,7 @@ SIM_REPORT_LINES := -e '^poppy: '
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 PNR = laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
 PNR_RECORD = laypnr --run-record $(1) -no_init -no_splash -exit -threads $(TOOL_THREADS)
+
+# LAYOUT HOOKS
+# Router settings that OpenROAD's commands do not reach, sourced by the clock tree stage.
+LAYOUT_HOOKS := tools/hooks/layout.tcl
