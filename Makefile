@@ -164,7 +164,7 @@ sim-top:
 # sign-off run on the synthesized netlist.
 CI_ONLY ?= lock,design,bench,mutants
 CI_FLOW_TARGETS ?=
-CI_PART_NETLIST ?= $(PART_DIR)/synth.v
+CI_PART_NETLIST ?= $(PART_DIR)/final.v
 CI_TOP_NETLIST ?= $(TOP_DIR)/synth.v
 CI_EARLY := $(if $(filter early-part,$(CI_FLOW_TARGETS)),,ci-early-part) \
   $(if $(filter early-top,$(CI_FLOW_TARGETS)),,ci-early-top)

@@ -3,14 +3,23 @@ source [file join [file dirname [info script]] common.tcl]
 # The views are written from the SDC without its driving cells, because the view writer would
 # count the clock port's driver into every arc and the top would read hold too optimistic.
 set ::sdc_without_drivers 1
-load_stage $::env(ABSTRACT_SOURCE)
+set source_stage $::env(ABSTRACT_SOURCE)
+set ::clock_tree_built [expr {$source_stage ne "place"}]
+load_stage $source_stage
 set block [layout_block]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 set corner_names {SS slow TT typical FF fast}
 
 # TIMING VIEW
-estimate_parasitics -placement
+# The timer sees extracted wires only once they are read back from SPEF.
+if {$source_stage in {route finish}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $layout_dir/abstract_$corner.spef
+  read_spef $layout_dir/abstract_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 set name ${level}_[dict get $corner_names $corner]
 write_timing_model -library_name $name -cell_name $level $views/$name.lib
 

@@ -4,11 +4,30 @@ load_stage floorplan
 set block [layout_block]
 
 # SCAN ENABLE
-set enable_port [$block findBTerm scan_en]
-set enable [$enable_port getNet]
+# Where the level holds hardened blocks, its own flops take the enable that the blocks take on
+# their scan_en pins, which is the shift clock generator's registered copy. The pin itself may
+# fall inside the last shift window, while later phases still shift.
+set enable ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [set pin [$inst findITerm scan_en]] eq "NULL"} {
+    continue
+  }
+  if {$enable eq ""} {
+    set enable [$pin getNet]
+  } elseif {[$pin getNet] ne $enable} {
+    error "hardened blocks take scan_en from different nets"
+  }
+}
 if {$enable eq "NULL"} {
-  set enable [odb::dbNet_create $block scan_en]
-  $enable_port connect $enable
+  error "the hardened blocks' scan_en pins are unconnected"
+}
+if {$enable eq ""} {
+  set enable_port [$block findBTerm scan_en]
+  set enable [$enable_port getNet]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block scan_en]
+    $enable_port connect $enable
+  }
 }
 
 # SCAN TWINS
@@ -43,6 +62,6 @@ foreach inst $flops {
     $group addInst $twin
   }
 }
-puts "Scan flops: [llength $flops] swapped to their scan twins, $kept flops left out of the chains"
+puts "Scan flops: [llength $flops] swapped to their scan twins with SE on [$enable getName], $kept flops left out of the chains"
 
 save_stage scan_swap

@@ -16,7 +16,10 @@ set outline_grid 0.576                 ;# common pitch of M3 to M7 tracks
 set sram_master fakeram_256x64
 set macro_halo {2.0 2.0}               ;# x and y
 set sram_pin_clearance 10.0            ;# logic in front of each SRAM pin edge
-set sram_stack_gap 0.0
+# The lowest read pin of the upper SRAM lies 60 nm inside its edge, so with the banks of a stack
+# abutted the router cannot reach it and keep its M4 spacing to the bank below. One 2.16 um step
+# keeps the upper bank's pins on M4 tracks and its edges on rows.
+set sram_stack_gap 2.16
 set tap_distance 25
 
 # SPINE CORRIDOR
@@ -76,9 +79,36 @@ set scan_pin_edge south
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.68
 
+# TEST PINS
+set static_inputs {}
+
+# CLOCK TREE
+set clock_tree_macros {fakeram_256x64}
+set macro_clock_pin clk
+set macro_clock_gate ICGx4_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_tree_options {}
+set setup_margin 10
+set hold_margin 10
+set clock_taps {}
+
 # ROUTING
+set min_routing_layer M2
+set min_clock_layer M4
 set max_routing_layer M6
+# Global routing keeps the full capacity of every layer. A cut of 10% on M2 to M4 overflowed
+# along the spine edge, where the corridor has no M6 and the wider M5 pairs take vertical tracks.
+set routing_adjustments {}
+set route_slack_limit 20
+set route_time_limit 2400
 set max_supply_layer M6
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set macro_gds {}
+set empty_cells {fakeram_256x64}                ;# the kit has no GDS of its SRAM
 
 # PICTURE
 set picture_width 400

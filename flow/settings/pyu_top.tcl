@@ -108,9 +108,45 @@ set scan_pin_edge west
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.55
 
+# TEST PINS
+set static_inputs {test_mode}
+
+# CLOCK TREE
+# The partitions stay on the tree while it is built, because their views give the latency of
+# their own trees and the builder balances them against the top's flops with it.
+set clock_tree_macros {}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+# The top's trunks are long, so unbuffered their delay stays at FF while the partitions' trees,
+# made of cells, get faster. A buffer every 50 um keeps the top's tree mostly cells too.
+set clock_tree_options {-distance_between_buffers 50}
+set setup_margin 10
+set hold_margin 10
+set clock_taps {
+  u_clkgen.enable_q*0* g_pair\[0\].u_gate.u_icg
+  u_clkgen.enable_q*1* g_pair\[1\].u_gate.u_icg
+  u_clkgen.enable_q*2* g_pair\[2\].u_gate.u_icg
+  u_clkgen.enable_q*3* g_pair\[3\].u_gate.u_icg
+}
+
 # ROUTING
+set min_routing_layer M2
+# Clock nets keep off M2 to M4, which the spine fills with signal wires. There they were
+# detoured and slowed, which put 120 ps between the bus stages at global route.
+set min_clock_layer M5
 set max_routing_layer M7
+set routing_adjustments {}
+# The top goes on to detailed routing within 30 ps. What remains at that point are the
+# partitions' core_yield_valid inputs, which the partition's own budget decides.
+set route_slack_limit 30
+set route_time_limit 3000
 set max_supply_layer M9
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set macro_gds [list $part_views/../final.gds]
+set empty_cells {fakeram_256x64}                ;# the kit has no GDS of its SRAM
 
 # PICTURE
 set picture_width 1400

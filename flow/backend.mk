@@ -1,0 +1,52 @@
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage reads the database of the stage before, as in flow/flow.mk. The finish stage
+# writes the level's final database, DEF, netlist and GDS beside its synthesis netlist.
+BACKEND_INPUTS := flow/backend.tcl $(LAYOUT_HOOKS)
+export LAYOUT_HOOKS
+
+pyu_part_GDS_INPUTS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+pyu_top_GDS_INPUTS := $(pyu_part_GDS_INPUTS) build/pyu_part/final.gds
+
+define backend_level
+$(call layout_stage,$(1),cts,build/$(1)/layout/place.odb $(BACKEND_INPUTS))
+$(call layout_stage,$(1),route,build/$(1)/layout/cts.odb $(BACKEND_INPUTS))
+$(call layout_stage,$(1),finish,build/$(1)/layout/route.odb $(BACKEND_INPUTS) flow/stream.py $($(1)_GDS_INPUTS))
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.gds &: build/$(1)/layout/finish.odb
+	@test -s build/$(1)/layout/final.gds || { echo "the finish stage wrote no GDS" >&2; exit 1; }
+	cp build/$(1)/layout/final.def build/$(1)/final.def
+	cp build/$(1)/layout/final.v build/$(1)/final.v
+	cp build/$(1)/layout/final.gds build/$(1)/final.gds
+endef
+
+$(eval $(call backend_level,pyu_part))
+$(eval $(call backend_level,pyu_top))
+
+.PHONY: cts-part cts-top route-part route-top final-part final-top
+
+cts-part: build/pyu_part/layout/cts.odb
+cts-top: build/pyu_top/layout/cts.odb
+route-part: build/pyu_part/layout/route.odb
+route-top: build/pyu_top/layout/route.odb
+final-part: build/pyu_part/final.def build/pyu_part/final.v build/pyu_part/final.gds
+final-top: build/pyu_top/final.def build/pyu_top/final.v build/pyu_top/final.gds
+
+# PARTITION VIEWS
+# The top is laid out against views of the finished partition. The prerequisite is added here
+# because flow/flow.mk names its source when it is read.
+ABSTRACT_SOURCE := finish
+$(PART_VIEWS)/abstract.stamp: build/pyu_part/layout/finish.odb
+
+# PICTURES
+build/%/final.png: build/%/final.def flow/picture.tcl flow/settings/%.tcl
+	@test -n "$(DRAW)" || { echo "tools/tools.mk names no DRAW runner for pictures" >&2; exit 1; }
+	LEVEL=$* PLATFORM_DIR=$(LAYOUT_PLATFORM) PART_VIEWS=$(PART_VIEWS) DEF=build/$*/final.def \
+	  PICTURE=$@ $(DRAW) flow/picture.tcl > build/$*/layout/final_picture.log 2>&1 \
+	  || { tail -n 30 build/$*/layout/final_picture.log; exit 1; }
+
+.PHONY: final-pictures
+final-pictures: build/pyu_part/final.png build/pyu_top/final.png
+
+# CONTINUOUS INTEGRATION
+# The partition is taken through routing to its final netlist, which CI_PART_NETLIST names.
+CI_FLOW_TARGETS += final-part
