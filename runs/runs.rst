@@ -58,6 +58,36 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      -
      -
      - 2,295.9
+   * - R04
+     - ``b1d85d4``
+     - ``pyu_part``
+     - routed, GDS
+     - +40.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 3,493.9
+   * - R04
+     - ``b1d85d4``
+     - ``pyu_top``
+     - placement
+     - +48.6
+     - 0
+     - +7.6
+     -
+     -
+     - 2,208.9
+   * - R05
+     - ``b1d85d4``
+     - ``pyu_top``
+     - global route (failed)
+     - -346 (before repair)
+     - -92,000
+     - -5.8
+     - 15 edges
+     -
+     - 2,241.6
 
 Bench and sign-off runs:
 
