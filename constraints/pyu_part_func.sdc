@@ -31,22 +31,25 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Core links meet 330 ps at the top's pins. Between those pins and ours stand the top's port
-# buffer (BUFx4, 42 ps at SS into 2 fF) and 4 um of wire, so 380 ps is taken outside.
+# buffer (BUFx4, 42 ps at SS into 2 fF) and 4 um of wire, so 380 ps is taken outside. Inputs
+# take 60 ps more, because the top counts them from the late arrival of its registers and the
+# partition captures them on its early arrival, 5% apart on a tree of about 800 ps.
 # Spine ports are registered at the top within 200 um. Clock to output (76 ps) and two buffered
-# 100 um segments (95 ps each) give 266 ps, and 300 ps is taken outside in both directions.
+# 100 um segments (95 ps each) give 266 ps, and 300 ps is taken outside, with 30 ps more on
+# inputs for the same reason.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set core_inputs [get_ports core_* -filter "direction == input"]
 set core_outputs [get_ports core_* -filter "direction == output"]
-set_input_delay {*}$outside -max 380 $core_inputs
+set_input_delay {*}$outside -max 440 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 set spine_inputs [get_ports {rst_n fill_* req_ready cfg_* bist_start}]
 set spine_outputs [get_ports {req_valid req_thread* req_slot* req_line* bist_done bist_fail* stat_drop}]
-set_input_delay {*}$outside -max 300 $spine_inputs
+set_input_delay {*}$outside -max 330 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

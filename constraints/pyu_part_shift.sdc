@@ -28,14 +28,14 @@ set outside [at_mean_arrival shift_clk]
 
 set core_inputs [get_ports core_* -filter "direction == input"]
 set core_outputs [get_ports core_* -filter "direction == output"]
-set_input_delay {*}$outside -max 380 $core_inputs
+set_input_delay {*}$outside -max 440 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 set spine_inputs [get_ports {rst_n fill_* req_ready cfg_* bist_start}]
 set spine_outputs [get_ports {req_valid req_thread* req_slot* req_line* bist_done bist_fail* stat_drop}]
-set_input_delay {*}$outside -max 300 $spine_inputs
+set_input_delay {*}$outside -max 330 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

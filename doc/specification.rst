@@ -667,6 +667,11 @@ top is placed).
 * A core link passes the top's port-strip buffer and a few microns of wire.
   A BUFx4 takes 39 to 47 ps into 3 fF at SS, for input slews of 20 to 40 ps,
   so we allow 50 ps.
+* The top counts its input budgets from the late clock arrival of its
+  registers, about 800 ps after its clock pin, while a partition captures on
+  its early arrival, 5% less. Inputs therefore take 60 ps more on core links
+  and 30 ps more on the spine (run R06, where the top's global route missed
+  core_yield_valid by 60 ps at the old budgets).
 * A spine port is registered at the top within about 200 um of the partition
   pin. A DFFHQNx1 takes about 90 ps from clock to output into 3 fF at SS, and
   two buffered 100-um segments take about 95 ps each, which is 280 ps, so we
@@ -682,15 +687,19 @@ top is placed).
      - Derivation
      - Input and output delay
      - Left inside (833 - delay - 25)
-   * - ``core_*``
+   * - ``core_*`` inputs
+     - top pin 330 ps + port-strip buffer and wire 50 ps + clock derate 60 ps
+     - 440 ps
+     - 368 ps
+   * - ``core_*`` outputs
      - top pin 330 ps + port-strip buffer and wire 50 ps
      - 380 ps
      - 428 ps
    * - ``fill_*``, ``req_ready``, ``cfg_tick``, ``cfg_enable``,
        ``bist_start``, ``rst_n``
-     - from top registers one cycle away along the spine
-     - 300 ps
-     - 508 ps
+     - from top registers one cycle away along the spine, + clock derate 30 ps
+     - 330 ps
+     - 478 ps
    * - ``req_valid``, ``req_thread``, ``req_slot``, ``req_line``,
        ``bist_done``, ``bist_fail``, ``stat_drop``
      - to top registers one cycle away along the spine

@@ -157,6 +157,23 @@ proc location {inst} {
   return [list $x $y]
 }
 
+# Along each half, the cells of one clock gate stay together, ordered by the mean position of
+# the group, so that a shift path crosses from one clock branch to another only where a group
+# ends. Ordered by position alone, 700 of the partition's hold buffers sat on scan inputs.
+proc order_half {cells order} {
+  set groups [dict create]
+  foreach cell $cells {
+    lassign [clock_root [lindex $cell 0]] root gates
+    dict lappend groups [lindex $gates 0] $cell
+  }
+  set ranked {}
+  dict for {gate members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap cell $members {lindex $cell 2}]] / [llength $members]}]
+    lappend ranked [list $mean [lsort -real $order -index 2 $members]]
+  }
+  return [concat {*}[lmap group [lsort -real $order -index 0 $ranked] {lindex $group 1}]]
+}
+
 proc order_chains {cells count} {
   set cells [lsort -real -index 1 [lmap inst $cells {list $inst {*}[location $inst]}]]
   set chains {}
@@ -164,8 +181,8 @@ proc order_chains {cells count} {
   for {set k 0} {$k < $count} {incr k} {
     set strip [lrange $cells [expr {$k * $size / $count}] [expr {($k + 1) * $size / $count - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set out [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set back [lsort -real -decreasing -index 2 [lrange $strip $half end]]
+    set out [order_half [lrange $strip 0 [expr {$half - 1}]] -increasing]
+    set back [order_half [lrange $strip $half end] -decreasing]
     lappend chains [lmap cell [concat $out $back] {lindex $cell 0}]
   }
   return $chains

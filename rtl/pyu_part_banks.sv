@@ -74,6 +74,10 @@ module pyu_part_banks
   logic                   access_read_index_q;
   logic [1:0]             access_count_q;
   logic [1:0]             access_count_next;
+  logic [1:0]             access_count_kept;
+  logic [1:0]             access_count_pushed;
+  logic                   access_ready_kept;
+  logic                   access_ready_pushed;
   logic [ACCESS_BITS-1:0] access_q [LS_DEPTH];
   logic                   head_valid;
   logic                   head_write;
@@ -118,7 +122,12 @@ module pyu_part_banks
   assign head_half  = head_addr[0];
   assign head_row   = {head_addr[5 +: ROW_THREAD], head_addr[3], head_addr[2:1]};
 
-  assign access_count_next = access_count_q + 2'(access_push) - 2'(access_pop);
+  // As at the yield link, both counts are formed before the accept is known.
+  assign access_count_kept   = access_count_q - 2'(access_pop);
+  assign access_count_pushed = access_count_kept + 2'd1;
+  assign access_count_next   = access_push ? access_count_pushed : access_count_kept;
+  assign access_ready_kept   = link_open & (access_count_kept != 2'(LS_DEPTH));
+  assign access_ready_pushed = link_open & (access_count_pushed != 2'(LS_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +139,7 @@ module pyu_part_banks
       access_write_index_q <= access_write_index_q ^ access_push;
       access_read_index_q  <= access_read_index_q ^ access_pop;
       access_count_q       <= access_count_next;
-      core_ls_ready        <= link_open & (access_count_next != 2'(LS_DEPTH));
+      core_ls_ready        <= access_push ? access_ready_pushed : access_ready_kept;
     end
   end
 

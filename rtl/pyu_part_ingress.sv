@@ -41,6 +41,10 @@ module pyu_part_ingress
   logic                   bypass_accept;
   logic [COUNT_BITS-1:0]  count_q;
   logic [COUNT_BITS-1:0]  count_next;
+  logic [COUNT_BITS-1:0]  count_kept;
+  logic [COUNT_BITS-1:0]  count_pushed;
+  logic                   ready_kept;
+  logic                   ready_pushed;
   logic [COUNT_BITS-1:0]  push_index;
   logic [ENTRY_BITS-1:0]  entry_in;
   logic [ENTRY_BITS-1:0]  entry_q [YIELD_DEPTH];
@@ -143,7 +147,13 @@ module pyu_part_ingress
   assign taken_fetch = head_free ? head_fetch : '0;
 
   // COUNT AND READY
-  assign count_next = count_q + COUNT_BITS'(push) - COUNT_BITS'(taken);
+  // Both counts are formed before the accept is known, so the valid input passes one
+  // multiplexer on its way to the ready register and not the count's adder.
+  assign count_kept   = count_q - COUNT_BITS'(taken);
+  assign count_pushed = count_kept + COUNT_BITS'(1);
+  assign count_next   = push ? count_pushed : count_kept;
+  assign ready_kept   = link_open & (count_kept != COUNT_BITS'(YIELD_DEPTH));
+  assign ready_pushed = link_open & (count_pushed != COUNT_BITS'(YIELD_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +161,7 @@ module pyu_part_ingress
       core_yield_ready <= 1'b0;
     end else begin
       count_q          <= count_next;
-      core_yield_ready <= link_open & (count_next != COUNT_BITS'(YIELD_DEPTH));
+      core_yield_ready <= push ? ready_pushed : ready_kept;
     end
   end
 

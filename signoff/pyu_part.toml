@@ -23,14 +23,14 @@ sdc = ["constraints/pyu_part_shift.sdc"]
 # Derived from the top's budgets in the specification, section Port budgets.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "core_*"
-input_ns = [0.0, 0.38]
+input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
