@@ -374,14 +374,17 @@ if {$level eq "pyu_part"} {
     -halo_width_x [expr {$channel / 2}] -halo_width_y [lindex $macro_halo 1]
 
   # REGIONS
-  # A column's group holds the registers named for it and then, in a few passes, every cell
-  # whose signal nets reach only that group and ports. The placer keeps all other cells out
+  # A region takes the cells that its patterns name and that no region before it took, and
+  # then, in a few passes, every cell whose signal nets reach only that group and ports. The placer keeps all other cells out
   # of a region, so a register's output inverter left outside would be pushed into the strips.
   proc column_region {name patterns} {
     set block [layout_block]
     set region [odb::dbRegion_create $block $name]
     set group [odb::dbGroup_create $region $name]
     foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
       foreach pattern $patterns {
         if {[string match $pattern [$inst getName]]} {
           $group addInst $inst
@@ -416,6 +419,32 @@ if {$level eq "pyu_part"} {
         set groups [lsort -unique $groups]
         if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
           lappend joins $inst [[layout_block] findGroup [lindex $groups 0]]
+          continue
+        }
+
+        # Logic that feeds only one group, such as a node's input multiplexers, joins it too,
+        # because left outside the regions it was placed in the west column, and the spine then
+        # carried both its inputs and its outputs.
+        set sinks {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer ne $inst} {
+              set peer_group [$peer getGroup]
+              lappend sinks [expr {$peer_group eq "NULL" ? "" : [$peer_group getName]}]
+            }
+          }
+          if {[llength [$net getBTerms]] > 0} {
+            lappend sinks ""
+          }
+        }
+        set sinks [lsort -unique $sinks]
+        if {[llength $sinks] == 1 && [lindex $sinks 0] ne ""} {
+          lappend joins $inst [[layout_block] findGroup [lindex $sinks 0]]
         }
       }
       foreach {inst group} $joins {
@@ -470,8 +499,12 @@ if {$level eq "pyu_part"} {
       set box [list $low [expr {$spine_middle - $band}] $high [expr {$spine_middle + $band}]]
     }
     odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
-    puts [format "Regions: %s holds %d cells in {%s}" $name [llength [[dict get $groups $name] getInsts]] \
-      [join [lmap value $box {format %.2f $value}]]]
+    set group_area 0.0
+    foreach inst [[dict get $groups $name] getInsts] {
+      set group_area [expr {$group_area + [master_area [$inst getMaster]]}]
+    }
+    puts [format "Regions: %s holds %d cells of %.1f um2 in {%s}" $name [llength [[dict get $groups $name] getInsts]] \
+      $group_area [join [lmap value $box {format %.2f $value}]]]
   }
 
   # CORE PINS

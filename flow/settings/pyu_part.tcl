@@ -91,7 +91,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 set clock_tree_options {}
 set setup_margin 10
-set hold_margin 10
+# Flat timing read hold inside the partition equal to the partition alone, so the margin
+# covers only the views and the router.
+set hold_margin 5
 set clock_taps {}
 
 # ROUTING

@@ -29,14 +29,14 @@ set tap_distance 25
 # or a quarter of the spine channel's height (0 the lowest) between two positions counted in
 # partition columns from the west.
 set regions {
-  bus_west {west} {u_bus_west.*}
+  bus_west {west} {u_bus_west.* u_axi_r.* u_axi_ar.*}
   bus_east {east} {u_bus_east.* u_gate_east.*}
-  clock {west above} {u_clkgen.* u_gate_west.*}
   column_0 {spine 0.0 1.0 0} {g_node1*0*.u_node.* g_column*0*.u_column.* g_pair*0*.u_gate.*}
   column_1 {spine 1.0 2.0 0} {g_node1*1*.u_node.* g_column*1*.u_column.* g_pair*1*.u_gate.*}
   column_2 {spine 2.0 3.0 0} {g_node1*2*.u_node.* g_column*2*.u_column.* g_pair*2*.u_gate.*}
   column_3 {spine 3.0 4.0 0} {g_node1*3*.u_node.* g_column*3*.u_column.* g_pair*3*.u_gate.*}
-  root {spine 0.0 0.5 1} {u_node3.* u_gate_spine.*}
+  clock {west above} {u_clkgen.* u_gate_west.*}
+  root {spine 0.0 1.0 2} {u_node3.* u_gate_spine.*}
   node2_0 {spine 0.5 1.5 1} {g_node2*0*.u_node.*}
   fill {spine 1.5 2.5 1} {u_fill.*}
   node2_1 {spine 2.5 3.5 1} {g_node2*1*.u_node.*}
@@ -123,7 +123,20 @@ set clock_max_skew 30
 set clock_tree_options {-distance_between_buffers 50}
 set setup_margin 10
 set hold_margin 10
+set partition_clock_pin clk
+set partition_data_pin core_yield_valid   ;# an input timed against the partition's clock pin
+set partition_clock_buffer BUFx4_ASAP7_75t_R
+set partition_clock_step 10             ;# half the delay of one buffer
+# The clock generator's registers are moved to the phase gates' own clock nets, so that the
+# gating checks compare equal latencies and the generator's own paths stay balanced. The
+# reset register that feeds them goes with them.
 set clock_taps {
+  u_clkgen.count* g_pair\[0\].u_gate.u_icg
+  u_clkgen.scan_en_q* g_pair\[0\].u_gate.u_icg
+  u_clkgen.shift_q* g_pair\[0\].u_gate.u_icg
+  u_clkgen.capture_q* g_pair\[0\].u_gate.u_icg
+  u_clkgen.shift_enable* g_pair\[0\].u_gate.u_icg
+  u_reset.reset_top_n* g_pair\[0\].u_gate.u_icg
   u_clkgen.enable_q*0* g_pair\[0\].u_gate.u_icg
   u_clkgen.enable_q*1* g_pair\[1\].u_gate.u_icg
   u_clkgen.enable_q*2* g_pair\[2\].u_gate.u_icg
@@ -137,9 +150,9 @@ set min_routing_layer M2
 set min_clock_layer M5
 set max_routing_layer M7
 set routing_adjustments {}
-# The top goes on to detailed routing within 30 ps. What remains at that point are the
-# partitions' core_yield_valid inputs, which the partition's own budget decides.
-set route_slack_limit 30
+# The top goes on to detailed routing within 60 ps. What remains there is listed as a miss,
+# mostly paths that count from the late arrival of a clock tree of about 800 ps.
+set route_slack_limit 60
 set route_time_limit 3000
 set max_supply_layer M9
 
