@@ -17,6 +17,10 @@ EQUIV_WALL := 3600
 SIM_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
 SIMULATE = poppy sim --threads $(TOOL_THREADS)
 SIM_REPORT_LINES := -e '^poppy: '
+# Gate-level runs take the cells without their timing blocks, and the scan runs start every
+# SRAM word at zero, because the simulator took 28 minutes with their contents unknown.
+SIM_NETLIST_FLAGS := -nospecify
+SIM_ZERO_START := --x-initial 0
 
 # PLACE AND ROUTE
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
