@@ -1,6 +1,9 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include scripts/checks.mk
+-include scripts/flat.mk
+-include scripts/sim_checks.mk
 
 BUILD := build
 SIGNOFF ?= signoff

@@ -1,0 +1,227 @@
+source flow/common.tcl
+set layout $::env(LAYOUT)
+set limits [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "signoff/$level.limits.toml"}]
+
+set failures 0
+proc result {name ok detail} {
+  puts [format "%-4s %-10s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# SHIFT PEAK
+# The top takes each partition's power from the settings file that the partition's run writes.
+set scan_toggle 0.5                    ;# per shift clock period
+set held_high {rst_n presetn scan_en test_mode}
+set macro_mw [dict create fakeram_256x64 0.2]   ;# mW, idle with its chip enable low
+set shifting_blocks {pyu_part}
+if {[info exists ::env(SHIFT_SETTINGS)]} {
+  foreach file $::env(SHIFT_SETTINGS) {
+    source $file
+  }
+}
+
+# LIMIT AND SUPPLY
+# ir_drop_pct is already the level's share at the peak, so it is compared as it stands.
+set file [open $limits]
+set found [regexp -line {^\s*ir_drop_pct\s*=\s*([\d.]+)} [read $file] -> limit]
+close $file
+if {!$found} {
+  result limit 0 "$limits gives no ir_drop_pct"
+  exit 1
+}
+
+set liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib] 0]
+set file [open $liberty]
+set found [regexp {nom_voltage\s*:\s*([\d.]+)} [read $file 4000] -> supply]
+close $file
+if {!$found} {
+  result supply 0 "$liberty gives no nom_voltage in its header"
+  exit 1
+}
+
+# DESIGN
+# Without an extraction the wires are estimated from placement, and the run is only a trial.
+read_db $layout
+read_sdc $::env(SDC)
+set_wire_estimates
+if {[info exists ::env(SPEF)]} {
+  if {![file readable $::env(SPEF)]} {
+    result parasitics 0 "$::env(SPEF) cannot be read"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+  set trial 0
+} else {
+  estimate_parasitics -placement
+  set trial 1
+}
+
+set shift_clocks [get_clocks -quiet shift_clk*]
+if {[llength $shift_clocks] == 0} {
+  result clocks 0 "$::env(SDC) defines no shift_clk clock"
+  exit 1
+}
+set shift_clock [get_full_name [lindex $shift_clocks 0]]
+
+# ACTIVITY
+set_power_activity -input -activity 0 -duty 0.5
+set_power_activity -input_ports [get_ports -quiet $held_high] -activity 0 -duty 1
+set_power_activity -input_ports [get_ports -quiet scan_in*] -activity $scan_toggle -clock $shift_clock
+
+set scan_cells [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_cells] == 0} {
+  result scan_cells 0 "$layout holds no scan cell"
+  exit 1
+}
+set_power_activity -pins [get_pins -of_objects $scan_cells -filter "direction == output"] \
+  -activity $scan_toggle -duty 0.5 -clock $shift_clock
+
+set_power_activity -pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+  -filter "lib_pin_name == ENA"] -activity 0 -duty 1
+
+# The power engine gives a gate's output the input clock's transitions for the share of time
+# that its enable is high. The top's phase gates pass one clk pulse in four, so their enables
+# are set high a quarter of the time to give the phase clocks of the SDC.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    set share [expr {[get_property [get_clocks clk] period] / [get_property $clock period]}]
+    foreach pin [get_property $clock sources] {
+      set_power_activity -pins [get_pins [get_full_name [get_cells -of_objects $pin]]/ENA] -activity 0 -duty $share
+    }
+  }
+}
+
+# A partition's outputs at the top shift as its scan cells do.
+foreach master $shifting_blocks {
+  set_power_activity -pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] \
+    -filter "direction == output"] -activity $scan_toggle -duty 0.5 -clock $shift_clock
+}
+
+# POWER
+# A macro draws its given power and the switching of the nets that it drives at this level.
+# Fill and taps draw nothing and are left out of the worst drop, as sign-off leaves them out.
+set block [ord::get_db_block]
+set loads [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && ![dict exists $macro_mw $master]} {
+    result power 0 "no shift power is given for the macro $master"
+    exit 1
+  }
+  if {$master ni $fill_cells && ![string match TAPCELL* $master]} {
+    dict set loads [string map {\\ {}} [$inst getName]] 1
+  }
+}
+
+set total 0.0
+foreach inst [sta::network_leaf_instances] {
+  set cell [get_property $inst ref_name]
+  if {[dict exists $macro_mw $cell]} {
+    set watts [expr {[dict get $macro_mw $cell] * 1e-3 + [lindex [sta::instance_power $inst [sta::cmd_scene]] 1]}]
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $watts
+  } else {
+    set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  }
+  set total [expr {$total + $watts}]
+}
+puts [format "INFO shift peak %.3f mW, %d scan cells toggling %.2f a period of %s (%g)" [expr {$total * 1e3}] \
+  [llength $scan_cells] $scan_toggle $shift_clock [get_property [get_clocks $shift_clock] period]]
+
+set out $::env(OUT)
+file mkdir $out
+set file [open $out/shift_power.tcl w]
+puts $file "# Generated by scripts/shift_ir.tcl from $layout."
+puts $file [format "dict set macro_mw %s %.4f" $level [expr {$total * 1e3}]]
+close $file
+
+# FEED POINTS
+# A net with points in SOURCES is fed at them, each a square as wide as the strap under it.
+# Any other net is fed over its block pins.
+set point_pattern {\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]}
+set sources [dict create]
+if {[info exists ::env(SOURCES)]} {
+  if {![file readable $::env(SOURCES)]} {
+    result sources 0 "$::env(SOURCES) cannot be read"
+    exit 1
+  }
+  set file [open $::env(SOURCES)]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line] || $line eq {[power]}} {
+      continue
+    }
+    if {![regexp {^sources\.(VDD|VSS)\s*=\s*\[(.+)\]$} $line -> net points]
+        || [string trim [regsub -all "${point_pattern}\\s*,?" $points ""]] ne ""} {
+      result sources 0 "$::env(SOURCES) has a line that is not read: $line"
+      exit 1
+    }
+    dict set sources $net [regexp -all -inline $point_pattern $points]
+  }
+}
+
+# DROP
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+  set nominal [expr {$net eq "VDD" ? $supply : 0}]
+  set options {}
+  set fed "its block pins"
+  if {[dict exists $sources $net]} {
+    set file [open $out/$net.sources.csv w]
+    foreach {match layer x y} [dict get $sources $net] {
+      set size 0
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && [um [$box xMin]] <= $x && $x <= [um [$box xMax]]
+              && [um [$box yMin]] <= $y && $y <= [um [$box yMax]]} {
+            set size [expr {min([um [$box getDX]], [um [$box getDY]])}]
+          }
+        }
+      }
+      if {$size == 0} {
+        result feed_$net 0 "$layer ($x, $y) of $::env(SOURCES) lies on no wire of $net"
+        exit 1
+      }
+      puts $file "$x, $y, $size, $nominal"
+    }
+    close $file
+    set options [list -vsrc $out/$net.sources.csv]
+    set fed "the sources of $::env(SOURCES) ([expr {[llength [dict get $sources $net]] / 4}])"
+  }
+  analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv {*}$options
+
+  set worst -1
+  set file [open $out/$net.voltage.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set fields [split $line ,]
+    lassign $fields inst pin layer x y volts
+    if {[llength $fields] != 6 || ![string is double -strict $volts]} {
+      result drop_$net 0 "$out/$net.voltage.csv has a line that is not read: $line"
+      exit 1
+    }
+    set drop [expr {abs($volts - $nominal)}]
+    if {[dict exists $loads [string map {\\ {}} $inst]] && $drop > $worst} {
+      lassign [list $drop $inst $x $y] worst where at_x at_y
+    }
+  }
+  close $file
+  if {$worst < 0} {
+    result drop_$net 0 "analyze_power_grid gave no voltage at any cell"
+    continue
+  }
+  set share [expr {100 * $worst / $supply}]
+  result drop_$net [expr {$share <= $limit}] [format "%.3f%% of %s V (%.2f mV at %s, %s %s um), fed at %s, at most %s%%" \
+    $share $supply [expr {$worst * 1e3}] $where $at_x $at_y $fed $limit]
+}
+
+puts "$failures checks failed"
+if {$trial} {
+  puts "TRIAL wires of $layout estimated from placement, so no verdict stands"
+  exit 1
+}
+exit [expr {$failures > 0}]

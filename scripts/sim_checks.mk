@@ -1,0 +1,134 @@
+# SCAN SHIFT AND RESET SIMULATIONS
+# Gate-level runs of the final netlists in the simulator, with the kit's cell models and the
+# SRAM model of tb/models. Each run prints one PASS or FAIL line per chain or output and a
+# summary, and passes only when the simulator exits 0, no line starts with FAIL and the
+# summary reads PASS.
+SIM_CHECKS_DIR := build/checks_sim
+SIM_CELL_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_KIT_MODELS = $(sort $(wildcard $(SIM_CELL_KIT)/asap7sc7p5t_*_RVT_*.v))
+SIM_CELL_MODELS = $(SIM_KIT_MODELS) $(wildcard $(SIM_CHECKS_DIR)/cells/*.v)
+
+PART_GATE_NETLIST ?= build/pyu_part/final.v
+TOP_GATE_NETLIST ?= build/pyu_top/final.v
+PART_CHAINS_REPORT := build/pyu_part/layout/chains.rpt
+TOP_CHAINS_REPORT := build/pyu_top/layout/chains.rpt
+
+SIM_CHECK_SECONDS := 900
+RTL_PART_LIST := tb/gate/reset_part_rtl.f
+RTL_TOP_LIST := tb/gate/reset_top_rtl.f
+
+.PHONY: scan-sim-part scan-sim-top reset-x-part reset-x-top sim-checks-cases top-cts-netlist sim-check-tools
+
+# The checks read the flow's outputs but never name them as prerequisites, so that a check
+# never starts a layout stage. A missing input fails the check.
+define sim_inputs
+	@for file in $(1); do test -s $$file || { echo "FAIL missing input $$file" >&2; exit 1; }; done
+endef
+
+# The netlist runs turn the cells' timing off, and the scan runs start the SRAM model's
+# words and read data at 0, because its unknown read data otherwise reaches the BIST compare
+# flops in the capture. The cells' own state still starts unknown.
+sim-check-tools:
+	@test -n "$(SIM_NETLIST_FLAGS)" || { echo "tools/tools.mk names no SIM_NETLIST_FLAGS" >&2; exit 1; }
+	@test -n "$(SIM_ZERO_START)" || { echo "tools/tools.mk names no SIM_ZERO_START" >&2; exit 1; }
+
+# CELL MODELS
+$(SIM_CHECKS_DIR)/cells/done: tb/gate/cell_models.sh $(SIM_KIT_MODELS)
+	@test -n "$(SIM_KIT_MODELS)" || { echo "no cell models in $(SIM_CELL_KIT)" >&2; exit 1; }
+	rm -rf $(@D)
+	sh tb/gate/cell_models.sh $(SIM_CELL_KIT) $(@D)
+	touch $@
+
+# RUNS
+# A run that ends on the time limit exits 124 and fails.
+# $(1) simulator arguments, $(2) log, $(3) summary word, $(4) name of the run
+define sim_check
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); timeout $(SIM_CHECK_SECONDS) $(SIMULATE) $(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE) |^$(3) ' $(2); \
+	echo "$(4): simulator exit $$status, $$(($$(date +%s) - start)) s"; \
+	if test $$status -eq 0 && ! grep -q '^FAIL' $(2) && grep -q '^$(3) PASS' $(2); then echo "PASS $(4)"; \
+	else tail -n 20 $(2); echo "FAIL $(4) ($(2))"; exit 1; fi
+endef
+
+# CHAIN TABLES
+# A table gives each chain's pin, phase and length from chains.rpt, and whether it inverts,
+# from the netlist. At the top the partitions' chains are taken from the partition's report.
+# The table is written again for every run, because the netlist is chosen on the command line.
+define part_chains
+	@mkdir -p $(dir $(3))
+	$(PYTHON) tb/gate/scan_chains.py --netlist $(1) --top pyu_part --chains $(2) --include $(3) \
+	  --cells $(dir $(3))chains.txt > $(dir $(3))chains.log || { cat $(dir $(3))chains.log; exit 1; }
+endef
+
+define top_chains
+	@mkdir -p $(dir $(3))
+	$(PYTHON) tb/gate/scan_chains.py --netlist $(1) --netlist $(PART_GATE_NETLIST) --top pyu_top --chains $(2) \
+	  --part-chains $(PART_CHAINS_REPORT) --part-count 8 --include $(3) --cells $(dir $(3))chains.txt \
+	  > $(dir $(3))chains.log || { cat $(dir $(3))chains.log; exit 1; }
+endef
+
+# SCAN SHIFT
+scan-sim-part: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
+	$(call sim_inputs,$(PART_GATE_NETLIST) $(PART_CHAINS_REPORT))
+	$(call part_chains,$(PART_GATE_NETLIST),$(PART_CHAINS_REPORT),$(SIM_CHECKS_DIR)/part/chains.svh)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) -f tb/gate/scan_part.f +incdir+$(SIM_CHECKS_DIR)/part \
+	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_part_tb,$(SIM_CHECKS_DIR)/part/scan.log,SCAN,scan shift pyu_part)
+
+scan-sim-top: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
+	$(call sim_inputs,$(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(TOP_CHAINS_REPORT) $(PART_CHAINS_REPORT))
+	$(call top_chains,$(TOP_GATE_NETLIST),$(TOP_CHAINS_REPORT),$(SIM_CHECKS_DIR)/top/chains.svh)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) -f tb/gate/scan_top.f +incdir+$(SIM_CHECKS_DIR)/top \
+	  $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_top_tb,$(SIM_CHECKS_DIR)/top/scan.log,SCAN,scan shift pyu_top)
+
+# RESET FROM AN UNKNOWN STATE
+reset-x-part: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
+	$(call sim_inputs,$(PART_GATE_NETLIST))
+	$(call sim_check,-f $(RTL_PART_LIST) --top reset_part_tb,$(SIM_CHECKS_DIR)/part/reset_rtl.log,RESET,reset pyu_part RTL)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_part_gate.f $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) \
+	  --top reset_part_tb,$(SIM_CHECKS_DIR)/part/reset_gate.log,RESET,reset pyu_part netlist)
+
+reset-x-top: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
+	$(call sim_inputs,$(TOP_GATE_NETLIST) $(PART_GATE_NETLIST))
+	$(call sim_check,-f $(RTL_TOP_LIST) --top reset_top_tb,$(SIM_CHECKS_DIR)/top/reset_rtl.log,RESET,reset pyu_top RTL)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_top_gate.f $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) \
+	  $(SIM_CELL_MODELS) --top reset_top_tb,$(SIM_CHECKS_DIR)/top/reset_gate.log,RESET,reset pyu_top netlist)
+
+# TOP NETLIST BEFORE ROUTING
+# Until the top is routed its benches run on a netlist of the clock tree database, which has
+# the chains stitched, as in make scan-sim-top TOP_GATE_NETLIST=build/checks_sim/top/cts.v
+top-cts-netlist:
+	$(call sim_inputs,build/pyu_top/layout/cts.odb)
+	@mkdir -p $(SIM_CHECKS_DIR)/top
+	SOURCE_DB=build/pyu_top/layout/cts.odb GATE_NETLIST=$(SIM_CHECKS_DIR)/top/cts.v $(PNR) tb/gate/write_netlist.tcl \
+	  > $(SIM_CHECKS_DIR)/top/cts_netlist.log 2>&1 || { tail -n 20 $(SIM_CHECKS_DIR)/top/cts_netlist.log; exit 1; }
+
+# BAD INPUTS
+# Each must fail its check on the rule that it breaks, and on nothing else.
+# $(1) name, $(2) simulator arguments, $(3) log, $(4) lines expected, as one pattern each
+define sim_case
+	@echo "bad input $(1)"
+	@mkdir -p $(dir $(3))
+	@if timeout $(SIM_CHECK_SECONDS) $(SIMULATE) $(2) > $(3) 2>&1; then echo "the check passed a bad input ($(3))" >&2; exit 1; fi
+	@for pattern in $(4); do grep -E "$$pattern" $(3) || { echo "no line '$$pattern' in $(3)" >&2; exit 1; }; done
+endef
+
+SIM_CASES_DIR := $(SIM_CHECKS_DIR)/cases
+
+sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
+	$(call sim_inputs,$(PART_GATE_NETLIST) $(PART_CHAINS_REPORT))
+	@mkdir -p $(SIM_CASES_DIR)
+	$(PYTHON) tests/cases/scan_skip_cell.py $(PART_GATE_NETLIST) pyu_part $(SIM_CASES_DIR)/pyu_part_skip.v
+	$(call part_chains,$(SIM_CASES_DIR)/pyu_part_skip.v,$(PART_CHAINS_REPORT),$(SIM_CASES_DIR)/chains.svh)
+	$(call sim_case,scan_skip_cell.py (one cell of chain 2 left out of the chain),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
+	  -f tb/gate/scan_part.f +incdir+$(SIM_CASES_DIR) $(SIM_CASES_DIR)/pyu_part_skip.v $(SIM_CELL_MODELS) --top scan_part_tb,$(SIM_CASES_DIR)/scan_skip.log,\
+	  '^FAIL chain 2 .*: length [0-9]+. expected [0-9]+$$' '^SCAN FAIL: 1 failures over 6 chains$$')
+	$(call sim_case,+force_x=core_resume_valid on the partition netlist,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_part_gate.f \
+	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top reset_part_tb +force_x=core_resume_valid,$(SIM_CASES_DIR)/reset_part_force.log,\
+	  '^FAIL core_resume_valid: x in cycle 5. after 4 reset cycles$$' '^RESET FAIL: 1 of 8 ')
+	$(call sim_case,+reset_cycles=0 on the partition netlist (no reset),$(SIM_NETLIST_FLAGS) -f tb/gate/reset_part_gate.f \
+	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top reset_part_tb +reset_cycles=0,$(SIM_CASES_DIR)/reset_part_none.log,\
+	  '^FAIL core_resume_valid: x in cycle 1. after 0 reset cycles$$' '^RESET FAIL: ')
+	$(call sim_case,+force_x=m_axi_rready on the top RTL,-f $(RTL_TOP_LIST) --top reset_top_tb +force_x=m_axi_rready,\
+	  $(SIM_CASES_DIR)/reset_top_force.log,'^FAIL m_axi_rready: unknown in clk cycles [0-9]+ to [0-9]+$$' '^RESET FAIL: 1 of 37 ')
+	@echo "sim-checks-cases: 4 bad inputs failed as expected"

@@ -1,0 +1,2 @@
+tb/models/fakeram_256x64.sv
+tb/gate/reset_part_tb.sv
