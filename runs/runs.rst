@@ -88,6 +88,26 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 15 edges
      -
      - 2,241.6
+   * - R06
+     - ``e8b4d75``
+     - ``pyu_part``
+     - routed, GDS
+     - +40.5
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 3,397.0
+   * - R06
+     - ``e8b4d75``
+     - ``pyu_top``
+     - global route
+     - -41.8
+     -
+     - +1.3 (FF)
+     - 1 track
+     -
+     - 2,945.5
 
 Bench and sign-off runs:
 
@@ -107,3 +127,11 @@ Bench and sign-off runs:
      - ``aef2ac6``
      - ``signoff run --only lock,design,bench,mutants`` on ``pyu_part``
      - 30 of 30 and 20 of 20 mutants caught; see ``b02_mutants.rst``
+   * - C01
+     - ``22adb60``
+     - project's own layout checks, partition of R06 and top clock tree database
+     - see ``doc/signoff_checks.rst`` and ``r06_spine_mouth_and_partition.rst``
+   * - S01
+     - ``22adb60``
+     - scan shift and four-state reset simulations
+     - all chains pass on the partition's final netlist and the top's clock tree netlist
