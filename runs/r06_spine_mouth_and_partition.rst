@@ -75,4 +75,9 @@ the clock generator's taps and the bus stages moved the worst path between
 -41 and -112 ps from run to run, always on paths that count from the late
 arrival of the top's tree. The top's registers are balanced to the partitions'
 insertion delay of 314 ps and so sit about 800 ps after clk. That tree needs a
-designed trunk, and detailed routing of the top has not run.
+designed trunk.
+
+Run R07 took the top on ``e8b4d75`` through detailed routing with the slack
+limit for routing at 60 ps. It routed with 0 router violations and wrote its
+GDS. After extraction the flow reads setup -65.1 ps (TNS -792 ps) at SS and
+hold -21.7 ps. Sign-off has not run on it.

@@ -108,6 +108,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 1 track
      -
      - 2,945.5
+   * - R07
+     - ``e8b4d75``
+     - ``pyu_top``
+     - routed, GDS
+     - -65.1
+     - -792
+     - -21.7 (SS)
+     - 0
+     - 0
+     - 2,945.5
 
 Bench and sign-off runs:
 
