@@ -422,7 +422,7 @@ proc scan_sinks {net} {
         lappend sinks [list block $inst]
       } elseif {$pin eq "SI"} {
         lappend sinks [list cell $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend nets [$out getNet]
