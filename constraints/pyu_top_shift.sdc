@@ -93,11 +93,14 @@ set_input_delay {*}$outside(0) -max 1300 [get_ports scan_en]
 set_input_delay {*}$outside(0) -min 0 [get_ports scan_en]
 
 # The generator samples scan_en on every clk edge but reads its copy only at the wrap of the phase
-# counter, two clk periods after the shift frame's phase 0 edge that the pin is timed from. Earlier
-# samples are overwritten before that, so setup is checked at the second clk edge and hold at the
-# launch edge. The formal check of the generator (make formal) proves both facts.
-set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to [get_pins {u_clkgen.scan_en_q*/D}]
-set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_pins {u_clkgen.scan_en_q*/D}]
+# counter, and its shift enable reads the pin only at the edge that ends count 2. Both are two clk
+# periods after the shift frame's phase 0 edge that the pin is timed from, and other samples are
+# overwritten or ignored, so setup is checked at the second clk edge and hold at the launch edge.
+# The formal check of the generator (make formal) proves that the gate enables and the shift enable
+# depend on that one sample only.
+set scan_en_readers [get_pins {u_clkgen.scan_en_q*/D u_clkgen.shift_enable*/D}]
+set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to $scan_en_readers
+set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to $scan_en_readers
 set_output_delay {*}$outside(0) -max 1300 [get_ports scan_phase]
 set_output_delay {*}$outside(0) -min 0 [get_ports scan_phase]
 

@@ -317,7 +317,8 @@ after that pulse, and earlier samples are overwritten before they are used,
 which is the reason that the constraints give the path from the pin two clk
 cycles. The project's formal check of the generator compares two generators
 whose ``scan_en`` agrees only at that edge and requires the same gate
-enables.
+enables and the same scan enable. The registered scan enable below reads the
+pin at that same edge, so the two-cycle path covers it too.
 
 The scan enable that reaches every scan flop, functional clock gate and SRAM
 wrapper (the partitions' ``scan_en`` ports included) is a registered copy in

@@ -14,6 +14,8 @@ module clkgen_wrap_read (
 
   logic [3:0] enable_a;
   logic [3:0] enable_b;
+  logic       shift_a;
+  logic       shift_b;
   logic [1:0] count;
   logic       reset_seen = 1'b0;
 
@@ -22,7 +24,8 @@ module clkgen_wrap_read (
     .rst_n       (rst_n),
     .test_mode   (1'b1),
     .scan_en     (scan_en_a),
-    .phase_enable(enable_a)
+    .phase_enable(enable_a),
+    .scan_shift  (shift_a)
   );
 
   pyu_top_clkgen u_b (
@@ -30,7 +33,8 @@ module clkgen_wrap_read (
     .rst_n       (rst_n),
     .test_mode   (1'b1),
     .scan_en     (scan_en_b),
-    .phase_enable(enable_b)
+    .phase_enable(enable_b),
+    .scan_shift  (shift_b)
   );
 
   // PHASE COUNTER COPY
@@ -56,6 +60,7 @@ module clkgen_wrap_read (
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       assert (enable_a == enable_b);
+      assert (shift_a == shift_b);
       assert (u_a.count == count && u_b.count == count);
       assert (u_a.shift_q == u_b.shift_q && u_a.capture_q == u_b.capture_q);
       if (enable_a == 4'b0001 || enable_a == 4'b0010 || enable_a == 4'b0100 || enable_a == 4'b1000) begin
