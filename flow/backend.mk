@@ -1,8 +1,8 @@
-# CLOCK TREE, ROUTING AND FINISH
+# CLOCK TREE, ROUTING, ECO AND FINISH
 # Each stage reads the database of the stage before, as in flow/flow.mk. The finish stage
 # writes the level's final database, DEF, netlist and GDS beside its synthesis netlist.
 BACKEND_INPUTS := flow/backend.tcl $(LAYOUT_HOOKS)
-export LAYOUT_HOOKS
+export LAYOUT_HOOKS ECO_HOOK
 
 pyu_part_GDS_INPUTS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 pyu_top_GDS_INPUTS := $(pyu_part_GDS_INPUTS) build/pyu_part/final.gds
@@ -10,7 +10,8 @@ pyu_top_GDS_INPUTS := $(pyu_part_GDS_INPUTS) build/pyu_part/final.gds
 define backend_level
 $(call layout_stage,$(1),cts,build/$(1)/layout/place.odb $(BACKEND_INPUTS))
 $(call layout_stage,$(1),route,build/$(1)/layout/cts.odb $(BACKEND_INPUTS))
-$(call layout_stage,$(1),finish,build/$(1)/layout/route.odb $(BACKEND_INPUTS) flow/stream.py $($(1)_GDS_INPUTS))
+$(call layout_stage,$(1),eco,build/$(1)/layout/route.odb $(BACKEND_INPUTS) $(ECO_HOOK))
+$(call layout_stage,$(1),finish,build/$(1)/layout/eco.odb $(BACKEND_INPUTS) flow/stream.py $($(1)_GDS_INPUTS))
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.gds &: build/$(1)/layout/finish.odb
 	@test -s build/$(1)/layout/final.gds || { echo "the finish stage wrote no GDS" >&2; exit 1; }
@@ -22,12 +23,14 @@ endef
 $(eval $(call backend_level,pyu_part))
 $(eval $(call backend_level,pyu_top))
 
-.PHONY: cts-part cts-top route-part route-top final-part final-top
+.PHONY: cts-part cts-top route-part route-top eco-part eco-top final-part final-top
 
 cts-part: build/pyu_part/layout/cts.odb
 cts-top: build/pyu_top/layout/cts.odb
 route-part: build/pyu_part/layout/route.odb
 route-top: build/pyu_top/layout/route.odb
+eco-part: build/pyu_part/layout/eco.odb
+eco-top: build/pyu_top/layout/eco.odb
 final-part: build/pyu_part/final.def build/pyu_part/final.v build/pyu_part/final.gds
 final-top: build/pyu_top/final.def build/pyu_top/final.v build/pyu_top/final.gds
 

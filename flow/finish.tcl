@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set ::sdc_test_pins_free 1
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 load_fast_corner
 release_static_inputs
 set block [layout_block]

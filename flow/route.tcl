@@ -25,23 +25,8 @@ puts [format "Global route: setup %.1f ps at SS, hold %.1f ps at FF before repai
 # short branches did not, so the partitions' registers were clocked ahead of the top's. Each
 # partition's clock pin is delayed until its arrival plus that insertion delay meets the mean
 # arrival of the top's registers, which the port budgets also count from.
-proc capture_latency {pin} {
-  with_output_to_variable text {report_checks -to $pin -path_delay max -scenes SS -digits 3}
-  set latencies [regexp -all -inline {([-0-9.]+) +[-0-9.]+ +clock network delay} $text]
-  if {[llength $latencies] < 4} {
-    error "no clock latency in the path to [get_full_name $pin]"
-  }
-  return [lindex $latencies end]
-}
-
 if {[info exists partition_master]} {
-  set file [open [lindex [dict get $macro_libs SS] 0]]
-  set view [read $file]
-  close $file
-  set start [string first max_clock_tree_path $view]
-  if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $view $start end] -> insertion]} {
-    error "the partition's slow view gives no clock insertion delay"
-  }
+  set insertion [partition_insertion]
   set reference [[lindex [at_mean_arrival clk] 3] instance]
   set reference_pin [get_pins -of_objects $reference -filter "lib_pin_name == D"]
   set target [expr {[capture_latency $reference_pin] - $insertion}]

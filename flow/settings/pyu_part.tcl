@@ -107,6 +107,12 @@ set route_slack_limit 20
 set route_time_limit 2400
 set max_supply_layer M6
 
+# ECO
+# The routed database is repaired on its extracted wires, with a small margin because the
+# sign-off's extraction read within a few ps of the flow's.
+set eco_setup_margin 5
+set eco_hold_margin 5
+
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set macro_gds {}

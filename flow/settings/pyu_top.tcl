@@ -150,11 +150,18 @@ set min_routing_layer M2
 set min_clock_layer M5
 set max_routing_layer M7
 set routing_adjustments {}
-# The top goes on to detailed routing within 60 ps. What remains there is listed as a miss,
-# mostly paths that count from the late arrival of a clock tree of about 800 ps.
+# The top goes on to detailed routing within 60 ps, and the ECO stage repairs the rest on the
+# extracted wires. The misses are paths that count from the late arrival of a clock tree of
+# about 800 ps.
 set route_slack_limit 60
 set route_time_limit 3000
 set max_supply_layer M9
+
+# ECO
+# The routed database is repaired on its extracted wires, with a small margin because the
+# sign-off's extraction read within a few ps of the flow's.
+set eco_setup_margin 5
+set eco_hold_margin 10
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
