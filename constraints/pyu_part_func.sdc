@@ -55,12 +55,12 @@ set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Scan pins carry no data in this mode. They stand on the spine edge and keep the spine ports'
-# 300 ps so that their paths stay timed, and shift mode holds them to 1.3 ns.
+# budgets so that their paths stay timed, and shift mode holds them to 1.3 ns.
 set scan_inputs [get_ports scan_in*]
 if {$test_pins_free} {
   set scan_inputs [get_ports {scan_en scan_in*}]
 }
-set_input_delay {*}$outside -max 300 $scan_inputs
+set_input_delay {*}$outside -max 330 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
