@@ -123,14 +123,6 @@ set clock_max_skew 30
 set clock_tree_options {-distance_between_buffers 50}
 set setup_margin 10
 set hold_margin 10
-# CLOCK TRUNK
-# A chain of large buffers along the spine, one where the phase gates stand, and delay at the
-# inputs of the gates whose trees are shorter than the partitions' pins plus their insertion.
-set clock_trunk_buffer BUFx16f_ASAP7_75t_R
-set clock_trunk_merge 20.0                ;# gates closer than this share a buffer
-set clock_balance_buffer BUFx4_ASAP7_75t_R
-set clock_balance_step 10
-set clock_balance_limit 20
 set partition_clock_pin clk
 set partition_data_pin core_yield_valid   ;# an input timed against the partition's clock pin
 set partition_clock_buffer BUFx4_ASAP7_75t_R
