@@ -65,7 +65,7 @@ proc plain_repair {} {
   }
   puts "ECO: $changed nets to route again"
   global_route -end_incremental -congestion_report_file $::layout_dir/congestion_eco.rpt
-  detailed_route -output_drc $::layout_dir/eco_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $::layout_dir/eco_drc.rpt -bottom_routing_layer $::min_routing_layer \
     -top_routing_layer $::max_routing_layer -droute_time_limit $::route_time_limit -verbose 1
   connect_supplies
 }

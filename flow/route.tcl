@@ -80,7 +80,7 @@ if {$setup_worst < -$route_slack_limit || $hold_worst < -$route_slack_limit} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $layout_dir/route_drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $layout_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
 connect_supplies
 
