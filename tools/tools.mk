@@ -30,5 +30,7 @@ PNR_RECORD = laypnr --run-record $(1) -no_init -no_splash -exit -threads $(TOOL_
 # LAYOUT HOOKS
 # Router settings that OpenROAD's commands do not reach, sourced by the clock tree stage.
 LAYOUT_HOOKS := tools/hooks/layout.tcl
+# Mending of the markers that detailed routing leaves, sourced by the route stage.
+ROUTE_HOOK := tools/hooks/route.tcl
 # The ECO stage's repair of routed timing, with routing and extraction after each round.
 ECO_HOOK := tools/hooks/eco.tcl
