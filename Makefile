@@ -193,6 +193,21 @@ CI_STEPS := ci-signoff formal synth-part synth-top $(CI_FLOW_TARGETS) $(CI_EARLY
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# SIGN-OFF
+# Every level to GDS, the sign-off command at each level, then the project's own checks. Each
+# step runs even when one before it failed, and the target fails if any did.
+OWN_CHECKS := check-cells-part check-cells-top shift-ir-part shift-ir-top flat-timing \
+  scan-sim-part scan-sim-top reset-x-part reset-x-top
+
+.PHONY: signoff
+signoff: final-part final-top views
+	@failed=""; \
+	$(SIGNOFF) run signoff/pyu_part.toml || failed="$$failed pyu_part"; \
+	$(SIGNOFF) run signoff/pyu_top.toml || failed="$$failed pyu_top"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }; \
+	echo "signoff: both levels and $(words $(OWN_CHECKS)) own checks passed"
+
 # CLEAN
 clean:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD)/views $(BUILD)/formal

@@ -2,14 +2,14 @@
 # Each stage reads the database of the stage before, as in flow/flow.mk. The finish stage
 # writes the level's final database, DEF, netlist and GDS beside its synthesis netlist.
 BACKEND_INPUTS := flow/backend.tcl $(LAYOUT_HOOKS)
-export LAYOUT_HOOKS ECO_HOOK
+export LAYOUT_HOOKS ECO_HOOK ROUTE_HOOK
 
 pyu_part_GDS_INPUTS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 pyu_top_GDS_INPUTS := $(pyu_part_GDS_INPUTS) build/pyu_part/final.gds
 
 define backend_level
 $(call layout_stage,$(1),cts,build/$(1)/layout/place.odb $(BACKEND_INPUTS))
-$(call layout_stage,$(1),route,build/$(1)/layout/cts.odb $(BACKEND_INPUTS))
+$(call layout_stage,$(1),route,build/$(1)/layout/cts.odb $(BACKEND_INPUTS) $(ROUTE_HOOK))
 $(call layout_stage,$(1),eco,build/$(1)/layout/route.odb $(BACKEND_INPUTS) $(ECO_HOOK))
 $(call layout_stage,$(1),finish,build/$(1)/layout/eco.odb $(BACKEND_INPUTS) flow/stream.py $($(1)_GDS_INPUTS))
 
@@ -51,5 +51,41 @@ build/%/final.png: build/%/final.def flow/picture.tcl flow/settings/%.tcl
 final-pictures: build/pyu_part/final.png build/pyu_top/final.png
 
 # CONTINUOUS INTEGRATION
-# The partition is taken through routing to its final netlist, which CI_PART_NETLIST names.
-CI_FLOW_TARGETS += final-part
+# Both levels are taken through routing and the ECO to their final netlists, which the
+# equivalence step proves, and their final slack is held to the pending list.
+CI_FLOW_TARGETS += final-part final-top check-slack-cases check-slack-part check-slack-top
+CI_TOP_NETLIST := build/pyu_top/final.v
+
+# FINAL SLACK
+# The finish stage's report must show no negative slack at either corner unless signoff/pending
+# lists the level's slack. A report without its eight slack lines fails.
+SLACK_PENDING ?= signoff/pending
+
+define check_slack
+	@report=$(2); test -s $$report || { echo "FAIL $(1): no stage report $$report"; exit 1; }; \
+	lines=$$(grep -c -E '^(setup|hold)_(wns|tns)_ps_(SS|FF) -?[0-9.]+$$' $$report); \
+	test "$$lines" -eq 8 || { echo "FAIL $(1): $$lines of 8 slack lines read in $$report"; exit 1; }; \
+	misses=$$(awk '$$1 ~ /_wns_ps_/ && $$2 < 0 {printf "%s %s ps ", $$1, $$2}' $$report); \
+	if [ -n "$$misses" ] && ! grep -q '^$(1):slack ' $(SLACK_PENDING); then \
+	  echo "FAIL $(1): $$misses not listed in $(SLACK_PENDING)"; exit 1; fi; \
+	echo "PASS $(1): $${misses:-no negative slack} in $$report"
+endef
+
+.PHONY: check-slack-part check-slack-top check-slack-cases
+
+check-slack-part: build/pyu_part/final.def
+	$(call check_slack,pyu_part,build/pyu_part/layout/finish.rpt)
+
+check-slack-top: build/pyu_top/final.def
+	$(call check_slack,pyu_top,build/pyu_top/layout/finish.rpt)
+
+# A report with a negative setup slack at a level that the pending list does not name must fail.
+check-slack-cases:
+	@if $(MAKE) --no-print-directory check-slack-bad > build/slack_case.log 2>&1; then \
+	  echo "the slack check passed a bad input" >&2; exit 1; fi
+	@grep -q '^FAIL pyu_case: setup_wns_ps_SS -12.5 ps' build/slack_case.log || { cat build/slack_case.log; exit 1; }
+	@echo "bad input tests/cases/finish_negative.rpt: FAIL as expected"
+
+.PHONY: check-slack-bad
+check-slack-bad:
+	$(call check_slack,pyu_case,tests/cases/finish_negative.rpt)

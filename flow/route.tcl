@@ -92,6 +92,15 @@ set file [open $layout_dir/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "Router violations: $violations"
+
+# Markers that the router left are mended by the tools' hook where they have one, which
+# reports the count that remains.
+if {$violations > 0 && [info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+  set violations $::route_violations
+  puts "Router violations after mending: $violations"
+  save_stage route
+}
 if {$violations > 0} {
   error "$violations router violations are left, see route_drc.rpt"
 }

@@ -127,16 +127,16 @@ set partition_clock_pin clk
 set partition_data_pin core_yield_valid   ;# an input timed against the partition's clock pin
 set partition_clock_buffer BUFx4_ASAP7_75t_R
 set partition_clock_step 10             ;# half the delay of one buffer
-# The clock generator's registers are moved to the phase gates' own clock nets, so that the
-# gating checks compare equal latencies and the generator's own paths stay balanced. The
-# reset register that feeds them goes with them.
+# The clock generator's registers that only feed the gate enables are moved to the phase gates'
+# own clock nets, so that the gating checks compare equal latencies. The shift enable and the
+# top's reset stay on the register tree, because they reach every scan flop and the whole top,
+# and from a gate's input they were clocked 400 ps early, which took 17 hold buffers on each
+# path and then missed setup by 90 ps at global route.
 set clock_taps {
   u_clkgen.count* g_pair\[0\].u_gate.u_icg
   u_clkgen.scan_en_q* g_pair\[0\].u_gate.u_icg
   u_clkgen.shift_q* g_pair\[0\].u_gate.u_icg
   u_clkgen.capture_q* g_pair\[0\].u_gate.u_icg
-  u_clkgen.shift_enable* g_pair\[0\].u_gate.u_icg
-  u_reset.reset_top_n* g_pair\[0\].u_gate.u_icg
   u_clkgen.enable_q*0* g_pair\[0\].u_gate.u_icg
   u_clkgen.enable_q*1* g_pair\[1\].u_gate.u_icg
   u_clkgen.enable_q*2* g_pair\[2\].u_gate.u_icg
