@@ -1137,8 +1137,9 @@ cycle b, and ``presetn`` from pclk cycle a to cycle b.
    * - Register block at reset values (``apb_pready`` low)
      - pclk cycles a+3 to b+3
 
-``rst_n`` must be low for at least four clk cycles. Every transfer that would
-complete at an edge at which the logic behind the port is reset is refused:
+``rst_n`` must be low for at least four clk cycles, and ``presetn`` for at
+least four pclk cycles. Every transfer that would complete at an edge at
+which the logic behind the port is reset is refused:
 ``m_axi_rready`` is low in exactly those cycles, and the readies of the
 partitions, ``req_ready`` inside and ``apb_pready`` are low in every cycle at
 reset values. Three cases remain, because these outputs are registers.
@@ -1151,6 +1152,15 @@ reset values. Three cases remain, because these outputs are registers.
   entered reset with ``rst_n``. The memory side must ignore AR in cycles
   a to a+4 and must drop every read that it has not completed, as the
   testbench's memory model does.
+
+Power-up
+~~~~~~~~
+
+Both resets must be low from power-up, and they can end in either order.
+While ``presetn`` is low at the port the clk side ignores the register
+block, so when ``rst_n`` ends first, ``cfg_enable`` stays low and no command
+reaches the partitions until the register block has left reset and sent its
+reset settings.
 
 rst_n alone
 ~~~~~~~~~~~
@@ -1171,11 +1181,17 @@ presetn alone
 
 The register block is cleared. CTRL and TICK read 0, and the register block
 sends these values to the clk side after the reset, so ``cfg_enable`` falls
-and the ticks stop within 16 pclk cycles. Nothing else on clk is reset:
-parked threads stay parked (their timeouts stop counting without ticks),
-fills, requests and resumes go on, and a running BIST finishes. For up to 12
-pclk cycles after the reset, STATUS[8:0], BIST_FAIL and DROPS may read 0 and
-STATUS[9] may read 1, before the first refresh.
+and the ticks stop within 16 pclk cycles. The clk side stops taking
+settings and commands within three clk cycles after ``presetn`` falls at the
+port, and takes them again within three clk cycles after it rises. The clk
+copies of the settings keep their values until the reset values arrive, and
+a command that the clk side has not yet acknowledged is lost with the
+register block's state. Nothing
+else on clk is reset: parked threads stay parked (their timeouts stop
+counting without ticks), fills, requests and resumes go on, and a running
+BIST finishes. For up to 12 pclk cycles after the reset, STATUS[8:0],
+BIST_FAIL and DROPS may read 0 and STATUS[9] may read 1, before the first
+refresh.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -394,10 +394,14 @@ the netlist of a level from an unknown state, with every input idle and known
 and ``test_mode`` low, and read each control output at every falling ``clk``
 edge (``pclk`` for the APB outputs). The reset is presented low for 4 cycles
 of its clock, the least that *Davao-PYU ports and registers*, section Resets,
-allows for ``rst_n``. At the top both resets are low from the start, and
-``rst_n`` is released 4 cycles after the register block holds its reset values
-(pclk cycle 3), because the clk side samples the register block's request
-through its synchronizers.
+allows. At the top both resets are low from the start, and the RTL and the
+netlist each run three times, with ``rst_n`` released at three points:
+
+* ``rst_n`` 4 cycles after the register block holds its reset values (pclk
+  cycle 3), which is still before ``presetn`` rises
+* ``rst_n`` after its own 4 cycles, before ``presetn`` has reached the
+  register block (``+clk_first``)
+* ``rst_n`` 4 cycles after ``presetn`` has risen (``+preset_first``)
 
 .. list-table::
    :header-rows: 1
@@ -503,5 +507,7 @@ What these runs do not show:
   in clk cycles 11 to 97, because the settings handshake loads the register
   block's unknown request into the clk copy of the enable until ``presetn``
   has reached it. The RTL passes the same run, since its ``if`` on an unknown
-  load keeps the old value. The specification gives no order for the two
-  resets at power-up, so this stays open.
+  load keeps the old value. The clk side has since been made to ignore the
+  register block while ``presetn`` is low (*Davao-PYU specification*,
+  section Top level), and ``reset-x-top`` runs this order and
+  ``+preset_first`` too. No run record holds their results yet.

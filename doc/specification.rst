@@ -189,7 +189,11 @@ Top level
   synchronized ``rst_n`` passes two more registers to the top's clk logic
   and, along the spine, to every partition's ``rst_n``, so all of them take
   the reset at the same edge. ``rst_n`` is also the AXI4 port's ARESETn, so
-  the memory side discards outstanding reads with it.
+  the memory side discards outstanding reads with it. A third synchronizer
+  brings ``presetn`` to clk, and while that copy is low the clk side takes no
+  settings or commands from the register block, whose flops are unknown at
+  power-up until its own reset has reached them. The two resets can
+  therefore end in either order at power-up.
 
 The memory port carries one 128-bit beat per cycle, sustained, which the top
 bench's sustained workload measures as ``FIGURE fill_beats_per_kcycle``

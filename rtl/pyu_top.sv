@@ -255,6 +255,7 @@ module pyu_top
   logic                  reset_top_n;
   logic                  reset_gates_n;
   logic                  preset_n;
+  logic                  preset_clk_n;
   logic [7:0]            part_rst_n;
 
   // READ PATH
@@ -321,7 +322,8 @@ module pyu_top
     .reset_west_n (reset_west_n),
     .reset_top_n  (reset_top_n),
     .reset_gates_n(reset_gates_n),
-    .preset_n     (preset_n)
+    .preset_n     (preset_n),
+    .preset_clk_n (preset_clk_n)
   );
 
   // SHIFT CLOCK GENERATOR
@@ -504,6 +506,7 @@ module pyu_top
     .status_data    (status_data),
     .clk            (clk_west),
     .rst_n          (reset_top_n),
+    .preset_clk_n   (preset_clk_n),
     .cfg_enable     (cfg_enable),
     .cfg_period     (cfg_period),
     .bist_start     (bist_start),

@@ -14,6 +14,7 @@ module pyu_top_cdc (
   output logic [55:0] status_data,     // {bist_done, bist_fail, drops}
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        preset_clk_n,    // presetn synchronized to clk
   output logic        cfg_enable,
   output logic [15:0] cfg_period,
   output logic        bist_start,
@@ -24,18 +25,22 @@ module pyu_top_cdc (
   logic        settings_ready;
 
   // SETTINGS TO CLK
+  // The clk side takes settings and commands only while presetn is high. Otherwise
+  // rst_n released before presetn lets it take a request from a register block that
+  // has not been reset yet.
   pyu_top_cdc_handshake #(.WIDTH(17)) u_settings (
-    .src_clk  (pclk),
-    .src_rst_n(preset_n),
-    .src_send (settings_send),
-    .src_data (settings_data),
-    .src_start(settings_start),
-    .src_idle (settings_idle),
-    .dst_clk  (clk),
-    .dst_rst_n(rst_n),
-    .dst_clear(1'b0),
-    .dst_load (settings_load),
-    .dst_data ({cfg_enable, cfg_period})
+    .src_clk   (pclk),
+    .src_rst_n (preset_n),
+    .src_send  (settings_send),
+    .src_data  (settings_data),
+    .src_start (settings_start),
+    .src_idle  (settings_idle),
+    .dst_clk   (clk),
+    .dst_rst_n (rst_n),
+    .dst_listen(preset_clk_n),
+    .dst_clear (1'b0),
+    .dst_load  (settings_load),
+    .dst_data  ({cfg_enable, cfg_period})
   );
 
   // CLK READY
@@ -59,32 +64,34 @@ module pyu_top_cdc (
 
   // BIST COMMAND
   pyu_top_cdc_command u_command (
-    .pclk      (pclk),
-    .preset_n  (preset_n),
-    .start     (command_start),
-    .refused   (command_refused),
-    .done      (command_done),
-    .fail      (command_fail),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .bist_start(bist_start)
+    .pclk        (pclk),
+    .preset_n    (preset_n),
+    .start       (command_start),
+    .refused     (command_refused),
+    .done        (command_done),
+    .fail        (command_fail),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .preset_clk_n(preset_clk_n),
+    .bist_start  (bist_start)
   );
 
   // STATUS TO PCLK
   // The pclk copy is cleared while the clk domain is not ready. A clk reset that pclk
   // does not see leaves the old copy until the next snapshot, a few pclk cycles later.
   pyu_top_cdc_handshake #(.WIDTH(56)) u_status (
-    .src_clk  (clk),
-    .src_rst_n(rst_n),
-    .src_send (1'b1),
-    .src_data (status_snapshot),
-    .src_start(),
-    .src_idle (),
-    .dst_clk  (pclk),
-    .dst_rst_n(preset_n),
-    .dst_clear(!clk_ready),
-    .dst_load (),
-    .dst_data (status_data)
+    .src_clk   (clk),
+    .src_rst_n (rst_n),
+    .src_send  (1'b1),
+    .src_data  (status_snapshot),
+    .src_start (),
+    .src_idle  (),
+    .dst_clk   (pclk),
+    .dst_rst_n (preset_n),
+    .dst_listen(1'b1),
+    .dst_clear (!clk_ready),
+    .dst_load  (),
+    .dst_data  (status_data)
   );
 
 endmodule

@@ -8,12 +8,14 @@ module pyu_top_cdc_command (
   output logic fail,
   input  logic clk,
   input  logic rst_n,
+  input  logic preset_clk_n,
   output logic bist_start
 );
 
   logic       pending;
   logic       request;
   logic       request_sync;
+  logic       request_seen;
   logic       acknowledge;
   logic       refuse;
   logic [1:0] answer_sync;
@@ -54,7 +56,8 @@ module pyu_top_cdc_command (
   // refuse is set by reset and clears only once the request is seen low, so a
   // request that was high across a clk reset is answered with an error and never
   // starts BIST. Neither synchronizer is reset, or the request would look low for
-  // two cycles after a reset and clear refuse.
+  // two cycles after a reset and clear refuse. The request is read as low while
+  // presetn is low, since the pclk side is then being reset.
   pyu_sync #(.WIDTH(1)) u_sync_request (
     .clk  (clk),
     .rst_n(1'b1),
@@ -62,15 +65,17 @@ module pyu_top_cdc_command (
     .q    (request_sync)
   );
 
+  assign request_seen = request_sync && preset_clk_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refuse <= 1'b1;
       acknowledge <= 1'b0;
       bist_start <= 1'b0;
     end else begin
-      refuse <= refuse && request_sync;
-      acknowledge <= request_sync && !refuse;
-      bist_start <= request_sync && !refuse && !acknowledge;
+      refuse <= refuse && request_seen;
+      acknowledge <= request_seen && !refuse;
+      bist_start <= request_seen && !refuse && !acknowledge;
     end
   end
 

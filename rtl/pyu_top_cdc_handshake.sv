@@ -10,6 +10,7 @@ module pyu_top_cdc_handshake #(
   output logic             src_idle,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_listen,
   input  logic             dst_clear,
   output logic             dst_load,
   output logic [WIDTH-1:0] dst_data
@@ -17,6 +18,7 @@ module pyu_top_cdc_handshake #(
 
   logic             request;
   logic             request_sync;
+  logic             request_seen;
   logic             acknowledge;
   logic             acknowledge_sync;
   logic [WIDTH-1:0] held;
@@ -54,7 +56,8 @@ module pyu_top_cdc_handshake #(
 
   // DESTINATION SIDE
   // A request that is still high when the destination leaves reset is taken again,
-  // because held has not changed since that request rose.
+  // because held has not changed since that request rose. While dst_listen is low the
+  // request is read as low.
   pyu_sync #(.WIDTH(1)) u_sync_request (
     .clk  (dst_clk),
     .rst_n(1'b1),
@@ -62,13 +65,14 @@ module pyu_top_cdc_handshake #(
     .q    (request_sync)
   );
 
-  assign dst_load = request_sync && !acknowledge;
+  assign request_seen = request_sync && dst_listen;
+  assign dst_load = request_seen && !acknowledge;
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      acknowledge <= request_seen;
     end
   end
 

@@ -1,4 +1,4 @@
-// Reset synchronizers for clk and pclk, and the first stages of the clk reset pipeline.
+// Reset synchronizers, a clk copy of presetn, and the first stages of the clk reset pipeline.
 module pyu_top_reset (
   input  logic clk,
   input  logic rst_n,
@@ -7,7 +7,8 @@ module pyu_top_reset (
   output logic reset_west_n,
   output logic reset_top_n,
   output logic reset_gates_n,
-  output logic preset_n
+  output logic preset_n,
+  output logic preset_clk_n
 );
 
   logic reset_sync_n;
@@ -25,6 +26,14 @@ module pyu_top_reset (
     .rst_n(1'b1),
     .d    (presetn),
     .q    (preset_n)
+  );
+
+  // presetn as the crossings' clk side sees it
+  pyu_sync #(.WIDTH(1)) u_sync_preset_clk (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (presetn),
+    .q    (preset_clk_n)
   );
 
   // PIPELINE

@@ -88,11 +88,24 @@ reset-x-part: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	$(call sim_check,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_part_gate.f $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) \
 	  --top reset_part_tb,$(SIM_CHECKS_DIR)/part/reset_gate.log,RESET,reset pyu_part netlist)
 
+# The top runs the RTL and the netlist with rst_n released at three points: after the register
+# block's reset but before presetn rises, before the register block's reset (+clk_first), and
+# after presetn rises (+preset_first).
 reset-x-top: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	$(call sim_inputs,$(TOP_GATE_NETLIST) $(PART_GATE_NETLIST))
 	$(call sim_check,-f $(RTL_TOP_LIST) --top reset_top_tb,$(SIM_CHECKS_DIR)/top/reset_rtl.log,RESET,reset pyu_top RTL)
+	$(call sim_check,-f $(RTL_TOP_LIST) --top reset_top_tb +clk_first,\
+	  $(SIM_CHECKS_DIR)/top/reset_rtl_clk_first.log,RESET,reset pyu_top RTL clk_first)
+	$(call sim_check,-f $(RTL_TOP_LIST) --top reset_top_tb +preset_first,\
+	  $(SIM_CHECKS_DIR)/top/reset_rtl_preset_first.log,RESET,reset pyu_top RTL preset_first)
 	$(call sim_check,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_top_gate.f $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) \
 	  $(SIM_CELL_MODELS) --top reset_top_tb,$(SIM_CHECKS_DIR)/top/reset_gate.log,RESET,reset pyu_top netlist)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_top_gate.f $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) \
+	  $(SIM_CELL_MODELS) --top reset_top_tb +clk_first,\
+	  $(SIM_CHECKS_DIR)/top/reset_gate_clk_first.log,RESET,reset pyu_top netlist clk_first)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_top_gate.f $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) \
+	  $(SIM_CELL_MODELS) --top reset_top_tb +preset_first,\
+	  $(SIM_CHECKS_DIR)/top/reset_gate_preset_first.log,RESET,reset pyu_top netlist preset_first)
 
 # TOP NETLIST BEFORE ROUTING
 # Until the top is routed its benches run on a netlist of the clock tree database, which has

@@ -164,14 +164,15 @@ module reset_top_tb;
   // RESETS AND CHECKS
   // Both resets are presented low from the start, each changed at its clock's falling edge.
   // presetn is low in pclk cycles 0 to R - 1. rst_n stays low until the register block holds
-  // its reset values (pclk cycle PCLK_LAG) and then R more clk cycles, because the clk side's
-  // synchronizers sample the register block's request, which is unknown until presetn has
-  // reached it. +clk_first releases rst_n after R clk cycles regardless.
+  // its reset values (pclk cycle PCLK_LAG) and then R more clk cycles, which is still before
+  // presetn rises. +clk_first releases rst_n after R clk cycles, before the register block has
+  // been reset, and +preset_first R clk cycles after presetn has risen.
   bit clk_done = 0;
   bit preset_done = 0;
 
   initial begin
     automatic bit clk_first = $test$plusargs("clk_first");
+    automatic bit preset_first = $test$plusargs("preset_first");
     automatic int held = 0;
     automatic int release_cycle = -1;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -182,7 +183,7 @@ module reset_top_tb;
       if (cycle >= CLK_LAG) begin
         for (int k = 0; k < CLK_CONTROLS; k++) look(k, cycle, release_cycle >= 0 && cycle >= release_cycle + CLK_LAG);
       end
-      if (release_cycle < 0 && (preset_done || clk_first)) begin
+      if (release_cycle < 0 && ((preset_done && (presetn || !preset_first)) || clk_first)) begin
         if (held == reset_cycles) begin
           rst_n = 1'b1;
           release_cycle = cycle;
