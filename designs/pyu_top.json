@@ -78,6 +78,7 @@
       "+test=timeouts",
       "+test=order",
       "+test=fills",
+      "+test=fill_sweep",
       "+test=scan_static"
     ]
   },

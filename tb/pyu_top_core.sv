@@ -30,6 +30,9 @@ module pyu_top_core
   input  int            tick_epoch,          // changes whenever the tick period may be in flux
   input  logic          scratch_lost,
   input  logic          quiet,               // no beats reach this partition, so loads return in exactly three cycles
+  input  logic          sweep,               // traffic fetches every slot of every thread four times in a row
+  input  int            pressure_thread,     // loads of this thread keep the port busy, or -1
+  input  int            pressure_slot,
 
   // DIRECTED YIELD
   input  int            directed_requests,
@@ -96,6 +99,7 @@ module pyu_top_core
   output int            error_slots_decerr,
   output int            stray_beats,
   output int            fourth_waits,        // yields that found three fills in flight in a fetched slot
+  output int            fourth_slots,        // slots in which some yield found three fills in flight
   output int            bound_max,
   output int            bound_samples,
   output int            failures
@@ -120,6 +124,8 @@ module pyu_top_core
   typedef struct {
     int          serial;
     int          thread;
+    logic        fetches;
+    logic        holdable;                  // could wait at the head of the yield queue
   } pending_t;
 
   typedef struct {
@@ -149,6 +155,7 @@ module pyu_top_core
   int            resumes_since  [THREADS];   // resumes of other threads while this one was parked
   int            accesses_left  [THREADS];
   int            yield_serial   [THREADS];
+  logic          fetched        [THREADS];   // the thread's last yield fetched a slot
   longint        processed_by   [THREADS];   // a cycle by which the partition had taken the yield from its queue, or -1
 
   // SLOT STATE
@@ -163,10 +170,13 @@ module pyu_top_core
   longint        landed_cycle   [THREADS][SLOTS];   // R beat that ended the slot's last fill
   logic          loadable       [THREADS][SLOTS];
   logic [63:0]   expect_data    [THREADS][SLOTS][8];
+  logic          met_fourth     [THREADS][SLOTS];
   logic          expect_known   [THREADS][SLOTS][8];
 
   pending_t      unbounded [$];             // yields with no bound yet on when they left the queue
   int            serial_next;
+  int            sweep_group;                // slot * THREADS + thread of the slot being swept
+  int            sweep_count;                // its fetches so far
   access_t       accesses [$];
   load_t         loads [$];
   logic          access_on_port;
@@ -262,6 +272,8 @@ module pyu_top_core
     held_offer       = 1'b0;
     last_offer_cycle = -1;
     last_stall_cycle = -1;
+    sweep_group      = 0;
+    sweep_count      = 0;
   endtask
 
   initial begin
@@ -276,6 +288,10 @@ module pyu_top_core
     error_slots_decerr    = 0;
     stray_beats           = 0;
     fourth_waits          = 0;
+    fourth_slots          = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int s = 0; s < SLOTS; s++) met_fourth[t][s] = 1'b0;
+    end
     bound_max             = 0;
     bound_samples         = 0;
     directed_done         = 0;
@@ -386,15 +402,28 @@ module pyu_top_core
     if (cycle < request.cycle + 7) begin
       report($sformatf("AR for thread %0d slot %0d only %0d cycles after the yield", thread, slot, cycle - request.cycle));
     end
-    bound_taken(request.serial);
+    bound_taken(request.serial, 1'b1);
   endtask
 
-  // The yield queue is in order, so a request or a resume of one yield bounds every yield before it
-  task automatic bound_taken(int serial);
-    pending_t entry;
-    while (unbounded.size() != 0 && unbounded[0].serial <= serial) begin
-      entry = unbounded.pop_front();
-      if (yield_serial[entry.thread] == entry.serial) processed_by[entry.thread] = cycle;
+  // A yield that fetches is taken only at the head of the queue, so its request or resume bounds
+  // every yield before it. One that fetches nothing may have been taken past a held head. Its
+  // resume then bounds the yields before the first one that could be held, and every older
+  // yield that fetches nothing, since those are taken in order among themselves.
+  task automatic bound_taken(int serial, logic at_head);
+    logic passed;
+    int k;
+    passed = 1'b0;
+    k = 0;
+    while (k < unbounded.size() && unbounded[k].serial <= serial) begin
+      pending_t entry;
+      entry = unbounded[k];
+      if (!at_head && entry.holdable) passed = 1'b1;
+      if (at_head || !passed || !entry.fetches) begin
+        if (yield_serial[entry.thread] == entry.serial) processed_by[entry.thread] = cycle;
+        unbounded.delete(k);
+      end else begin
+        k++;
+      end
     end
   endtask
 
@@ -415,15 +444,27 @@ module pyu_top_core
     offer_cycle[thread]    = -1;
     resumes_since[thread]  = 0;
     yield_serial[thread]   = serial_next;
+    fetched[thread]        = yield_fetch != 4'd0;
     processed_by[thread]   = -1;
+    // The partition counts a fill until its last beat is written, a few cycles after the R
+    // port, so a slot with two fills here may still have three there.
     begin
       pending_t entry;
-      entry.serial = serial_next;
-      entry.thread = thread;
+      entry.serial   = serial_next;
+      entry.thread   = thread;
+      entry.fetches  = yield_fetch != 4'd0;
+      entry.holdable = requests.size() + count_ones4(yield_fetch) > REQ_DEPTH;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (yield_fetch[s] && fills[thread][s].size() >= 2) entry.holdable = 1'b1;
+      end
       unbounded.push_back(entry);
     end
     for (int s = 0; s < SLOTS; s++) begin
-      if (yield_fetch[s] && fills[thread][s].size() >= 3) fourth_waits++;
+      if (yield_fetch[s] && fills[thread][s].size() >= 3) begin
+        fourth_waits++;
+        if (!met_fourth[thread][s]) fourth_slots++;
+        met_fourth[thread][s] = 1'b1;
+      end
     end
     for (int s = 0; s < SLOTS; s++) begin
       if (yield_fetch[s]) begin
@@ -472,7 +513,7 @@ module pyu_top_core
       report($sformatf("resume of thread %0d, which is not parked", thread));
       return;
     end
-    bound_taken(yield_serial[thread]);
+    bound_taken(yield_serial[thread], fetched[thread]);
 
     case (s_resume_cause)
       CAUSE_NOWAIT: begin
@@ -730,6 +771,21 @@ module pyu_top_core
     end
   endtask
 
+  // One slot at a time, so that nothing holds the four fetches apart and the first is still in flight at the fourth
+  task automatic sweep_yield();
+    int thread;
+    int slot;
+    thread = sweep_group % THREADS;
+    slot   = sweep_group / THREADS;
+    if (sweep_group >= THREADS * SLOTS || state[thread] != IDLE) return;
+    offer_yield(thread, 4'b0000, 4'(1 << slot), 1'b0, yield_class(thread), 16'd0, 1'b0);
+    sweep_count++;
+    if (sweep_count == 4) begin
+      sweep_group++;
+      sweep_count = 0;
+    end
+  endtask
+
   function automatic int count_parked();
     int total;
     total = 0;
@@ -818,6 +874,8 @@ module pyu_top_core
         offer_yield(int'(directed_thread), directed_mask, directed_fetch, directed_all, directed_prio,
                     directed_timeout, directed_slow);
         directed_done++;
+      end else if (traffic && sweep && directed_done >= directed_requests) begin
+        sweep_yield();
       end else if (traffic && directed_done >= directed_requests && count_parked() < max_parked) begin
         automatic int candidates [$];
         for (int t = thread_base; t < thread_base + thread_window && t < thread_count - 1; t++) begin
@@ -834,6 +892,15 @@ module pyu_top_core
     end
 
     // Next load or store
+    if (!access_on_port && accesses.size() == 0 && pressure_thread >= 0) begin
+      access_t load;
+      load.write  = 1'b0;
+      load.addr   = {5'(pressure_thread), 2'(pressure_slot), 3'($urandom)};
+      load.data   = '0;
+      load.thread = pressure_thread;
+      accesses.push_back(load);
+      accesses_left[pressure_thread]++;
+    end
     if (!access_on_port) begin
       ls_valid = 1'b0;
       ls_addr  = 10'($urandom);

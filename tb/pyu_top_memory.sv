@@ -12,6 +12,7 @@ module pyu_top_memory
   input  int           stray_requests,      // raising it by one sends a burst that nobody asked for
   input  logic [9:0]   stray_id,
   input  int           stray_length,        // beats of such a burst, the last one with RLAST
+  input  logic         echo_last,           // every last beat is followed at once by one stray beat of its ID
 
   input  logic         arvalid,
   output logic         arready,
@@ -33,6 +34,7 @@ module pyu_top_memory
   output logic         rlast,
 
   output int           outstanding,
+  output int           echoes,
   output int           failures
 );
 
@@ -43,6 +45,7 @@ module pyu_top_memory
     longint      due;
     int          beat;
     int          length;
+    logic        stray;
     logic [1:0]  resp [4];
   } burst_t;
 
@@ -78,6 +81,7 @@ module pyu_top_memory
     stray_done  = 0;
     presented   = -1;
     outstanding = 0;
+    echoes      = 0;
     failures    = 0;
     ar_fire     = 1'b0;
     r_fire      = 1'b0;
@@ -143,6 +147,7 @@ module pyu_top_memory
     entry.due    = due;
     entry.beat   = 0;
     entry.length = 4;
+    entry.stray  = 1'b0;
     for (int b = 0; b < 4; b++) begin
       entry.resp[b] = 2'b00;
     end
@@ -174,6 +179,8 @@ module pyu_top_memory
       stray_done = stray_requests;
     end else begin
       logic       holding;
+      logic       echo;
+      logic [9:0] echo_id;
       logic [1023:0] seen;
       automatic int candidates [$];
       int         index;
@@ -186,11 +193,15 @@ module pyu_top_memory
 
       // Consumed beat
       holding = 1'b0;
+      echo    = 1'b0;
+      echo_id = '0;
       if (presented >= 0) begin
         index = find_burst(presented);
         if (r_fire) begin
           bursts[index].beat++;
           if (bursts[index].beat == bursts[index].length) begin
+            echo    = echo_last && !bursts[index].stray;
+            echo_id = bursts[index].id;
             bursts.delete(index);
             presented = -1;
           end
@@ -205,12 +216,25 @@ module pyu_top_memory
         add_burst(stray_id, 34'h1_2345_6789, cycle, 1'b0);
         entry = bursts.pop_back();
         entry.length = stray_length;
+        entry.stray  = 1'b1;
         bursts.push_front(entry);
         stray_done++;
       end
 
+      // An echo goes out in the cycle after the last beat, outside the protocol
+      if (echo) begin
+        burst_t entry;
+        add_burst(echo_id, 34'h1_2345_6789, cycle, 1'b0);
+        entry = bursts.pop_back();
+        entry.length = 1;
+        entry.stray  = 1'b1;
+        bursts.push_front(entry);
+        presented = entry.serial;
+        echoes++;
+      end
+
       // Next beat: one due burst for each ID, oldest first, which keeps same-ID order
-      if (!holding) begin
+      if (!holding && !echo) begin
         seen = '0;
         foreach (bursts[i]) begin
           if (!seen[bursts[i].id]) begin

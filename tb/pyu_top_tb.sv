@@ -325,6 +325,8 @@ module pyu_top_tb;
   int         stray_requests;
   logic [9:0] stray_id;
   int         stray_length;
+  logic       echo_last;
+  int         memory_echoes;
   int         memory_outstanding;
   int         memory_failures;
 
@@ -340,6 +342,7 @@ module pyu_top_tb;
     .stray_requests (stray_requests),
     .stray_id       (stray_id),
     .stray_length   (stray_length),
+    .echo_last      (echo_last),
     .arvalid        (m_axi_arvalid),
     .arready        (m_axi_arready),
     .araddr         (m_axi_araddr),
@@ -358,6 +361,7 @@ module pyu_top_tb;
     .rresp          (m_axi_rresp),
     .rlast          (m_axi_rlast),
     .outstanding    (memory_outstanding),
+    .echoes         (memory_echoes),
     .failures       (memory_failures)
   );
 
@@ -386,6 +390,9 @@ module pyu_top_tb;
   int          tick_epoch;
   logic        scratch_lost;
   logic        quiet_loads;
+  logic        sweep;
+  int          pressure_thread;
+  int          pressure_slot;
 
   int          directed_requests     [PARTITIONS];
   logic [4:0]  directed_thread       [PARTITIONS];
@@ -415,6 +422,7 @@ module pyu_top_tb;
   int          error_slots_decerr [PARTITIONS];
   int          stray_beats        [PARTITIONS];
   int          fourth_waits       [PARTITIONS];
+  int          fourth_slots       [PARTITIONS];
   int          bound_max          [PARTITIONS];
   int          bound_samples      [PARTITIONS];
   int          core_failures      [PARTITIONS];
@@ -448,6 +456,9 @@ module pyu_top_tb;
       .tick_epoch            (tick_epoch),
       .scratch_lost          (scratch_lost),
       .quiet                 (quiet_loads),
+      .sweep                 (sweep),
+      .pressure_thread       (pressure_thread),
+      .pressure_slot         (pressure_slot),
       .directed_requests     (directed_requests[c]),
       .directed_thread       (directed_thread[c]),
       .directed_mask         (directed_mask[c]),
@@ -506,6 +517,7 @@ module pyu_top_tb;
       .error_slots_decerr    (error_slots_decerr[c]),
       .stray_beats           (stray_beats[c]),
       .fourth_waits          (fourth_waits[c]),
+      .fourth_slots          (fourth_slots[c]),
       .bound_max             (bound_max[c]),
       .bound_samples         (bound_samples[c]),
       .failures              (core_failures[c])
@@ -811,9 +823,10 @@ module pyu_top_tb;
     memory_error_permille = 0;
   endtask
 
-  // Thread 31 of each core is kept for directed yields
-  task automatic probe(int core, logic [3:0] mask, logic [3:0] fetch, logic all, logic [15:0] timeout, logic slow);
-    directed_thread[core]  = 5'(THREADS - 1);
+  // Thread 31 of each core is kept for directed yields, and thread 30 when traffic is off
+  task automatic probe(int core, logic [3:0] mask, logic [3:0] fetch, logic all, logic [15:0] timeout, logic slow,
+                       int thread = THREADS - 1);
+    directed_thread[core]  = 5'(thread);
     directed_mask[core]    = mask;
     directed_fetch[core]   = fetch;
     directed_all[core]     = all;
@@ -1100,6 +1113,7 @@ module pyu_top_tb;
   // RESET OF presetn ALONE
   task automatic reset_apb(string what);
     int resumes_before;
+    int yields_before;
     tick_epoch++;
     tick_period = -1;
     resumes_before = sum(resumes);
@@ -1111,7 +1125,12 @@ module pyu_top_tb;
     apb_paddr   = REG_STATUS;
     @(negedge pclk);
     apb_penable = 1'b1;
-    repeat (10) @(negedge pclk);
+
+    // The clk copies keep CTRL while the register block is in reset, so yields are still taken
+    repeat (6) @(negedge pclk);
+    yields_before = sum(yields);
+    repeat (4) @(negedge pclk);
+    if (sum(yields) == yields_before) fail({what, ": no yield taken late in presetn"});
 
     // The master drops the held access and starts one in the first cycle out of reset
     presetn = 1'b1;
@@ -1386,6 +1405,25 @@ module pyu_top_tb;
     end
     if (data != 32'd1028) fail($sformatf("DROPS reads %0d after 1,024 stray beats, expected 1,028", data));
 
+    // Dropped beats leave every count at zero, so a wait for all four slots without a fetch lands at once
+    for (int t = 0; t < THREADS; t++) begin
+      int baseline [PARTITIONS];
+      for (int c = 0; c < PARTITIONS; c++) begin
+        baseline[c] = directed_resumed[c];
+        probe(c, 4'b1111, 4'b0000, 1'b1, 16'd0, 1'b0, t);
+      end
+      wait_probes(baseline, 200, "wait after stray beats");
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (directed_cause[c] != CAUSE_ALL || directed_landed[c] != 4'b1111) begin
+          fail($sformatf("core %0d thread %0d resumed after stray beats with cause %0d landed %b", c, t,
+                         directed_cause[c], directed_landed[c]));
+        end else if (directed_resume_cycle[c] - directed_accept_cycle[c] != 4) begin
+          fail($sformatf("core %0d thread %0d offered %0d cycles after its transfer, expected 4", c, t,
+                         directed_resume_cycle[c] - directed_accept_cycle[c]));
+        end
+      end
+    end
+
     // Bits outside the fields read 0
     tick_epoch++;
     tick_period = -1;
@@ -1481,7 +1519,119 @@ module pyu_top_tb;
     drain(10000);
     $display("yields that met a fourth fill: %0d", sum(fourth_waits));
     if (sum(fourth_waits) < 8) fail($sformatf("only %0d yields met a fourth fill", sum(fourth_waits)));
+    probe_past_held_head();
     summary();
+  endtask
+
+  // Thread 31 has three slow fills of slot 0 in flight, so its next fetch of the slot waits at the head.
+  // Thread 30 yields behind it without fetches, is taken past it in the cycle after its transfer, and is
+  // offered four cycles after the transfer while thread 31 is still queued.
+  task automatic probe_past_held_head();
+    int baseline [PARTITIONS];
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < PARTITIONS; c++) begin
+        baseline[c] = directed_resumed[c];
+        probe(c, 4'b0000, 4'b0001, 1'b0, 16'd0, 1'b1);
+      end
+      wait_probes(baseline, 200, "slow fills before a held head");
+    end
+    for (int c = 0; c < PARTITIONS; c++) begin
+      baseline[c] = directed_resumed[c];
+      probe(c, 4'b0000, 4'b0001, 1'b0, 16'd0, 1'b1);
+    end
+    clk_cycles(20);
+    for (int c = 0; c < PARTITIONS; c++) probe(c, 4'b0000, 4'b0000, 1'b0, 16'd0, 1'b0, THREADS - 2);
+    wait_probes(baseline, 100, "yield past a held head");
+    for (int c = 0; c < PARTITIONS; c++) begin
+      if (directed_resumed[c] != baseline[c] + 1) begin
+        fail($sformatf("core %0d resumed %0d directed yields, expected only the one past the held head", c,
+                       directed_resumed[c] - baseline[c]));
+      end else if (directed_cause[c] != CAUSE_NOWAIT) begin
+        fail($sformatf("core %0d resumed the yield past a held head with cause %0d", c, directed_cause[c]));
+      end else if (directed_resume_cycle[c] - directed_accept_cycle[c] != 4) begin
+        fail($sformatf("core %0d offered the yield past a held head %0d cycles after its transfer, expected 4", c,
+                       directed_resume_cycle[c] - directed_accept_cycle[c]));
+      end
+      baseline[c] = directed_resumed[c];
+    end
+    wait_probes(baseline, SLOW_LATENCY + 400, "yield held by a fourth fill");
+    drain(10000);
+  endtask
+
+  // Every thread of every core fetches each slot four times in a row, so the fourth fetch of each of the
+  // 1,024 slots meets three fills in flight and must wait at the head. One taken early brings its count
+  // back to zero, and the beats of its older fills are then dropped.
+  task automatic run_fill_sweep();
+    int waited;
+    logic done;
+    logic [31:0] data;
+    start_up(0);
+    fill_limit         = 4;
+    loads_per_resume   = 0;
+    stores_per_resume  = 0;
+    memory_latency_min = 60;
+    memory_latency_max = 100;
+    sweep              = 1'b1;
+    traffic            = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      done = 1'b1;
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (yields[c] < THREADS * SLOTS * 4) done = 1'b0;
+      end
+    end while (!done && waited < 60000);
+    if (!done) fail($sformatf("the fill sweep took %0d yields in %0d cycles", sum(yields), waited));
+    drain(10000);
+    sweep = 1'b0;
+    $display("fill sweep took %0d cycles", waited);
+    $display("yields that met a fourth fill: %0d, in %0d slots", sum(fourth_waits), sum(fourth_slots));
+    for (int c = 0; c < PARTITIONS; c++) begin
+      if (fourth_slots[c] != THREADS * SLOTS) begin
+        fail($sformatf("core %0d met a fourth fill in %0d of %0d slots", c, fourth_slots[c], THREADS * SLOTS));
+      end
+    end
+    apb_expect(REG_DROPS, 32'hffff_ffff, 32'd0, "DROPS after the fill sweep");
+
+    // Each slot's only fill is followed at once by a stray beat of its ID, while loads keep the pair busy so
+    // that the last beat waits in the pair buffer. The stray beat must still be dropped.
+    echo_last = 1'b1;
+    for (int pair = 0; pair < 2; pair++) begin
+      echo_pass(pair, THREADS - 1, 0, THREADS - 2);
+      echo_pass(pair, 0, THREADS - 1, THREADS - 1);
+    end
+    echo_last = 1'b0;
+    drain(10000);
+    if (memory_echoes != PARTITIONS * THREADS * SLOTS) fail($sformatf("%0d stray beats after last beats", memory_echoes));
+    for (int k = 0; k < 60; k++) begin
+      apb_read(REG_DROPS, data);
+      if (data == 32'(memory_echoes)) break;
+    end
+    if (data != 32'(memory_echoes)) fail($sformatf("DROPS reads %0d after %0d stray beats that follow last beats", data,
+                                                   memory_echoes));
+    summary();
+  endtask
+
+  task automatic echo_pass(int pair, int loader, int first, int last);
+    int baseline [PARTITIONS];
+    int waited;
+    pressure_thread = loader;
+    pressure_slot   = 2 * pair;
+    for (int t = first; t <= last; t++) begin
+      for (int c = 0; c < PARTITIONS; c++) begin
+        baseline[c] = directed_resumed[c];
+        probe(c, 4'b0000, pair == 0 ? 4'b0011 : 4'b1100, 1'b0, 16'd0, 1'b0, t);
+      end
+      wait_probes(baseline, 1000, "yield under load pressure");
+    end
+    waited = 0;
+    while ((memory_outstanding != 0 || sum(fills_in_flight) != 0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 20000) fail("fills under load pressure did not land");
+    pressure_thread = -1;
   endtask
 
   // READY QUEUE ORDER AND RESUME BURSTS
@@ -1795,6 +1945,10 @@ module pyu_top_tb;
     tick_epoch     = 0;
     scratch_lost   = 1'b0;
     quiet_loads    = 1'b0;
+    sweep          = 1'b0;
+    pressure_thread = -1;
+    pressure_slot  = 0;
+    echo_last      = 1'b0;
     for (int d = 0; d < 8; d++) bus_mismatch[d] = 1'b0;
     for (int c = 0; c < PARTITIONS; c++) begin
       directed_requests[c] = 0;
@@ -1823,6 +1977,7 @@ module pyu_top_tb;
       "timeouts":     run_timeouts();
       "order":        run_order();
       "fills":        run_fills();
+      "fill_sweep":   run_fill_sweep();
       "scan_static":  run_scan_static();
       default:        fail($sformatf("unknown test %s", test));
     endcase

@@ -3,6 +3,7 @@ package pyu_top_tb_pkg;
   localparam int THREADS    = 32;
   localparam int PARTITIONS = 8;
   localparam int SLOTS      = 4;
+  localparam int REQ_DEPTH  = 8;      // a partition's request queue, not counting req_*
 
   // Bound from the last beat at a partition input to its resume, and the spine's latency
   localparam int PART_BOUND   = 6;
