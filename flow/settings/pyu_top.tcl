@@ -150,10 +150,11 @@ set min_routing_layer M2
 set min_clock_layer M5
 set max_routing_layer M7
 set routing_adjustments {}
-# The top goes on to detailed routing within 60 ps, and the ECO stage repairs the rest on the
-# extracted wires. The misses are paths that count from the late arrival of a clock tree of
-# about 800 ps.
-set route_slack_limit 60
+# The top goes on to detailed routing within 120 ps, and the ECO stage repairs the rest on the
+# extracted wires. Global route read -42 to -104 ps from one build to the next, and on run R07
+# the ECO took -65 ps after routing to -0.2 ps. The misses count from the late arrival of a
+# clock tree of about 800 ps.
+set route_slack_limit 120
 set route_time_limit 3000
 set max_supply_layer M9
 
