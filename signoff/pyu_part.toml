@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# FUNCTIONAL PEAK
+# The stream run keeps one beat a cycle on a pair while the running thread loads from it.
+[power]
+workload = "test=stream_pair"
