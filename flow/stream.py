@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -5,13 +6,15 @@ import klayout.db as db
 settings = {name: value for name, value in (item.split("=", 1) for item in sys.argv[1:])}
 
 # LAYOUT FROM DEF
-# LEF paths in the platform's technology file count from the DEF's folder, so every LEF is given
-# by its full path here. Cells are read as empty placeholders and take their GDS below.
+# LEF paths count from the DEF's folder, so every LEF is given by its full path here. With a
+# relative path the partition's LEF was not found, its placeholder had no size, and the south
+# row's mirrored partitions landed below the die. Cells are read as empty placeholders and take
+# their GDS below.
 technology = db.Technology()
 technology.load(settings["lyt"])
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = settings["lefs"].split()
+lefdef.lef_files = [os.path.abspath(path) for path in settings["lefs"].split()]
 lefdef.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(settings["def"], options)
