@@ -171,7 +171,7 @@ def trace(modules, module, net, names=None, prefix=""):
         seen.add(net)
         found = module.driver.get(net)
         if found is None:
-            return None, f"{net} has no driver"
+            return None, f"{net} has no driver", None
         instance, pin = found
         if instance == "assign":
             net = pin
@@ -186,7 +186,7 @@ def trace(modules, module, net, names=None, prefix=""):
             net = pin_bit(modules, instance, inner[2])
         elif re.match(r"(BUF|HB)", cell):
             net = instance.pins["A"][0]
-        elif re.match(r"INV", cell):
+        elif re.match(r"(INV|CKINV)", cell):
             inversions += 1
             net = instance.pins["A"][0]
         elif re.match(r"SDF[HL]", cell) and pin == "QN":
@@ -197,7 +197,7 @@ def trace(modules, module, net, names=None, prefix=""):
                 names.append(prefix + instance.name)
             net = instance.pins["SI"][0]
         else:
-            return None, f"{net} is driven by {cell} {instance.name}.{pin}"
+            return None, f"{net} is driven by {cell} {instance.name}.{pin}", None
     return cells, inversions, net
 
 
