@@ -92,11 +92,14 @@ $(PART_DIR)/equivalence.pass: $(PART_DIR)/equivalence.stamp
 	EQUIV_THREADS=$(TOOL_THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIVALENCE)
 	touch $@
 
+# The top's final netlist shifts whenever its registered shift enable powers up high with
+# test_mode high, which the RTL, without chains, never does. The proof therefore holds
+# test_mode low as well, as the functional mode's case analysis does.
 $(TOP_DIR)/equivalence.pass: $(TOP_DIR)/equivalence.stamp
 	rm -f $@
 	EQUIV_WORK=$(TOP_DIR)/equivalence EQUIV_TOP=pyu_top EQUIV_NETLIST=$(TOP_NETLIST) \
 	EQUIV_STAGES=$(TOP_DIR)/synth/stages EQUIV_FILES="$(TOP_RTL)" EQUIV_BLACKBOXES=pyu_part \
-	EQUIV_MACRO_LIBS="$(PART_VIEW)" EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS=scan_en=0 \
+	EQUIV_MACRO_LIBS="$(PART_VIEW)" EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
 	EQUIV_CLOCKS="clk pclk" EQUIV_THREADS=$(TOOL_THREADS) EQUIV_WALL=$(EQUIV_WALL) $(EQUIVALENCE)
 	touch $@
 
