@@ -48,3 +48,36 @@ built = "build/pyu_top/layout/power_sources.toml"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# FIXED OUTPUTS AND UNUSED INPUTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+  "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos"]
+reason = "every read is one 64-byte aligned INCR burst of four 128-bit beats, so the low address bits and the burst fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+  "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 15, as the register map gives"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.settings_ready", "u_cdc.u_command.acknowledge", "u_cdc.u_command.refuse", "u_cdc.u_command.request",
+  "u_cdc.u_settings.acknowledge", "u_cdc.u_settings.request", "u_cdc.u_status.acknowledge", "u_cdc.u_status.request"]
+reason = "request and acknowledge of the settings, command and status handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_settings.held", "u_cdc.u_status.held"]
+to = ["u_cdc.u_settings.dst_data", "u_cdc.u_status.dst_data"]
+reason = "held words, loaded on the far side only after the synchronized request, and stable until the acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_reset.u_sync_clk.stage1", "u_reset.u_sync_pclk.stage1", "u_reset.u_sync_preset_clk.stage1"]
+reason = "the reset pins are asynchronous and reach only the first stages of their synchronizers"
