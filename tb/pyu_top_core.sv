@@ -188,8 +188,10 @@ module pyu_top_core
   int            thread_count = THREADS;     // a variable bound keeps the simulator from unrolling thread loops
 
   // SAMPLED AT THE EDGE
-  logic          s_rst_n;
-  logic          s_checking;
+  // Known before the first edge, because a gate-level run starts from random states and can
+  // see a clk edge at time 0.
+  logic          s_rst_n = 1'b0;
+  logic          s_checking = 1'b0;
   logic          s_yield_valid, s_yield_ready;
   logic          s_resume_valid, s_resume_ready;
   logic [4:0]    s_resume_thread;
