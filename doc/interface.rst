@@ -1142,27 +1142,21 @@ least four pclk cycles. Every transfer that would complete at an edge at
 which the logic behind the port is reset is refused:
 ``m_axi_rready`` is low in exactly those cycles, and the readies of the
 partitions, ``req_ready`` inside and ``apb_pready`` are low in every cycle at
-reset values. Two cases remain, because these outputs are registers.
+reset values. Three cases remain, because these outputs are registers.
 
 * The partitions' readies can still be high in cycle a+4. A core transfer
   in that cycle is lost with the rest of the partition's state.
 * ``apb_pready`` can still be high in pclk cycle a+2. A transfer that
   completes then is lost with the register block's state.
-
-``m_axi_arvalid`` is the AR register's valid gated by the ``rst_n`` pin, so
-it is low in every cycle in which ``rst_n`` is low, from power-up on. A
-request that the AR register held is dropped with the reset, and the memory
-side must drop every read that it has not completed, as the testbench's
-memory model does.
+* ``m_axi_arvalid`` can stay high until cycle a+4, after the memory side has
+  entered reset with ``rst_n``. The memory side must ignore AR in cycles
+  a to a+4 and must drop every read that it has not completed, as the
+  testbench's memory model does.
 
 Power-up
 ~~~~~~~~
 
 Both resets must be low from power-up, and they can end in either order.
-The readies of the core ports and ``apb_pready`` are registers with
-synchronous resets, so they hold an unknown value until the synchronized
-reset reaches them, and the other side must not start a transfer in the
-first eight cycles of its clock after power-up.
 While ``presetn`` is low at the port the clk side ignores the register
 block, so when ``rst_n`` ends first, ``cfg_enable`` stays low and no command
 reaches the partitions until the register block has left reset and sent its

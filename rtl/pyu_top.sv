@@ -259,7 +259,6 @@ module pyu_top
   logic [7:0]            part_rst_n;
 
   // READ PATH
-  logic                  ar_valid;
   logic [7:0]            req_valid;
   logic [7:0]            req_ready;
   logic [7:0][4:0]       req_thread;
@@ -421,7 +420,7 @@ module pyu_top
     .in_valid     (node3_valid),
     .in_ready     (node3_ready),
     .in_data      (node3_data),
-    .m_axi_arvalid(ar_valid),
+    .m_axi_arvalid(m_axi_arvalid),
     .m_axi_arready(m_axi_arready),
     .m_axi_araddr (m_axi_araddr),
     .m_axi_arid   (m_axi_arid),
@@ -433,10 +432,6 @@ module pyu_top
     .m_axi_arprot (m_axi_arprot),
     .m_axi_arqos  (m_axi_arqos)
   );
-
-  // ARVALID is held low by the ARESETn pin itself, because at power-up the registers keep an
-  // unknown state until the synchronized reset reaches them, and AXI4 allows no request then.
-  assign m_axi_arvalid = ar_valid && rst_n;
 
   // READ DATA
   pyu_top_axi_r u_axi_r (
