@@ -62,15 +62,6 @@ foreach {pattern gate_name} $clock_taps {
     }
   }
 }
-foreach {pattern gate_name} $clock_taps {
-  set tap [[[$block findInst $gate_name] findITerm CLK] getNet]
-  foreach iterm [$tap getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-      $driver swapMaster [[ord::get_db] findMaster $clock_tap_buffer]
-    }
-  }
-}
 if {[llength $clock_taps] > 0} {
   repair_clock_nets
 }

@@ -131,13 +131,10 @@ set partition_clock_step 10             ;# half the delay of one buffer
 # own clock nets, so that the gating checks compare equal latencies. The shift enable and the
 # top's reset stay on the register tree, because they reach every scan flop and the whole top,
 # and from a gate's input they were clocked 400 ps early, which took 17 hold buffers on each
-# path and then missed setup by 90 ps at global route. scan_en_q stays with the shift enable,
-# because sign-off holds the two registers that read the scan_en port to 5% of skew. The
-# buffer that drives each tap net is sized up, because the moved registers gave it a clock slew
-# of 99 ps at TT against 60.
-set clock_tap_buffer BUFx12f_ASAP7_75t_R
+# path and then missed setup by 90 ps at global route.
 set clock_taps {
   u_clkgen.count* g_pair\[0\].u_gate.u_icg
+  u_clkgen.scan_en_q* g_pair\[0\].u_gate.u_icg
   u_clkgen.shift_q* g_pair\[0\].u_gate.u_icg
   u_clkgen.capture_q* g_pair\[0\].u_gate.u_icg
   u_clkgen.enable_q*0* g_pair\[0\].u_gate.u_icg
