@@ -118,6 +118,36 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,945.5
+   * - T01
+     - ``837167c``
+     - ``pyu_top``
+     - global route (clock trunk, taken back)
+     - -230.0
+     -
+     - -194.5 (FF, tree)
+     -
+     -
+     - 2,376.0
+   * - R08
+     - ``5fd9156``
+     - ``pyu_part``
+     - routed, ECO, GDS
+     - +37.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (1 deck marker)
+     - 3,429.1
+   * - R08
+     - ``9475f64``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +0.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,689.2
 
 Bench and sign-off runs:
 
@@ -145,3 +175,11 @@ Bench and sign-off runs:
      - ``22adb60``
      - scan shift and four-state reset simulations
      - all chains pass on the partition's final netlist and the top's clock tree netlist
+   * - C02
+     - ``5fd9156``, ``9475f64``
+     - project's own checks on the R08 layouts
+     - partition passes all; at the top hold buffers 15.73% of cell area (limit 7%) and flat timing miss, phase spreads 89.8 to 93.6 ps at SS pass; see ``r08_top_routed_and_signed.rst``
+   * - S02
+     - ``9475f64``
+     - scan shift and four-state reset simulations on the R08 netlists
+     - 52 chains of the top and 6 of the partition shift, capture and load; reset passes in all three orders
