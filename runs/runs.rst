@@ -149,6 +149,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 2,689.2
 
+   * - R09
+     - ``01e7974``
+     - ``pyu_top``
+     - detailed route (failed, taken back)
+     - -106.7 (global route)
+     -
+     - +2.3 (FF)
+     - 0
+     - 3,305
+     - 2,960.4
 Bench and sign-off runs:
 
 .. list-table::
