@@ -168,7 +168,7 @@ sim-top:
 # The flow adds its targets to CI_FLOW_TARGETS, and may name its last netlist of each level in
 # CI_PART_NETLIST and CI_TOP_NETLIST. A level that the flow does not place has its early
 # sign-off run on the synthesized netlist.
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,mutants,coverage
 CI_FLOW_TARGETS ?=
 CI_PART_NETLIST ?= $(PART_DIR)/final.v
 CI_TOP_NETLIST ?= $(TOP_DIR)/synth.v
