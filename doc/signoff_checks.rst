@@ -511,3 +511,46 @@ What these runs do not show:
   register block while ``presetn`` is low (*Davao-PYU specification*,
   section Top level), and ``reset-x-top`` runs this order and
   ``+preset_first`` too. No run record holds their results yet.
+
+Results on the routed layouts
+-----------------------------
+
+Run C02 ran every check on the routed partition and top of run R08, and run
+S02 the simulations on their final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - SLVT share
+     - 8.20% (PASS)
+     - 25.54% (PASS)
+   * - Hold buffer area
+     - 6.58% (PASS)
+     - 15.73%, 4,980 buffers (FAIL)
+   * - Shift-mode drop, VDD and VSS
+     - 0.454% and 0.445% (PASS)
+     - 1.483% and 1.474% (PASS)
+   * - Phase spread at SS
+     -
+     - 89.8, 93.6, 89.8 and 91.3 ps (PASS)
+   * - Flat timing at SS
+     -
+     - setup_func -30.8 ps, hold_func -41.5 ps, setup_shift -290.1 ps,
+       hold_shift -18.5 ps (FAIL)
+   * - Flat timing at FF
+     -
+     - hold_func -19.3 ps, hold_shift -13.1 ps (FAIL)
+   * - Scan shift simulation
+     - 6 chains, 4,102 cells (PASS)
+     - 52 chains, 35,184 cells (PASS)
+   * - Reset from unknown states
+     - RTL and netlist (PASS)
+     - RTL and netlist, three reset orders (PASS)
+
+The flat timing misses at SS are on the top's AXI4 ports, whose budgets the
+flat check counts from the mean of the flat tree, and on the shift enable's
+path into a partition's clock gates. The trial's misses at the east gate's
+gating check and the phase 0 spread of 129.8 ps are gone on the routed top.
