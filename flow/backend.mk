@@ -47,8 +47,14 @@ build/%/final.png: build/%/final.def flow/picture.tcl flow/settings/%.tcl
 	  PICTURE=$@ $(DRAW) flow/picture.tcl > build/$*/layout/final_picture.log 2>&1 \
 	  || { tail -n 30 build/$*/layout/final_picture.log; exit 1; }
 
-.PHONY: final-pictures
+.PHONY: final-pictures final-doc-pictures
 final-pictures: build/pyu_part/final.png build/pyu_top/final.png
+
+# The README and the run records show the routed layouts at a small size.
+final-doc-pictures: final-pictures
+	mkdir -p doc/images
+	convert build/pyu_top/final.png -resize 560x doc/images/pyu_top_layout.png
+	convert build/pyu_part/final.png -resize 200x doc/images/pyu_part_layout.png
 
 # CONTINUOUS INTEGRATION
 # Both levels are taken through routing and the ECO to their final netlists, which the
