@@ -103,3 +103,26 @@ passed. The misses and what followed:
      - recorded with the next whole run
 
 Not run on this layout: the whole run with these fixes, which is run R09.
+
+Second whole run of the top
+---------------------------
+
+With these fixes the top was built again on ``3b1d4f0``, which gives the
+same layout as ``9475f64`` (global route -15.3 ps, ECO +0.1 ps, 22,738
+cells), and ``signoff run signoff/pyu_top.toml --record`` gave::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    OPEN  slack        30 of 36 items passed
+    OPEN  clocks       14 of 19 items passed
+    OPEN  ir           drop/VDD 3.6617 %, drop/VSS 4.1061 % (at most 1.7)
+    FAIL  levels       pyu_part: no run of its own has judged this GDS
+    SIGNOFF FAIL pyu_top: 26 passed; failed: levels; open: ir, slack, clocks
+
+The levels miss is ours. The GDS fix wrote the partition's GDS again, with
+the same layout and a new file, after the partition's whole run had judged
+the old one. A whole partition run on the new file is the next step. The top's
+figures are in ``runs/signoff.csv``.

@@ -21,3 +21,25 @@ pyu_part,setup_slack_ns,0.052319
 pyu_part,synth_cells,18600
 pyu_part,timed_endpoints,21631
 pyu_part,wire_length_um,174569
+pyu_top,bench_bus_latency_cycles,2
+pyu_top,bench_fill_beats_per_kcycle,1000
+pyu_top,bench_r_to_resume_max,7
+pyu_top,bench_r_to_resume_quiet,6
+pyu_top,bench_reset_to_yield_cycles,32
+pyu_top,bench_resume_burst_cycles,31
+pyu_top,bench_steady_end_ns,3582
+pyu_top,bench_steady_start_ns,1083
+pyu_top,cell_area_um2,2689.21
+pyu_top,core_area_um2,89091.3
+pyu_top,die_area_um2,90412.3
+pyu_top,excepted_endpoints,340
+pyu_top,exceptions,17
+pyu_top,hold_slack_ns,-0.303006
+pyu_top,max_delays_ns,0.833
+pyu_top,multicycles,3
+pyu_top,period_ns,0.833
+pyu_top,power_mw,26.0038
+pyu_top,setup_slack_ns,-0.280654
+pyu_top,synth_cells,7161
+pyu_top,timed_endpoints,21257
+pyu_top,wire_length_um,531390
