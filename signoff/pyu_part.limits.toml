@@ -28,3 +28,9 @@ max = 6
 [[goal]]
 figure = "bench_resume_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 66.240 x 122.112 um at 62% planned utilization, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 8008
+max = 8170

@@ -75,3 +75,9 @@ min = 1000
 figure = "bench_bus_latency_cycles"
 min = 2
 max = 2
+
+# Outline at RTL freeze: 342.720 x 263.808 um from the partitions at 62% utilization, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 89508
+max = 91316
