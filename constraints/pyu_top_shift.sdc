@@ -50,8 +50,59 @@ set_load 10 [all_outputs]
 # Each port is timed against the phase clock of the registers behind it, with its functional
 # budget, and the scan pins against the phase of their chain at 1.3 ns.
 source /opt/signoff/sdc.tcl
+
+# PHASE REFERENCES
+# Phases 1 to 3 clock no register of the top's own, only partitions, so the mean arrival finds no
+# register to count from and would leave the ports on the ideal edge, about 700 ps ahead of the
+# registers. A partition's registers are clocked after its clock pin by the insertion of its own
+# tree, which its view gives as min and max_clock_tree_path. Such a phase's ports therefore count
+# from a virtual clock on the phase's edges whose latency is the mean arrival at the partitions'
+# clock pins plus the mean of that insertion.
+proc phase_reference {clock} {
+  set options [at_mean_arrival $clock]
+  if {[llength $options] > 2 || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $options
+  }
+  set phase_clock [lindex [get_clocks $clock] 0]
+  set waveform [lmap time [$phase_clock waveform] {sta::time_sta_ui $time}]
+  set period [sta::time_sta_ui [$phase_clock period]]
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pyu_part" *] -filter "name == clk"] {
+    with_output_to_variable text {report_arrival $pin}
+    if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2 - [lindex $waveform 0]}]
+    }
+  }
+  if {![llength $arrivals]} {
+    return $options
+  }
+  set view ""
+  foreach library [get_libs *] {
+    if {[string match pyu_part* [get_name $library]]} {
+      set view [get_property $library filename]
+    }
+  }
+  set file [open $view]
+  set text [read $file]
+  close $file
+  foreach type {min max} {
+    set start [string first ${type}_clock_tree_path $text]
+    if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $text $start end] -> insertion($type)]} {
+      error "the partition view $view gives no $type clock insertion"
+    }
+  }
+  set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($insertion(min) + $insertion(max)) / 2}]
+
+  # Virtual reference of the phase's partition registers
+  create_clock -name ${clock}_registers -period $period -waveform $waveform
+  set_clock_latency -source $latency [get_clocks ${clock}_registers]
+  set_clock_uncertainty -setup 25 [get_clocks ${clock}_registers]
+  set_clock_uncertainty -hold 8 [get_clocks ${clock}_registers]
+  return [list -clock ${clock}_registers]
+}
+
 for {set phase 0} {$phase < 4} {incr phase} {
-  set outside($phase) [at_mean_arrival shift_clk$phase]
+  set outside($phase) [phase_reference shift_clk$phase]
 }
 
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]

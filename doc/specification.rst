@@ -665,6 +665,18 @@ as input and output delays from the mean clock arrival at the port
 registers. Setup uncertainty is 25 ps and hold uncertainty 8 ps, and hold is
 also met at FF.
 
+In shift mode the ports keep the same budgets, each against the phase clock
+of the registers behind it, because the cores and the tester keep driving
+the links while the chains shift, and the partitions' port registers are
+scan flops whose outputs move on every shift pulse. Phase 0 counts from the
+mean arrival at the top's own registers. Phases 1 to 3 clock partitions only,
+so their ports count from the mean arrival at the partitions' clock pins
+plus the mean insertion of the partition's own tree, which its timing view
+gives as the min and max clock tree path (199 and 306 ps in the view of run
+R08). The shift constraints set that sum as the latency of a virtual clock on
+the phase's edges. Counted from the pins alone, the core inputs of partitions
+4 to 7 missed hold by 303 ps in the top's sign-off of run R08.
+
 The partition's budgets follow from the top's wire and buffer delays, with
 cell delays read from the kit's SS Liberty (the plan's estimate until the
 top is placed).
