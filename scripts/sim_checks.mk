@@ -69,11 +69,15 @@ define top_chains
 endef
 
 # SCAN SHIFT
+# The partition runs on the phase 0 gate and on the phase 3 gate, whose pins the tester drives
+# after the next window's phase 0 pulse.
 scan-sim-part: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	$(call sim_inputs,$(PART_GATE_NETLIST) $(PART_CHAINS_REPORT))
 	$(call part_chains,$(PART_GATE_NETLIST),$(PART_CHAINS_REPORT),$(SIM_CHECKS_DIR)/part/chains.svh)
 	$(call sim_check,$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) -f tb/gate/scan_part.f +incdir+$(SIM_CHECKS_DIR)/part \
-	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_part_tb,$(SIM_CHECKS_DIR)/part/scan.log,SCAN,scan shift pyu_part)
+	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_part_tb +part_phase=0,$(SIM_CHECKS_DIR)/part/scan_phase0.log,SCAN,scan shift pyu_part phase 0)
+	$(call sim_check,$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) -f tb/gate/scan_part.f +incdir+$(SIM_CHECKS_DIR)/part \
+	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_part_tb +part_phase=3,$(SIM_CHECKS_DIR)/part/scan_phase3.log,SCAN,scan shift pyu_part phase 3)
 
 scan-sim-top: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	$(call sim_inputs,$(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(TOP_CHAINS_REPORT) $(PART_CHAINS_REPORT))
@@ -129,13 +133,29 @@ endef
 SIM_CASES_DIR := $(SIM_CHECKS_DIR)/cases
 
 sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
-	$(call sim_inputs,$(PART_GATE_NETLIST) $(PART_CHAINS_REPORT))
+	$(call sim_inputs,$(PART_GATE_NETLIST) $(PART_CHAINS_REPORT) $(TOP_GATE_NETLIST) $(TOP_CHAINS_REPORT))
 	@mkdir -p $(SIM_CASES_DIR)
 	$(PYTHON) tests/cases/scan_skip_cell.py $(PART_GATE_NETLIST) pyu_part $(SIM_CASES_DIR)/pyu_part_skip.v
 	$(call part_chains,$(SIM_CASES_DIR)/pyu_part_skip.v,$(PART_CHAINS_REPORT),$(SIM_CASES_DIR)/chains.svh)
 	$(call sim_case,scan_skip_cell.py (one cell of chain 2 left out of the chain),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
 	  -f tb/gate/scan_part.f +incdir+$(SIM_CASES_DIR) $(SIM_CASES_DIR)/pyu_part_skip.v $(SIM_CELL_MODELS) --top scan_part_tb,$(SIM_CASES_DIR)/scan_skip.log,\
 	  '^FAIL chain 2 .*: length [0-9]+. expected [0-9]+$$' '^SCAN FAIL: 1 failures over 6 chains$$')
+	$(call part_chains,$(PART_GATE_NETLIST),$(PART_CHAINS_REPORT),$(SIM_CASES_DIR)/part/chains.svh)
+	$(call sim_case,+align_cycles=1 on the partition at phase 3 (tester one cycle late),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
+	  -f tb/gate/scan_part.f +incdir+$(SIM_CASES_DIR)/part $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_part_tb +part_phase=3 \
+	  +align_cycles=1,$(SIM_CASES_DIR)/scan_part_late.log,\
+	  '^FAIL scan_phase toggled 1 times in idle window 8. expected 0$$' \
+	  '^FAIL chain 0 .*: scan_out changed 833 ps before the strobe of the pulse at [0-9]+ ps. inside the 1300 ps budget$$' \
+	  '^SCAN FAIL: 7 failures over 6 chains$$')
+	$(call sim_case,+align_cycles=-1 on the partition at phase 3 (tester one cycle early),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
+	  -f tb/gate/scan_part.f +incdir+$(SIM_CASES_DIR)/part $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_part_tb +part_phase=3 \
+	  +align_cycles=-1,$(SIM_CASES_DIR)/scan_part_early.log,\
+	  '^FAIL scan_phase toggled 2499 ps into capture window [0-9]+. later than 1300 ps before the next window$$' \
+	  '^FAIL chain 0 .*: flush bit after pulse 683 is x. expected [01]$$' '^SCAN FAIL: 7 failures over 6 chains$$')
+	$(call top_chains,$(TOP_GATE_NETLIST),$(TOP_CHAINS_REPORT),$(SIM_CASES_DIR)/top/chains.svh)
+	$(call sim_case,+align_cycles=1 on the top (tester one cycle late),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
+	  -f tb/gate/scan_top.f +incdir+$(SIM_CASES_DIR)/top $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_top_tb \
+	  +align_cycles=1,$(SIM_CASES_DIR)/scan_top_late.log,'^FAIL scan_phase is x at [0-9]+ ps. in window 8$$' '^SCAN FAIL$$')
 	$(call sim_case,+force_x=core_resume_valid on the partition netlist,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_part_gate.f \
 	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top reset_part_tb +force_x=core_resume_valid,$(SIM_CASES_DIR)/reset_part_force.log,\
 	  '^FAIL core_resume_valid: x in cycle 5. after 4 reset cycles$$' '^RESET FAIL: 1 of 8 ')
@@ -144,4 +164,4 @@ sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	  '^FAIL core_resume_valid: x in cycle 1. after 0 reset cycles$$' '^RESET FAIL: ')
 	$(call sim_case,+force_x=m_axi_rready on the top RTL,-f $(RTL_TOP_LIST) --top reset_top_tb +force_x=m_axi_rready,\
 	  $(SIM_CASES_DIR)/reset_top_force.log,'^FAIL m_axi_rready: unknown in clk cycles [0-9]+ to [0-9]+$$' '^RESET FAIL: 1 of 37 ')
-	@echo "sim-checks-cases: 4 bad inputs failed as expected"
+	@echo "sim-checks-cases: 7 bad inputs failed as expected"

@@ -6,22 +6,25 @@ module scan_part_tb;
   localparam int PINS = 6;
 
   // CLOCK AND GENERATOR
-  // The partition gets the top's phase 0 gate and the generator's scan enable, both from the RTL
-  // of the top, so that shift and capture pulses come as they do in the top.
-  logic clk = 1'b0;
-  logic reset_n = 1'b0;
+  // The partition has no scan_phase pin, so it is clocked as it is inside the top: the top's own
+  // generator, a phase gate and the phase marker on the phase 0 gate, all from the RTL. The
+  // partition takes the gate of +part_phase (0 to 3), and the tester times its pins against
+  // that phase from the marker alone, as it does for partitions 2 p and 2 p + 1 at the top.
+  logic clk;
+  logic reset_n;
   logic part_clk;
+  logic marker_clk;
   logic scan_shift;
   logic scan_phase;
   logic [3:0] phase_enable;
   logic scan_en;
-  logic start = 1'b0;
   logic [PINS-1:0] scan_in;
   wire  [PINS-1:0] scan_out;
+  int part_phase = 0;
 
-  initial forever begin
-    #0.416 clk = 1'b1;
-    #0.417 clk = 1'b0;
+  initial begin
+    void'($value$plusargs("part_phase=%d", part_phase));
+    if (part_phase < 0 || part_phase > 3) $fatal(1, "+part_phase=%0d is not a phase", part_phase);
   end
 
   pyu_top_clkgen u_clkgen (
@@ -33,15 +36,22 @@ module scan_part_tb;
     .scan_shift  (scan_shift)
   );
 
-  pyu_clock_gate u_gate (
+  pyu_clock_gate u_gate_marker (
     .clk        (clk),
     .enable     (phase_enable[0]),
+    .test_enable(1'b0),
+    .gclk       (marker_clk)
+  );
+
+  pyu_clock_gate u_gate_part (
+    .clk        (clk),
+    .enable     (phase_enable[part_phase]),
     .test_enable(1'b0),
     .gclk       (part_clk)
   );
 
   pyu_top_marker u_marker (
-    .clk       (part_clk),
+    .clk       (marker_clk),
     .rst_n     (reset_n),
     .test_mode (1'b1),
     .scan_phase(scan_phase)
@@ -99,21 +109,12 @@ module scan_part_tb;
   // TESTER
   scan_tester #(.PINS(PINS)) u_tester (
     .clk       (clk),
+    .rst_n     (reset_n),
     .scan_phase(scan_phase),
-    .start     (start),
+    .part_phase(part_phase),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
-
-  // RESET OF THE GENERATOR
-  // The top's reset pipeline holds the generator for at least four cycles. After it the window
-  // is idle, and the pulse at the release edge has passed well before the tester starts.
-  initial begin
-    repeat (8) @(negedge clk);
-    reset_n = 1'b1;
-    repeat (16) @(negedge clk);
-    start = 1'b1;
-  end
 
 endmodule

@@ -6,13 +6,9 @@ module scan_top_tb;
   localparam int PINS = 52;
 
   // CLOCKS
-  logic clk = 1'b0;
+  // The tester drives clk and rst_n, and pclk runs on its own.
+  logic clk;
   logic pclk = 1'b0;
-
-  initial forever begin
-    #0.416 clk = 1'b1;
-    #0.417 clk = 1'b0;
-  end
 
   initial begin
     #3.1;
@@ -20,12 +16,11 @@ module scan_top_tb;
   end
 
   // TOP
-  logic            rst_n = 1'b0;
+  logic            rst_n;
   logic            presetn = 1'b0;
   logic            test_mode = 1'b1;
   logic            scan_en;
   logic            scan_phase;
-  logic            start = 1'b0;
   logic [PINS-1:0] scan_in;
   wire  [PINS-1:0] scan_out;
 
@@ -68,24 +63,20 @@ module scan_top_tb;
   // TESTER
   scan_tester #(.PINS(PINS)) u_tester (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_phase(scan_phase),
-    .start     (start),
+    .part_phase(-1),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
 
   // RESET IN TEST MODE
-  // test_mode is static and high from the start. rst_n is held low for twice the four cycles
-  // that the specification requires. After the release shift_clk0 pulses once, at the edge
-  // that ends the open reset window, and the generator then stays idle.
+  // test_mode is static and high from the start. presetn is released at the first falling pclk
+  // edge, after the tester has released rst_n and long before the first shift window.
   initial begin
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
-    repeat (32) @(negedge clk);
-    start = 1'b1;
   end
 
 endmodule
