@@ -17,7 +17,7 @@ SIM_CHECK_SECONDS := 900
 RTL_PART_LIST := tb/gate/reset_part_rtl.f
 RTL_TOP_LIST := tb/gate/reset_top_rtl.f
 
-.PHONY: scan-sim-part scan-sim-top reset-x-part reset-x-top sim-checks-cases top-cts-netlist sim-check-tools
+.PHONY: scan-sim-part scan-sim-top reset-x-part reset-x-top bist-sim-top sim-checks-cases top-cts-netlist sim-check-tools
 
 # The checks read the flow's outputs but never name them as prerequisites, so that a check
 # never starts a layout stage. A missing input fails the check.
@@ -111,6 +111,33 @@ reset-x-top: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	  $(SIM_CELL_MODELS) --top reset_top_tb +preset_first,\
 	  $(SIM_CHECKS_DIR)/top/reset_gate_preset_first.log,RESET,reset pyu_top netlist preset_first)
 
+# BIST OVER APB ON BOTH NETLISTS
+# Sign-off runs the top bench on the top's netlist with the partitions as RTL. Here the top's
+# and the partition's final netlists run together, with the bench's own files and the march
+# watch bound into every SRAM model. The run passes when the bench passes and each of the
+# 32 banks (4 in each of 8 partitions) was written and read back with zeros and with ones.
+BIST_BANKS := 32
+TOP_BENCH_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/pyu_top.json)
+
+# $(1) plusargs, $(2) log, $(3) name of the run
+define bench_gate_top
+	@test -n "$(TOP_BENCH_FILES)" || { echo "FAIL no bench files in designs/pyu_top.json" >&2; exit 1; }
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); timeout $(SIM_CHECK_SECONDS) $(SIMULATE) --timescale 1ns/1ps $(SIM_NETLIST_FLAGS) $(TOP_BENCH_FILES) \
+	  tb/gate/march_watch.sv $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 \
+	  $(1) +period_ns=0.833 > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) march |^BENCH |^BIST |^FIGURE ' $(2); \
+	marched=$$(grep -c '^PASS march ' $(2)); \
+	echo "$(3): simulator exit $$status, $$marched of $(BIST_BANKS) banks marched, $$(($$(date +%s) - start)) s"; \
+	if test $$status -eq 0 && ! grep -q -e '^FAIL' -e 'BENCH FAIL' $(2) && grep -qx 'BENCH PASS' $(2) \
+	  && test $$marched -eq $(BIST_BANKS); then echo "PASS $(3)"; \
+	else tail -n 20 $(2); echo "FAIL $(3) ($(2))"; exit 1; fi
+endef
+
+bist-sim-top: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
+	$(call sim_inputs,$(TOP_GATE_NETLIST) $(PART_GATE_NETLIST))
+	$(call bench_gate_top,+test=bist,$(SIM_CHECKS_DIR)/top/bist.log,bist pyu_top and pyu_part netlists)
+
 # TOP NETLIST BEFORE ROUTING
 # Until the top is routed its benches run on a netlist of the clock tree database, which has
 # the chains stitched, as in make scan-sim-top TOP_GATE_NETLIST=build/checks_sim/top/cts.v
@@ -164,4 +191,9 @@ sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	  '^FAIL core_resume_valid: x in cycle 1. after 0 reset cycles$$' '^RESET FAIL: ')
 	$(call sim_case,+force_x=m_axi_rready on the top RTL,-f $(RTL_TOP_LIST) --top reset_top_tb +force_x=m_axi_rready,\
 	  $(SIM_CASES_DIR)/reset_top_force.log,'^FAIL m_axi_rready: unknown in clk cycles [0-9]+ to [0-9]+$$' '^RESET FAIL: 1 of 37 ')
-	@echo "sim-checks-cases: 7 bad inputs failed as expected"
+	$(call sim_case,+test=workload on the top's and partition's netlists (no BIST),--timescale 1ns/1ps $(SIM_NETLIST_FLAGS) \
+	  $(TOP_BENCH_FILES) tb/gate/march_watch.sv $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 \
+	  +test=workload +period_ns=0.833,$(SIM_CASES_DIR)/bist_none.log,\
+	  '^FAIL march pyu_top_tb.dut.u_part5.u_banks.g_pair.1..g_bank.0.* rows written as zeros 0. as ones 0. read as zeros 0. as ones 0. of 256$$' \
+	  '^BENCH PASS$$')
+	@echo "sim-checks-cases: 8 bad inputs failed as expected"
