@@ -200,7 +200,7 @@ ci: $(CI_STEPS)
 # Every level to GDS, the sign-off command at each level, then the project's own checks. Each
 # step runs even when one before it failed, and the target fails if any did.
 OWN_CHECKS := check-cells-part check-cells-top shift-ir-part shift-ir-top flat-timing \
-  scan-sim-part scan-sim-top reset-x-part reset-x-top
+  scan-sim-part scan-sim-top reset-x-part reset-x-top bist-sim-top
 
 .PHONY: signoff
 signoff: final-part final-top views
