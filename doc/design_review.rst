@@ -78,8 +78,10 @@ no result. Results are in the run records.
      - Top bench ``test=scan_static`` checks the phase-0 pulses over shift,
        capture and shift through ``scan_phase``, and the formal check
        ``tests/cases/clkgen_wrap_read.sby`` checks that only the sample at the
-       end of counter 2 decides a window. A check of the other phases and the
-       scan shift simulation through every chain with one capture are not
+       end of counter 2 decides a window. ``make scan-sim-top`` shifts every
+       chain of the final netlists, phases 0 to 3, through one capture
+       between two loads, with ``scan_en`` and ``scan_in`` unknown in their
+       change windows. A count of the capture pulses of phases 1 to 3 is not
        built yet.
    * - DR-6
      - With ``core_resume_ready`` registered, the partition still offers
@@ -193,8 +195,11 @@ no result. Results are in the run records.
      - An output ``scan_phase``, a register on ``shift_clk0`` outside every
        chain, that toggles at each of its pulses. The tester aligns the scan
        pins to it.
-     - Top bench ``test=scan_static`` checks the ``scan_phase`` edges. The
-       scan shift simulation aligned to it is not built yet.
+     - Top bench ``test=scan_static`` checks the ``scan_phase`` edges.
+       ``make scan-sim-top`` and ``make scan-sim-part`` run a tester that
+       takes its timing from ``scan_phase`` and ``clk`` alone, with the pins
+       at 1.3 ns against their phase, and ``make sim-checks-cases`` shows
+       testers one cycle off failing.
    * - R2-5
      - A yield's fetched slots are counted when it is taken, so when the fix
        of DR-4 stopped issuing requests at ``bist_start``, fetches taken but

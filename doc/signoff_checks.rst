@@ -320,15 +320,17 @@ sets ``TRIAL``.
 Scan shift and reset simulations
 --------------------------------
 
-Sign-off does not trace the scan chains, and the benches start from a reset
-that the RTL's four-state semantics can make look cleaner than the gates. We
-therefore simulate both on the netlists, with the kit's cell models, their
-timing turned off, and the SRAM model of the testbenches::
+Sign-off does not trace the scan chains, the benches start from a reset that
+the RTL's four-state semantics can make look cleaner than the gates, and
+sign-off never simulates the partition's netlist inside the top. We therefore
+simulate these on the netlists, with the kit's cell models, their timing
+turned off, and the SRAM model of the testbenches::
 
     make scan-sim-part
     make scan-sim-top
     make reset-x-part
     make reset-x-top
+    make bist-sim-top
     make sim-checks-cases
 
 The kit models only its RVT cells. Run-time copies for the LVT and SLVT cells
@@ -351,35 +353,73 @@ for every inverter and every scan cell, since a scan cell has only QN. In run
 S01, chains 0 and 3 of each partition invert (683 cells with 44 and 64
 inverters), and the other chains, whose counts are even, do not.
 
-The tester (``tb/gate/scan_tester.sv``) drives ``scan_en`` and ``scan_in`` and
-reads ``scan_out`` at falling ``clk`` edges, and it knows the shift pulses
-only from ``scan_phase``. A change of ``scan_phase`` at a falling edge marks a
-``shift_clk0`` pulse at the rising edge before it, and the chains of phase p
-are strobed and driven p cycles later. The top bench holds ``test_mode`` high
-from the start and ``rst_n`` low for 8 cycles. The partition bench clocks the
-partition through the top's own shift clock generator, phase gate and phase
-marker, taken from the RTL, so that shift and capture pulses come to it as
-they do at the top.
+The tester (``tb/gate/scan_tester.sv``) works as a tester on the pins would. It
+drives ``clk``, ``rst_n``, ``scan_en`` and ``scan_in``, reads ``scan_out`` and
+``scan_phase``, and knows nothing of the phase counter. Its timing comes from
+``scan_phase`` and its own ``clk`` alone:
 
-Each run goes through these steps, with W windows of four ``clk`` cycles a
-load and W twice the longest chain (1,368 windows in run S01):
+* After a reset of 8 cycles with ``test_mode`` high, every phase gate is open
+  until the release, so ``shift_clk0`` pulses once at the release edge and
+  ``scan_phase`` toggles. The rising ``clk`` edge at or before that toggle is
+  the first phase 0 point, and every fourth edge after it starts a window.
+  Phase k's pulse is k ``clk`` periods into the window.
+* Each ``scan_in`` is unknown from just after its phase's pulse until 1.3 ns
+  after it and then takes the next bit, which is the whole change window that
+  the input budget allows. ``scan_en`` changes the same way against phase 0.
+  A pulse on the wrong edge therefore shifts in an X, or, at the top, the
+  generator samples an unknown ``scan_en``.
+* Each ``scan_out`` is read just before the pulse that will shift it and must
+  not have changed in the 1.3 ns before that pulse. A chain whose output
+  changes inside that budget fails on it.
+* The toggles of ``scan_phase`` are counted in every window: none in an idle
+  window, one in a shift window, and two, one ``clk`` period apart, in the
+  capture window. Every toggle must settle 1.3 ns before the next window.
 
-1. Load W random bits into every chain, and compare every bit that comes out
+Phase 3's ``scan_in`` takes its bit 1.3 ns after a pulse that lies 2.5 ns into
+the window, so it changes after the next window's phase 0 pulse. The tester
+therefore starts the events of each window half a window ahead and lets them
+run into the next one.
+
+The top bench holds ``test_mode`` high from the start and releases
+``presetn`` at the first falling ``pclk`` edge. The partition has no
+``scan_phase`` pin, so its bench clocks it as the top does: the top's own
+shift clock generator, two phase gates and the phase marker, all from the
+RTL. The marker sits on the phase 0 gate and the partition on the gate of
+``+part_phase``. The tester times the partition's pins against that phase
+from the marker alone, as it times partitions 2p and 2p+1 at the
+top. ``make scan-sim-part`` runs phase 0 and phase 3, where the pins change
+after the next window has begun.
+
+Each run goes through these steps, with W windows a load and W twice the
+longest chain (1,368 windows in runs S01 to S03):
+
+1. Eight idle windows. ``scan_en`` rises in the last of them, and each chain
+   gets its first bit.
+2. Load W random bits into every chain, and compare every bit that comes out
    after the chain's length with the bit shifted in, inverted where the chain
-   inverts. ``scan_en`` is dropped just after the last window's ``shift_clk0``
-   pulse.
-2. One capture. The two capture pulses must come 5 and 6 cycles after the
-   last ``shift_clk0`` pulse, and ``scan_en`` rises after the first of them.
-3. Load W new bits while the captured cells come out. The first L bits of a
-   chain of L cells must be known (neither X nor Z), and every bit after them
-   must match the new load.
+   inverts. ``scan_en`` falls in the last window, whose drive already gives
+   each chain the first bit of the second load.
+3. One capture. The bit from the last shift pulse is read before the first
+   capture pulse, and ``scan_en`` rises 1.3 ns after the capture window's
+   phase 0 point, so that the next window shifts.
+4. Load W new bits while the captured cells come out, and one more window to
+   read the last bit. The first L bits of a chain of L cells must be known
+   (neither X nor Z), and every bit after them must match the new load.
 
-A chain fails on the first bit that differs. Where the bits match at another
-length, the line gives that length. The captured values are not predicted:
-what is checked is that they are known, that exactly L of them come out
-before the new load, and, over all chains, that the capture changed some cell
-(a count of changed cells is printed for each chain). A timeout of 16 cycles
-without a ``scan_phase`` change, or ``scan_phase`` unknown, fails the run.
+A chain fails on its first timing fault or on the first bit that differs.
+Where the bits match at another length, the line gives that length. The
+captured values are not predicted: what is checked is that they are known,
+that exactly L of them come out before the new load, and, over all chains,
+that the capture changed some cell (a count of changed cells is printed for
+each chain). No ``scan_phase`` toggle within 16 cycles of the release, or
+``scan_phase`` unknown, ends the run with a failure.
+
+Before this tester, the run read and drove every pin at the falling edge
+after its phase's pulse. In a netlist without delays any point between two
+pulses of a phase gives the same bits, so that tester still passed with the
+partition's pins handled 1, 2 and 3 cycles late (a trial with its phase
+shifted by a plusarg, not kept). The windows above make a misaligned tester
+fail, as the bad inputs of run S03 show.
 
 The SRAM model's words and read data start at 0 in the scan runs, while every
 cell starts unknown. With unknown SRAM contents the capture gave partition 7's
@@ -430,6 +470,57 @@ resume payloads, ``core_ls_rdata``, ``req_thread``, ``req_slot``,
 ``bus_out`` and ``scan_out``. The run lists those that are unknown in its
 last cycle. In run S01 that was ``scan_out`` on both netlists, which comes
 from unreset data flops in functional mode, and none in the RTL.
+
+BIST over APB on both netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's gatesim check runs every bench run on the netlist that it writes
+from each level's final DEF, from three random starts and from all ones. At
+the top it simulates the partitions as their RTL. The memory BIST and the
+latency figures are covered as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Requirement
+     - Run
+     - Result on the R08 layouts
+   * - BIST driven over APB on the top's final netlist, all eight
+       partitions marched
+     - sign-off gatesim of ``pyu_top``, ``final/test=bist``, with the
+       partitions as RTL, and ``make bist-sim-top`` with the partition's
+       final netlist in all eight places
+     - both pass (S03 and the top's second whole sign-off of R08)
+   * - BIST on the partition's final netlist
+     - sign-off gatesim of ``pyu_part``, ``final/test=bist_traffic``, and
+       ``make bist-sim-top``, which drives it over APB from the top
+     - both pass; the partition's run prints ``FIGURE bist_cycles 2682``
+   * - ``FIGURE bus_latency_cycles`` exactly 2, and the last-beat-to-resume
+       figures of the top
+     - sign-off gatesim of ``pyu_top``, ``final/test=workload``. The bench
+       fails unless ``bus_out`` equals ``bus_in`` of two cycles before, and
+       unless every measured resume comes 6 or 7 cycles after its last beat
+       at the R port, inside the bound of 8 in *Davao-PYU specification*,
+       section Critical path from last beat to resume
+     - 2, ``r_to_resume_max`` 7 and ``r_to_resume_quiet`` 6 from all four
+       starts
+   * - ``FIGURE wake_to_resume_max`` at most 6 at the partition
+     - sign-off gatesim of ``pyu_part``, ``final/test=wake_bound``. The
+       reference model fails any resume more than 6 cycles after its last
+       beat
+     - 5 from all four starts
+
+Only the run of the partition's netlist inside the top is missing from
+sign-off, so ``make bist-sim-top`` makes that one run and nothing else. It
+builds the top bench from the files that ``designs/pyu_top.json`` lists,
+with the top's and the partition's final netlists, and runs ``+test=bist``
+from an unknown state. ``tb/gate/march_watch.sv`` is bound into every SRAM
+model and records, for each row, whether it was written and read back as all
+zeros and as all ones. Functional traffic writes random lines, which never do
+that. The run passes when the simulator exits 0, the last bench line is
+``BENCH PASS``, and all 32 banks (4 in each of 8 partitions) report
+``PASS march``.
 
 Results
 ~~~~~~~
@@ -554,3 +645,94 @@ The flat timing misses at SS are on the top's AXI4 ports, whose budgets the
 flat check counts from the mean of the flat tree, and on the shift enable's
 path into a partition's clock gates. The trial's misses at the east gate's
 gating check and the phase 0 spread of 129.8 ps are gone on the routed top.
+
+Scan timing from scan_phase and BIST on both netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run S03 ran the simulations with the tester of `Scan shift`_ and with
+``make bist-sim-top`` at commit c87417d, on the final netlists of run R08
+(partition ``final.v`` sha256 3af96b37f92a..., top ``final.v`` sha256
+22b9c80c45c0...) and their chain reports. Times are the whole make target at
+4 threads, with other jobs on the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Target
+     - Result
+     - Time
+     - Memory
+   * - ``scan-sim-part``
+     - PASS at phase 0 and at phase 3, 6 chains, 4,102 cells, 17 to 121
+       cells changed a chain, 2,737 shift windows with one ``scan_phase``
+       toggle each
+     - 9.3 s
+     - 0.25 GB
+   * - ``scan-sim-top``
+     - PASS, 52 chains, 35,184 cells, 13 to 300 cells changed a chain
+     - 15.8 s
+     - 0.50 GB
+   * - ``reset-x-part``, ``reset-x-top``
+     - PASS, unchanged by this run's commits
+     - 1.8 s, 16.4 s
+     - 0.20 GB, 0.55 GB
+   * - ``bist-sim-top``
+     - PASS, BIST done at cycle 4,097 after 89 STATUS reads, 32 of 32 banks
+       marched
+     - 11.0 s
+     - 0.54 GB
+   * - ``sim-checks-cases``
+     - the 8 bad inputs below fail as expected
+     - 39.0 s
+     - 0.52 GB
+
+The bad inputs of run S01 failed as before. The new ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bad input
+     - Rule
+     - Result in run S03
+   * - ``+align_cycles=1``, partition netlist at phase 3: the tester takes
+       the phase 0 point one ``clk`` cycle after the toggle
+     - ``scan_out`` holds 1.3 ns before the pulse, ``scan_phase`` toggle
+       count
+     - ``FAIL scan_phase toggled 1 times in idle window 8``, and every chain
+       ``scan_out changed 833 ps before the strobe``, 7 failures
+   * - ``+align_cycles=-1``, partition netlist at phase 3, one cycle early
+     - ``scan_in`` unknown until 1.3 ns after the pulse, toggles settled
+       1.3 ns before the next window
+     - ``FAIL scan_phase toggled 2499 ps into capture window 1377``, and
+       every chain's first flush bit after its length is X, 7 failures
+   * - ``+align_cycles=1``, top netlist, one cycle late
+     - ``scan_en`` unknown until 1.3 ns after the phase 0 point
+     - the generator samples the unknown ``scan_en``, and the run ends at
+       ``FAIL scan_phase is x at 40400 ps, in window 8``
+   * - ``+test=workload`` on the top's and the partition's netlists under the
+       march watch
+     - every bank marched
+     - the bench passes, and all 32 banks report ``FAIL march ...: rows
+       written as zeros 0``
+
+What these runs do not show:
+
+* The cells' timing is off, so the 1.3-ns windows only place the tester's
+  events. They show on which ``clk`` edge each phase shifts, not that the
+  netlist meets the budgets. The flat timing check is where those show.
+* The tester takes its first phase 0 point from the toggle at the reset
+  release, which the specification implies (every gate open in reset) but
+  does not state. It then checks every window against that grid, so a wrong
+  first point fails the run rather than passing it.
+* After the last shift window, phase 3's ``scan_out`` is read 1.67 ns after
+  its pulse, before the first capture pulse. That is 0.37 ns sooner than
+  the 2.03 ns that the output budget gives, so on silicon the last bit of a
+  phase 3 chain before a capture is not sure to be readable. A real pattern
+  never reads that bit.
+* The capture pulses are counted on ``scan_phase``, so for phase 0 only.
+  For phases 1 to 3 the run shows that the capture changed cells and left
+  them known, not that each phase took exactly two pulses.
+* ``bist-sim-top`` starts from an unknown state with one seed, and runs no
+  other test of the top bench on the partition's netlist.
