@@ -683,9 +683,9 @@ Run S03 ran the simulations with the tester of `Scan shift`_ and with
      - 11.0 s
      - 0.54 GB
    * - ``sim-checks-cases``
-     - the 8 bad inputs below fail as expected
-     - 39.0 s
-     - 0.52 GB
+     - the 9 bad inputs below fail as expected
+     - 42.4 s
+     - 0.56 GB
 
 The bad inputs of run S01 failed as before. The new ones:
 
@@ -716,6 +716,12 @@ The bad inputs of run S01 failed as before. The new ones:
      - every bank marched
      - the bench passes, and all 32 banks report ``FAIL march ...: rows
        written as zeros 0``
+   * - ``tests/cases/fakeram_256x64_weak_bit.sv`` in place of the SRAM
+       model: bit 5 of row 37 of bank 2 in partition 5 stays 0 when an
+       all-ones word is written
+     - the bench passes, every bank marched
+     - ``BENCH FAIL BIST_FAIL: register 010 reads 00400000``, and that bank
+       reports ``FAIL march ...: read as zeros 256, as ones 255``
 
 What these runs do not show:
 

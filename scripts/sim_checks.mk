@@ -196,4 +196,9 @@ sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	  +test=workload +period_ns=0.833,$(SIM_CASES_DIR)/bist_none.log,\
 	  '^FAIL march pyu_top_tb.dut.u_part5.u_banks.g_pair.1..g_bank.0.* rows written as zeros 0. as ones 0. read as zeros 0. as ones 0. of 256$$' \
 	  '^BENCH PASS$$')
-	@echo "sim-checks-cases: 8 bad inputs failed as expected"
+	$(call sim_case,fakeram_256x64_weak_bit.sv (bank 2 of partition 5 cannot set one bit),--timescale 1ns/1ps $(SIM_NETLIST_FLAGS) \
+	  $(filter-out tb/models/fakeram_256x64.sv,$(TOP_BENCH_FILES)) tests/cases/fakeram_256x64_weak_bit.sv tb/gate/march_watch.sv \
+	  $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 +test=bist +period_ns=0.833,\
+	  $(SIM_CASES_DIR)/bist_weak_bit.log,'^BENCH FAIL BIST_FAIL: register 010 reads 00400000. expected 00000000' \
+	  '^FAIL march pyu_top_tb.dut.u_part5.u_banks.g_pair.1..g_bank.0.* read as zeros 256. as ones 255. of 256$$')
+	@echo "sim-checks-cases: 9 bad inputs failed as expected"
