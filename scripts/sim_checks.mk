@@ -183,6 +183,11 @@ sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	$(call sim_case,+align_cycles=1 on the top (tester one cycle late),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
 	  -f tb/gate/scan_top.f +incdir+$(SIM_CASES_DIR)/top $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top scan_top_tb \
 	  +align_cycles=1,$(SIM_CASES_DIR)/scan_top_late.log,'^FAIL scan_phase is x at [0-9]+ ps. in window 8$$' '^SCAN FAIL$$')
+	$(PYTHON) tests/cases/scan_gate_swap.py $(TOP_GATE_NETLIST) $(SIM_CASES_DIR)/pyu_top_gate_swap.v
+	$(call sim_case,scan_gate_swap.py (phase 2 gate on the phase 1 enable),$(SIM_NETLIST_FLAGS) $(SIM_ZERO_START) \
+	  -f tb/gate/scan_top.f +incdir+$(SIM_CASES_DIR)/top $(SIM_CASES_DIR)/pyu_top_gate_swap.v $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) \
+	  --top scan_top_tb,$(SIM_CASES_DIR)/scan_gate_swap.log,'^FAIL phase 2 gate: pulse 833 ps into window 9$$' \
+	  '^FAIL chain 24 .*: scan_out changed 833 ps before the strobe' '^SCAN FAIL: 12 failures over 52 chains$$')
 	$(call sim_case,+force_x=core_resume_valid on the partition netlist,$(SIM_NETLIST_FLAGS) -f tb/gate/reset_part_gate.f \
 	  $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top reset_part_tb +force_x=core_resume_valid,$(SIM_CASES_DIR)/reset_part_force.log,\
 	  '^FAIL core_resume_valid: x in cycle 5. after 4 reset cycles$$' '^RESET FAIL: 1 of 8 ')
@@ -201,4 +206,4 @@ sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	  $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 +test=bist +period_ns=0.833,\
 	  $(SIM_CASES_DIR)/bist_weak_bit.log,'^BENCH FAIL BIST_FAIL: register 010 reads 00400000. expected 00000000' \
 	  '^FAIL march pyu_top_tb.dut.u_part5.u_banks.g_pair.1..g_bank.0.* read as zeros 256. as ones 255. of 256$$')
-	@echo "sim-checks-cases: 9 bad inputs failed as expected"
+	@echo "sim-checks-cases: 10 bad inputs failed as expected"

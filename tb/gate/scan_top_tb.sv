@@ -71,6 +71,60 @@ module scan_top_tb;
     .scan_out  (scan_out)
   );
 
+  // PHASE GATES
+  // Only phase 0 shows on a pin. The outputs of the four pair gates are read inside the netlist
+  // and their pulses placed in the tester's windows: one at k clk periods in each shift window,
+  // two at one and two periods in the capture window, and none in an idle window.
+  localparam longint PERIOD = 833;
+  localparam longint WINDOW = 4 * PERIOD;
+
+  wire [3:0] gate_clock = {u_top.dut.\g_pair[3].u_gate.u_icg .GCLK, u_top.dut.\g_pair[2].u_gate.u_icg .GCLK,
+                           u_top.dut.\g_pair[1].u_gate.u_icg .GCLK, u_top.dut.\g_pair[0].u_gate.u_icg .GCLK};
+  longint    gate_pulses [4][$];
+
+  for (genvar phase = 0; phase < 4; phase++) begin : g_gate
+    always @(posedge gate_clock[phase]) gate_pulses[phase].push_back(longint'($realtime * 1000.0));
+  end
+
+  function automatic string judge_gate(int phase);
+    int     last = u_tester.last_window;
+    int     capture = u_tester.capture_window;
+    int     first_shift = u_tester.load_start[0];
+    longint origin = u_tester.origin;
+    int     count [] = new[last + 1];
+    if (last == 0) return "the tester never reached its windows";
+    foreach (gate_pulses[phase][i]) begin
+      longint since = gate_pulses[phase][i] - origin;
+      int     n = since < WINDOW ? 0 : int'(since / WINDOW);
+      longint offset = since - longint'(n) * WINDOW;
+      bit     expected;
+      if (n == 0) continue;
+      if (n > last) return $sformatf("pulse at %0d ps, after the last window", gate_pulses[phase][i]);
+      if (n == capture) expected = offset == PERIOD || offset == 2 * PERIOD;
+      else expected = n >= first_shift && offset == longint'(phase) * PERIOD;
+      if (!expected) return $sformatf("pulse %0d ps into window %0d", offset, n);
+      count[n]++;
+    end
+    for (int n = 1; n <= last; n++) begin
+      int wanted = n < first_shift ? 0 : n == capture ? 2 : 1;
+      if (count[n] != wanted) return $sformatf("%0d pulses in window %0d, expected %0d", count[n], n, wanted);
+    end
+    return "";
+  endfunction
+
+  final begin
+    for (int phase = 0; phase < 4; phase++) begin
+      string fault = judge_gate(phase);
+      if (fault == "") begin
+        $display("PASS phase %0d gate: one pulse at %0d ps in each shift window, two in the capture window", phase,
+                 phase * PERIOD);
+      end else begin
+        $display("FAIL phase %0d gate: %s", phase, fault);
+        $error("phase gate pulses");
+      end
+    end
+  end
+
   // RESET IN TEST MODE
   // test_mode is static and high from the start. presetn is released at the first falling pclk
   // edge, after the tester has released rst_n and long before the first shift window.
