@@ -81,8 +81,9 @@ no result. Results are in the run records.
        end of counter 2 decides a window. ``make scan-sim-top`` shifts every
        chain of the final netlists, phases 0 to 3, through one capture
        between two loads, with ``scan_en`` and ``scan_in`` unknown in their
-       change windows. A count of the capture pulses of phases 1 to 3 is not
-       built yet.
+       change windows, and counts the pulses of the four pair gates in every
+       window, two in the capture window. The gates of the top's own
+       regions other than the west column are not counted.
    * - DR-6
      - With ``core_resume_ready`` registered, the partition still offers
        thread A after the core took it, and A resumes twice. Waiting for the

@@ -375,6 +375,13 @@ drives ``clk``, ``rst_n``, ``scan_en`` and ``scan_in``, reads ``scan_out`` and
   window, one in a shift window, and two, one ``clk`` period apart, in the
   capture window. Every toggle must settle 1.3 ns before the next window.
 
+Only phase 0 shows on a pin, so the top bench also reads the outputs of the
+four pair gates (``g_pair[k].u_gate.u_icg``) inside the netlist and places
+each pulse in the tester's windows. Gate k must pulse once in every shift
+window, k ``clk`` periods in, twice in the capture window, one and two
+periods in, and never in an idle window. The tester itself never reads
+these.
+
 Phase 3's ``scan_in`` takes its bit 1.3 ns after a pulse that lies 2.5 ns into
 the window, so it changes after the next window's phase 0 pulse. The tester
 therefore starts the events of each window half a window ahead and lets them
@@ -650,7 +657,7 @@ Scan timing from scan_phase and BIST on both netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run S03 ran the simulations with the tester of `Scan shift`_ and with
-``make bist-sim-top`` at commit c87417d, on the final netlists of run R08
+``make bist-sim-top`` at commit 571218c, on the final netlists of run R08
 (partition ``final.v`` sha256 3af96b37f92a..., top ``final.v`` sha256
 22b9c80c45c0...) and their chain reports. Times are the whole make target at
 4 threads, with other jobs on the machine.
@@ -667,25 +674,26 @@ Run S03 ran the simulations with the tester of `Scan shift`_ and with
      - PASS at phase 0 and at phase 3, 6 chains, 4,102 cells, 17 to 121
        cells changed a chain, 2,737 shift windows with one ``scan_phase``
        toggle each
-     - 9.3 s
-     - 0.25 GB
+     - 7.5 s
+     - 0.26 GB
    * - ``scan-sim-top``
-     - PASS, 52 chains, 35,184 cells, 13 to 300 cells changed a chain
-     - 15.8 s
-     - 0.50 GB
+     - PASS, 52 chains, 35,184 cells, 13 to 300 cells changed a chain, each
+       pair gate at its own edge in every window
+     - 12.1 s
+     - 0.51 GB
    * - ``reset-x-part``, ``reset-x-top``
      - PASS, unchanged by this run's commits
-     - 1.8 s, 16.4 s
-     - 0.20 GB, 0.55 GB
+     - 1.5 s, 14.4 s
+     - 0.19 GB, 0.56 GB
    * - ``bist-sim-top``
      - PASS, BIST done at cycle 4,097 after 89 STATUS reads, 32 of 32 banks
        marched
-     - 11.0 s
-     - 0.54 GB
+     - 9.7 s
+     - 0.57 GB
    * - ``sim-checks-cases``
-     - the 9 bad inputs below fail as expected
-     - 42.4 s
-     - 0.56 GB
+     - the 10 bad inputs below fail as expected
+     - 46.0 s
+     - 0.58 GB
 
 The bad inputs of run S01 failed as before. The new ones:
 
@@ -711,6 +719,13 @@ The bad inputs of run S01 failed as before. The new ones:
      - ``scan_en`` unknown until 1.3 ns after the phase 0 point
      - the generator samples the unknown ``scan_en``, and the run ends at
        ``FAIL scan_phase is x at 40400 ps, in window 8``
+   * - ``tests/cases/scan_gate_swap.py``: phase 2's pair gate takes phase 1's
+       enable, in a copy of the top's netlist
+     - gate pulses in their windows, ``scan_out`` holds 1.3 ns before the
+       pulse
+     - ``FAIL phase 2 gate: pulse 833 ps into window 9``, and the 12 chains of
+       partitions 4 and 5 fail with ``scan_out changed 833 ps before the
+       strobe``
    * - ``+test=workload`` on the top's and the partition's netlists under the
        march watch
      - every bank marched
@@ -737,8 +752,9 @@ What these runs do not show:
   the 2.03 ns that the output budget gives, so on silicon the last bit of a
   phase 3 chain before a capture is not sure to be readable. A real pattern
   never reads that bit.
-* The capture pulses are counted on ``scan_phase``, so for phase 0 only.
-  For phases 1 to 3 the run shows that the capture changed cells and left
-  them known, not that each phase took exactly two pulses.
+* The pulses of the pair gates are counted at the top only, and those of
+  the gates of the west column, spine and east strip not at all, except that
+  the west column's drives ``scan_phase``. The top's chains in those regions
+  show a misplaced shift pulse, but not an extra or missing capture pulse.
 * ``bist-sim-top`` starts from an unknown state with one seed, and runs no
   other test of the top bench on the partition's netlist.
