@@ -525,9 +525,9 @@ with the top's and the partition's final netlists, and runs ``+test=bist``
 from an unknown state. ``tb/gate/march_watch.sv`` is bound into every SRAM
 model and records, for each row, whether it was written and read back as all
 zeros and as all ones. Functional traffic writes random lines, which never do
-that. The run passes when the simulator exits 0, the last bench line is
-``BENCH PASS``, and all 32 banks (4 in each of 8 partitions) report
-``PASS march``.
+that. The run passes when the simulator exits 0, the bench prints
+``BENCH PASS`` and no ``BENCH FAIL``, and all 32 banks (4 in each of 8
+partitions) report ``PASS march``.
 
 Results
 ~~~~~~~
