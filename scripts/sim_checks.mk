@@ -123,7 +123,7 @@ TOP_BENCH_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 define bench_gate_top
 	@test -n "$(TOP_BENCH_FILES)" || { echo "FAIL no bench files in designs/pyu_top.json" >&2; exit 1; }
 	@mkdir -p $(dir $(2))
-	@start=$$(date +%s); timeout $(SIM_CHECK_SECONDS) $(SIMULATE) --timescale 1ns/1ps $(SIM_NETLIST_FLAGS) $(TOP_BENCH_FILES) \
+	@start=$$(date +%s); timeout $(SIM_CHECK_SECONDS) $(SIMULATE) -f tb/gate/timescale.f $(SIM_NETLIST_FLAGS) $(TOP_BENCH_FILES) \
 	  tb/gate/march_watch.sv $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 \
 	  $(1) +period_ns=0.833 > $(2) 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) march |^BENCH |^BIST |^FIGURE ' $(2); \
@@ -196,12 +196,12 @@ sim-checks-cases: sim-check-tools $(SIM_CHECKS_DIR)/cells/done
 	  '^FAIL core_resume_valid: x in cycle 1. after 0 reset cycles$$' '^RESET FAIL: ')
 	$(call sim_case,+force_x=m_axi_rready on the top RTL,-f $(RTL_TOP_LIST) --top reset_top_tb +force_x=m_axi_rready,\
 	  $(SIM_CASES_DIR)/reset_top_force.log,'^FAIL m_axi_rready: unknown in clk cycles [0-9]+ to [0-9]+$$' '^RESET FAIL: 1 of 37 ')
-	$(call sim_case,+test=workload on the top's and partition's netlists (no BIST),--timescale 1ns/1ps $(SIM_NETLIST_FLAGS) \
+	$(call sim_case,+test=workload on the top's and partition's netlists (no BIST),-f tb/gate/timescale.f $(SIM_NETLIST_FLAGS) \
 	  $(TOP_BENCH_FILES) tb/gate/march_watch.sv $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 \
 	  +test=workload +period_ns=0.833,$(SIM_CASES_DIR)/bist_none.log,\
 	  '^FAIL march pyu_top_tb.dut.u_part5.u_banks.g_pair.1..g_bank.0.* rows written as zeros 0. as ones 0. read as zeros 0. as ones 0. of 256$$' \
 	  '^BENCH PASS$$')
-	$(call sim_case,fakeram_256x64_weak_bit.sv (bank 2 of partition 5 cannot set one bit),--timescale 1ns/1ps $(SIM_NETLIST_FLAGS) \
+	$(call sim_case,fakeram_256x64_weak_bit.sv (bank 2 of partition 5 cannot set one bit),-f tb/gate/timescale.f $(SIM_NETLIST_FLAGS) \
 	  $(filter-out tb/models/fakeram_256x64.sv,$(TOP_BENCH_FILES)) tests/cases/fakeram_256x64_weak_bit.sv tb/gate/march_watch.sv \
 	  $(TOP_GATE_NETLIST) $(PART_GATE_NETLIST) $(SIM_CELL_MODELS) --top pyu_top_tb --seed 1 +test=bist +period_ns=0.833,\
 	  $(SIM_CASES_DIR)/bist_weak_bit.log,'^BENCH FAIL BIST_FAIL: register 010 reads 00400000. expected 00000000' \
