@@ -4,6 +4,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/flat.mk
 -include scripts/sim_checks.mk
+-include flow/handoff.mk
 
 BUILD := build
 SIGNOFF ?= signoff
@@ -210,6 +211,12 @@ signoff: final-part final-top views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }; \
 	echo "signoff: both levels and $(words $(OWN_CHECKS)) own checks passed"
+
+# HAND-OFF
+# The views for chip integration, written into build/handoff from the databases that sign-off
+# judges, with their manifest.
+.PHONY: handoff
+handoff: handoff-views
 
 # CLEAN
 clean:
