@@ -13,7 +13,7 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 
 SRAM = "the SRAM (fakeram_256x64) is the kit's abstract model"
-SRAM_TIMING = f"{SRAM}, with one typical Liberty view that serves every corner"
+SRAM_TIMING = "the SRAM's timing is the kit's one typical Liberty view (fakeram_256x64), used at every corner"
 
 
 def sha256(path):
@@ -36,10 +36,10 @@ def git_commit():
 
 # VIEWS
 # Each row: file, level, mode, corner, estimate, notes.
-def expected_views(level):
+def expected_views(level, macro_mw):
     top = level == "pyu_top"
-    timing_basis = ("rests on the partition's timing views, whose SRAM paths use " + SRAM_TIMING if top
-                    else SRAM_TIMING + " (derated 10% each way by the SDC)")
+    timing_basis = ("rests on the partition's timing views, in which " + SRAM_TIMING if top
+                    else SRAM_TIMING + " and derated 10% each way by the SDC")
     rows = [
         (f"{level}.gds", "", "", "yes",
          ("the partitions' final GDS merged in; " if top else "") + f"{SRAM} and its cells are empty in the GDS"),
@@ -65,7 +65,7 @@ def expected_views(level):
     for mode in MODES:
         if mode == "func":
             power = ("SRAM power from the project's SRAM power view (the specification's 3.5 mW accessed, 0.2 mW idle)"
-                     if not top else "the partitions' own current as the sign-off run counted it (see the table)")
+                     if not top else f"the sign-off run counted the partitions at {macro_mw:.2f} mW")
             source = "sign-off's ir check"
         else:
             power = "SRAMs at 0.2 mW idle, the specification's estimate"
@@ -89,11 +89,11 @@ def main():
     shift_logs = dict(item.split("=", 1) for item in arguments.shift_log)
 
     # A GDS that the level's own sign-off run did not judge is marked.
-    judged = {}
-    for level, folder in signoff.items():
+    reports = {}
+    for level in LEVELS:
         try:
-            with open(os.path.join(folder, "report.json")) as file:
-                judged.update(json.load(file).get("inputs", {}))
+            with open(os.path.join(signoff.get(level, ""), "report.json")) as file:
+                reports[level] = json.load(file)
         except (OSError, ValueError) as error:
             raise SystemExit(f"FAIL manifest: the sign-off report of {level} cannot be read ({error})")
 
@@ -101,15 +101,16 @@ def main():
     listed = set()
     missing = []
     for level in LEVELS:
-        for name, mode, corner, estimate, notes in expected_views(level):
+        macro_mw = reports[level].get("figures", {}).get("macro_power_mw", 0.0)
+        for name, mode, corner, estimate, notes in expected_views(level, macro_mw):
             path = os.path.join(arguments.dir, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 missing.append(name)
                 continue
             listed.add(name)
             checksum = sha256(path)
-            if name.endswith(".gds") and judged.get(f"build/{level}/final.gds") != checksum:
-                notes += "; no sign-off run named here judged this GDS file"
+            if name.endswith(".gds") and reports[level].get("inputs", {}).get(f"build/{level}/final.gds") != checksum:
+                notes += "; the level's own sign-off run named here judged another GDS file"
             rows.append([name, "view", level, mode, corner, run, commit, checksum, estimate, notes])
 
     # INPUTS
