@@ -164,21 +164,29 @@ def write_png(path, width, height, rows):
         file.write(chunk(b"IEND", b""))
 
 
+# Bins are at least 1 um, about four cell rows, so that the rows of pins leave no gaps, and
+# each bin is drawn as a square block of pixels.
 def draw_map(points, path, width=480):
     x_high = max(x for x, y, drop in points)
     y_high = max(y for x, y, drop in points)
-    height = max(1, round(width * y_high / x_high))
+    columns = max(1, min(160, int(x_high)))
+    rows = max(1, round(columns * y_high / x_high))
+    scale = max(1, width // columns)
     worst = max(drop for x, y, drop in points) or 1.0
-    grid = [[None] * width for _ in range(height)]
+    grid = [[None] * columns for _ in range(rows)]
     for x, y, drop in points:
-        column = min(width - 1, int(x / x_high * width))
-        row = min(height - 1, int((1 - y / y_high) * height))
+        column = min(columns - 1, int(x / x_high * columns))
+        row = min(rows - 1, int((1 - y / y_high) * rows))
         if grid[row][column] is None or drop > grid[row][column]:
             grid[row][column] = drop
-    rows = [[(255, 255, 255) if value is None else colour(value / worst) for value in row] for row in grid]
-    rows += [[(255, 255, 255)] * width] * 6
-    rows += [[colour(column / (width - 1)) for column in range(width)]] * 12
-    write_png(path, width, len(rows), rows)
+    pixels = []
+    for row in grid:
+        line = [pixel for value in row for pixel in [(255, 255, 255) if value is None else colour(value / worst)] * scale]
+        pixels += [line] * scale
+    width = columns * scale
+    pixels += [[(255, 255, 255)] * width] * 6
+    pixels += [[colour(column / (width - 1)) for column in range(width)]] * 12
+    write_png(path, width, len(pixels), pixels)
     return worst
 
 
