@@ -1,0 +1,512 @@
+Davao-PYU integration notes
+===========================
+
+Davao-PYU is handed to chip integration as one hardened block, ``pyu_top``,
+342.720 by 263.808 um in ASAP7, with eight copies of the hardened partition
+``pyu_part`` inside it. It runs on ``clk`` at 833 ps at SS (0.63 V, 100 C)
+and on the APB clock ``pclk`` at 10 ns. The block faces the eight cores on its
+north and south edges, the memory, software, the tester and both clocks on
+its west edge, and the neighbour's bus on its west and east edges. These
+notes give what integration needs in order to place, connect, time and test
+it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
+behind it in *Davao-PYU specification*. Every figure below names the run that
+made it, as listed in the run table.
+
+The block is not signed off. The views described here come from the routed
+layouts of run R08, and the misses that stand against them are listed under
+`Open items`_.
+
+Views
+-----
+
+We write the views with ``make handoff`` from the finish stage's database of
+each level, which is the database whose DEF (``build/LEVEL/final.def``) the
+sign-off command judges. Every view is a build output in ``build/handoff/``,
+together with ``manifest.csv``, which gives each file's level, mode, corner,
+run, the commit of the scripts that wrote it and its SHA-256 checksum, and
+says which figures are estimates. The databases can stand in another build
+folder::
+
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R08 \
+      HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
+
+The two sign-off folders are those of the whole sign-off runs of each level
+(by default ``build/signoff/LEVEL``), from which the functional drop is taken.
+A missing database, view, sign-off report or voltage map stops the target, and
+so does a sign-off report whose judged DEF is not the one handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File (LEVEL is ``pyu_part`` or ``pyu_top``)
+     - Contents
+   * - ``LEVEL.gds``
+     - The level's final GDS. The top's has the partitions' GDS merged in.
+   * - ``LEVEL.lef``
+     - Abstract with pins and blockages. The partition's is the one the top
+       was laid out against. The top's blocks every layer that it uses over
+       the whole die, pins aside.
+   * - ``LEVEL.v``, ``LEVEL.physical.v``
+     - Final netlist without fill and tap cells, and with them and the
+       supply pins. The layouts have no decap cells.
+   * - ``LEVEL.spef``
+     - Extraction of the final database with the kit's rules
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - The constraints of ``constraints/LEVEL_MODE.sdc`` as read on the
+       extracted layout with the clock tree built, so the port delays carry
+       their reference pins
+   * - ``LEVEL_MODE_CORNER.sdf``
+     - Cell and wire delays of that mode and corner
+   * - ``LEVEL_MODE_CORNER.lib``
+     - Liberty timing model of the level
+   * - ``LEVEL_MODE_ir.rst``, ``LEVEL_MODE_ir_NET.png``
+     - Static drop of each supply net with its power basis, and a map of the
+       drop
+   * - ``LEVEL_pins.csv``, ``LEVEL_pins.rpt``
+     - Every signal pin by edge and in order, with layer, centre and width,
+       and the check of that order against the floorplan settings
+
+Modes are ``func`` and ``shift`` and corners SS, TT and FF. The SDC, SDF and
+Liberty model of each pair are written in a session that has only that
+corner's libraries loaded, because with several corners loaded the fast model
+got the slow corner's clock to output and hid hold misses at the level above.
+The model is written from the constraints with their ``set_driving_cell``
+lines left out, because the model writer counts the clock port's driver into
+every arc (about 25 ps on ASAP7) and the level above would then read hold too
+optimistic. The SDC and SDF keep the drivers, as sign-off reads them.
+
+The kit has one set of extraction rules, so a single SPEF serves all three
+corners. Sign-off extracts again with its own via resistances, and its
+figures are the project's. The hand-off sessions read slack within a few ps
+of sign-off's in functional mode (top setup at SS -6.5 ps against sign-off's
+-8.5 ps) but 46 ps apart at the top's worst shift path (-326.4 ps against
+-280.7 ps), so a timing figure read on these views can differ from the
+sign-off figures below by that much.
+
+SRAM model
+~~~~~~~~~~
+
+Each partition holds four ``fakeram_256x64``, the kit's abstract SRAM. It has
+no layout, so its cells are empty in both GDS files, and one typical Liberty
+view that serves every corner, derated 10% each way by the partition's SDC.
+Every timing view of either level therefore rests on the SRAM's typical-only
+model, and every drop figure on the specification's SRAM power estimate
+(3.5 mW accessed every cycle, 0.2 mW idle). The manifest marks these views
+as estimates. A real SRAM must replace the model, in the partition's LEF and
+GDS and in its timing and power, before these views can be signed off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 833 ps
+     - Every functional flop but the register block's, the partitions and
+       the four phase gates
+   * - ``pclk``
+     - 10 ns
+     - APB3 register block, asynchronous to ``clk``
+   * - ``shift_clk0`` to ``shift_clk3``
+     - 3.333 ns
+     - Shift mode only, made from ``clk`` by the phase gates
+
+The block's tree is balanced across the top's flops and the partitions, so
+its registers are clocked well after the ``clk`` pin. Sign-off of run R08
+reads the mean clock arrival at the top's registers as 729 ps at SS, 513 ps
+at TT and 391 ps at FF, and at the register block on ``pclk`` as 120, 84 and
+64 ps. Inside each partition the tree takes a further 306 ps at SS from its
+``clk`` pin (the partition's slow view, run R08), and the top's tree is
+balanced to the partitions' pins plus that insertion. Integration must
+balance the chip's clock to ``clk`` against this latency, which each Liberty
+model gives at its corner. The top's functional model at SS gives 741 ps as
+its longest ``clk`` tree path and 236 ps as its shortest (hand-off of run
+R08).
+
+Port budgets count from the mean clock arrival at the block's port registers,
+not from the ``clk`` pin. The budgets, as the specification gives them, are
+420 ps for AXI4, 330 ps for the core links, 375 ps for the bus, 4 ns for APB
+and 1.3 ns for the scan pins at shift rate, with 25 ps of setup and 8 ps of
+hold uncertainty.
+
+In test mode (``test_mode`` high) the generator at the west edge divides time
+into windows of four ``clk`` periods and opens one phase gate in each period.
+``shift_clk`` k pulses k ``clk`` periods after ``shift_clk0``, so each phase
+clock is a 300 MHz pulse train.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Phase
+     - Shift clock
+     - Flops
+   * - 0
+     - ``shift_clk0``
+     - Every top flop, partitions 0 and 1
+   * - 1
+     - ``shift_clk1``
+     - Partitions 2 and 3
+   * - 2
+     - ``shift_clk2``
+     - Partitions 4 and 5
+   * - 3
+     - ``shift_clk3``
+     - Partitions 6 and 7
+
+The tester times itself from ``scan_phase``, a register on ``shift_clk0``
+that toggles at every ``shift_clk0`` pulse while ``test_mode`` is high, twice
+in a capture window, and is 0 otherwise. A chain of phase k shifts at the
+``shift_clk`` k pulse, k ``clk`` periods after the toggle. Its ``scan_in`` must
+be stable around that pulse and its ``scan_out`` changes after it, each within
+1.3 ns. The tester changes ``scan_en`` at most 1.3 ns after a ``shift_clk0``
+pulse, and the generator samples it two ``clk`` periods after that pulse to
+choose the next window (shift while it is high, then one capture window of
+two at-speed ``clk`` pulses). ``test_mode`` is static, and ``scan_en`` must be
+held low while ``test_mode`` is low.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each passes a
+two-flop synchronizer in the west column. Every flop resets synchronously.
+The reset of ``rst_n`` then passes two more registers, so the top's clk logic
+and all eight partitions take it at the same edge. ``rst_n`` is also the AXI4
+port's ARESETn. ``rst_n`` must be low for at least four ``clk`` cycles and
+``presetn`` for at least four ``pclk`` cycles.
+
+Both resets must be low from power-up, and they can end in either order.
+While ``presetn`` is low at the pin the clk side ignores the register block,
+so when ``rst_n`` ends first ``cfg_enable`` stays low and no command reaches
+the partitions until the register block has left reset and sent its reset
+settings. The block has one supply, so there is no supply order.
+
+The RTL is being changed so that every ready and valid is low while the
+logic behind it is in reset, its first cycle included, and ``m_axi_arvalid``
+is low from the moment ``rst_n`` falls at the pin. The table gives the
+behaviour after that change, with ``rst_n`` presented low from ``clk`` cycle a
+to cycle b and ``presetn`` from ``pclk`` cycle a to cycle b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - In reset (after the change)
+   * - ``m_axi_arvalid``
+     - Low in every cycle in which ``rst_n`` is low at the pin, and until
+       the clk logic leaves reset in cycle b+5
+   * - ``m_axi_rready``
+     - Low in cycles a+4 to b+4
+   * - ``core<c>_yield_ready``, ``core<c>_ls_ready``,
+       ``core<c>_resume_valid``, ``core<c>_ls_rvalid``
+     - Low in cycles a+4 to b+5, so that no transfer completes at an edge
+       at which the partition is reset
+   * - ``apb_pready``
+     - Low in ``pclk`` cycles a+2 to b+3
+   * - ``bus_out``
+     - Not reset. It keeps passing ``bus_in`` two cycles later.
+   * - ``scan_phase``
+     - 0
+
+The views of run R08 are of the RTL before the change, in which these ports
+are plain registers with synchronous resets. The partitions' readies can
+then still be high in cycle a+4 and ``apb_pready`` in ``pclk`` cycle a+2, and
+a transfer in that cycle is lost with the state behind it. ``m_axi_arvalid``
+can stay high until cycle a+4, after the memory side has entered reset with
+``rst_n``, so the memory side must ignore AR in cycles a to a+4 and drop
+every read that it has not completed. At power-up these registers are unknown
+until the synchronized reset reaches them, in ``clk`` cycle 5 and ``pclk``
+cycle 3 with the resets low from cycle 0, and no transfer may start before.
+*Davao-PYU ports and registers*, section *Resets*, gives these cycles.
+
+A reset of ``rst_n`` alone clears every partition, the request tree, the
+spine and the clk copies of the settings. The banks keep their contents, and
+the bus stages are not reset. The register block keeps its settings, refuses
+commands while the clk side is in reset, and sends every setting again when
+it leaves reset. A reset of ``presetn`` alone clears the register block, which
+then sends enable 0 and tick period 0, so the partitions stop accepting
+yields and accesses while parked threads, fills and a running BIST go on.
+
+Neighbour's bus
+---------------
+
+``bus_in[575:0]`` enters on the west edge and leaves as ``bus_out[575:0]`` on
+the east edge exactly two ``clk`` cycles later, in every mode and in reset.
+The two stages stand in the west column and the east strip, have no reset and
+no enable, and are scanned. ``bus_out`` is unknown until ``bus_in`` has been
+known for two cycles. Both ends have 375 ps outside the block. On the west
+edge ``bus_in[575:288]`` lies above ``clk`` and ``rst_n`` and
+``bus_in[287:0]`` below, and ``bus_out`` spans 76.7 to 187.1 um on the east
+edge (run R08's floorplan).
+
+AXI4 and APB
+------------
+
+The AXI4 port is a read-only master with every read one 64-byte line. The
+write channels are not present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Signal
+     - Value
+     - Note
+   * - ``m_axi_araddr``
+     - 40 bits
+     - {line, 6'b0}, 64-byte aligned
+   * - ``m_axi_arid``
+     - 10 bits
+     - {partition[2:0], thread[4:0], slot[1:0]}
+   * - ``m_axi_arlen``
+     - 3
+     - four beats
+   * - ``m_axi_arsize``
+     - 4
+     - 16 bytes a beat
+   * - ``m_axi_arburst``
+     - 1
+     - INCR
+   * - ``m_axi_arlock``, ``m_axi_arprot``, ``m_axi_arqos``
+     - 0
+     -
+   * - ``m_axi_arcache``
+     - 4'b0011
+     -
+   * - ``m_axi_rready``
+     - 1
+     - whenever the clk domain is out of reset
+
+The memory side must return the beats of one ID in order and may interleave
+IDs. A slot has at most three reads in flight, so a partition's thread and
+slot can repeat an ID before the first read returns. ``m_axi_rresp`` and
+``m_axi_rlast`` pass to the partition that RID names, and a response other
+than 0 marks the line in error. The port takes one beat a cycle, sustained
+(1,000 beats in 1,000 cycles in the top bench, run R08).
+
+The APB3 slave runs on ``pclk`` with a 12-bit byte address, decoded in full.
+Every transfer completes in its first access cycle, except a CMD write that
+starts BIST, which completes within 8 ``pclk`` cycles. Unmapped and unaligned
+offsets complete with PSLVERR 1. ``apb_pwdata`` bits 31 to 16 are not read,
+because no writable field lies above bit 15. The register map is in
+*Davao-PYU ports and registers*, section *Register block*.
+
+Memory BIST
+-----------
+
+Software runs the March C- test of all 32 SRAMs over APB:
+
+#. Read STATUS until bit 8 (clk domain ready) is 1.
+#. Write CMD with bit 0 set. The write completes with PSLVERR 0 once the clk
+   side has taken the command, or with PSLVERR 1 if the clk domain is in
+   reset.
+#. Read STATUS until bits 7 to 0 (``bist_done`` of each partition) are all 1.
+   With nothing to drain a partition takes 2,563 ``clk`` cycles.
+#. Read BIST_FAIL, where bits 4p+3 to 4p hold the four banks of partition p.
+
+The partitions stop accepting yields and accesses from the command until
+their ``bist_done`` rises, and the SRAM contents are lost. The BIST has run
+only in simulation, against the SRAM's simulation model.
+
+Scan
+----
+
+The block has 52 scan chains: six in each partition and four of the top's own
+flops. Each chain has its own ``scan_in`` and ``scan_out`` pin, all on the
+west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
+``scan_phase``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 16 16
+
+   * - Pins
+     - Chain
+     - Phase
+     - Length (run R08)
+   * - ``scan_in[6p + i]``, ``scan_out[6p + i]``
+     - chain i of partition p
+     - p / 2, rounded down
+     - 683 or 684
+   * - ``scan_in[48 + j]``, ``scan_out[48 + j]``
+     - top chain j
+     - 0
+     - 592
+
+That is 35,184 scan cells. Every chain shifts, captures and loads in the
+gate-level scan simulations of run S02. The reset synchronizers, the phase
+counter, ``scan_phase`` and the register block's flops are in no chain. The
+ASAP7 scan flop has only an inverted output, so a chain inverts along its
+length. ATPG patterns were not made.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD`` (0.7 V at TT and 0.63 V at SS), and
+``VSS``. It is fed from 30 bumps of 16-um pads on a 50-um grid of six columns
+by five rows, centred on the die, with VDD and VSS alternating in both
+directions (15 each). The bumps land on the top's M9 and M8 straps (1.6 um
+every 8 um), which reach M7 straps (0.544 um every 17.28 um) and through them
+the partitions' M6 straps at most 20 um apart. ``signoff/pyu_top.sources.toml``
+lists the 60 feed points of each net under the bump pads.
+
+The specification holds the static drop to 3% a rail at 1.25 times each
+mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
+1.7% to the top. The drop of the partition adds to the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 22 26
+
+   * - Level
+     - Mode
+     - VDD
+     - VSS
+     - Run
+   * - partition
+     - func
+     - 0.512%
+     - 0.519%
+     - R08 sign-off
+   * - top
+     - func
+     - 3.662%
+     - 4.106%
+     - R08 sign-off
+   * - partition
+     - shift
+     - 0.454%
+     - 0.445%
+     - C02
+   * - top
+     - shift
+     - 1.483%
+     - 1.474%
+     - C02
+
+The functional figures are the sign-off ir check at the power of its power
+check, the testbench's sustained workload: 11.87 mW for one partition and
+26.00 mW for the top. The top's run counted the partitions at 0 mW
+(``macro_power_mw`` 0 and each ``u_part`` instance at 0 W in its drop
+analysis), so its figure leaves out the partitions' current through the
+top's grid and reads low. The shift figures are the project's shift-mode
+drop check, with every clock gate open and half the scan cells toggling in
+each shift period: 8.16 mW for one partition and 74.21 mW for the top with
+the partitions at their own shift peak (hand-off of run R08, which repeats
+the figures of run C02).
+
+Both are drops at the peak, with ideal supplies at the bump points, so the
+package and the bumps themselves are not counted. The hand-off tables also
+scale them by 1.25. The top's functional drop gathers in the spine channel
+and the columns beside it, as its map shows. Dynamic drop and current
+density were not analysed.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - partition
+     - M1 to M6, with an M6 corridor along the spine edge left to the top
+     - M5 and M6 straps, pins on M6
+   * - top
+     - M1 to M7
+     - M7, M8 and M9 straps, bumps on M9
+
+The top's LEF blocks M1 to M9 over the whole die, so integration routes
+nothing over the block and reaches it only at its pins. Signal pins stand on
+the die edge, 0.192 um deep, on M4 on the west and east edges at a 0.192-um
+pitch and on M5 on the north and south edges, where each core link pin stands
+straight out from its partition's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 56
+
+   * - Edge
+     - Layer
+     - Pins (run R08)
+     - Order
+   * - west
+     - M4
+     - 988, from 37.2 to 226.7 um
+     - north to south: APB3, ``pclk``, ``presetn``, AR channel,
+       ``bus_in[575:288]``, ``clk``, ``rst_n``, ``bus_in[287:0]``, R
+       channel, ``test_mode``, ``scan_en``, ``scan_phase``, then ``scan_in``
+       and ``scan_out`` bit by bit
+   * - east
+     - M4
+     - 576
+     - ``bus_out[0]`` at the north end
+   * - north
+     - M5
+     - 1,316
+     - ``core0_*`` to ``core3_*`` west to east, each in the partition's
+       core edge order
+   * - south
+     - M5
+     - 1,316
+     - ``core4_*`` to ``core7_*`` west to east, in the same order
+
+``make handoff`` writes each pin's place into ``pyu_top_pins.csv`` and checks
+the order of every edge against the floorplan settings, where the orders are
+kept. The check passed on both levels of run R08.
+
+Open items
+----------
+
+These stand against the R08 views, each with its figure as
+``signoff/pending`` gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Figure
+   * - Top slack
+     - Setup -8.5 ps at SS in func mode at ``u_part3/core_ls_valid``. In
+       shift mode, setup -280.7 ps at SS from ``scan_en`` to the shift
+       enable, and hold -303.0 ps at SS at the core inputs of partitions 4 to
+       7, whose port reference leaves out the partitions' insertion delay.
+   * - Top clocks
+     - Clock slew 98.6 ps at TT (limit 60) on the tap net of pair 0's gate.
+       In shift mode the two registers that read ``scan_en`` lie 217 ps apart
+       at SS (limit 42).
+   * - Top static drop
+     - 3.66% on VDD and 4.11% on VSS in func mode, against 1.7%, without the
+       partitions' current
+   * - Levels
+     - The partition's GDS was written again by the GDS merge fix after the
+       partition's whole sign-off run. No whole partition run has judged the
+       file handed off.
+   * - Partition DRC
+     - One V0.M1.AUX.3 marker at (40.58, 19.30) um, cause not found
+   * - Flat timing
+     - Setup -30.8 ps and hold -41.5 ps at SS in func mode at the top's AXI4
+       and bus ports, and setup -290.1 ps in shift mode (run C02)
+   * - Top hold buffers
+     - 15.73% of the top's cell area, against 7% (run C02)
+   * - Top clock latency
+     - About 800 ps from ``clk`` to the top's registers, balanced to the
+       partitions' pins plus their 306 ps insertion
+   * - Reset change
+     - The readies, valids and ``m_axi_arvalid`` behave as above only after
+       the RTL change, which no layout has yet
+   * - SRAM
+     - The kit's abstract model, typical timing only and no layout
+
+Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
+coverage, and the block inside a chip's clock tree.
