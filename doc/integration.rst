@@ -13,7 +13,8 @@ behind it in *Davao-PYU specification*. Every figure below names the run that
 made it, as listed in the run table.
 
 The block is not signed off. The views described here come from the routed
-layouts of run R08, and the misses that stand against them are listed under
+layouts of run R08, the partition built on ``5fd9156`` and the top on
+``3b1d4f0``, and the misses that stand against them are listed under
 `Open items`_.
 
 Views
