@@ -142,8 +142,24 @@ module pyu_part
   logic                       link_open;
   logic                       drain_idle;
 
+  // HANDSHAKE REGISTERS BEFORE THE PORT GATES
+  logic                       yield_ready;
+  logic                       resume_valid;
+  logic                       ls_ready;
+  logic                       ls_rvalid;
+  logic                       request_valid;
+
   assign link_open  = cfg_enable & ~bist_hold;
   assign drain_idle = fills_idle & request_empty & datapath_idle;
+
+  // PORT GATES
+  // rst_n holds every ready and valid low itself. The registers behind them take the reset
+  // only at the edge that ends the first cycle of rst_n low, and hold no known value before.
+  assign core_yield_ready  = yield_ready & rst_n;
+  assign core_ls_ready     = ls_ready & rst_n;
+  assign core_resume_valid = resume_valid & rst_n;
+  assign core_ls_rvalid    = ls_rvalid & rst_n;
+  assign req_valid         = request_valid & rst_n;
 
   // UNITS
   pyu_part_ingress u_ingress (
@@ -151,7 +167,7 @@ module pyu_part
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .core_yield_valid  (core_yield_valid),
-    .core_yield_ready  (core_yield_ready),
+    .core_yield_ready  (yield_ready),
     .core_yield_thread (core_yield_thread),
     .core_yield_mask   (core_yield_mask),
     .core_yield_fetch  (core_yield_fetch),
@@ -258,7 +274,7 @@ module pyu_part
     .thread_cause      (thread_cause),
     .thread_landed     (thread_landed),
     .thread_error      (thread_error),
-    .core_resume_valid (core_resume_valid),
+    .core_resume_valid (resume_valid),
     .core_resume_ready (core_resume_ready),
     .core_resume_thread(core_resume_thread),
     .core_resume_cause (core_resume_cause),
@@ -293,11 +309,11 @@ module pyu_part
     .write_last   (write_last),
     .write_resp   (write_resp),
     .core_ls_valid(core_ls_valid),
-    .core_ls_ready(core_ls_ready),
+    .core_ls_ready(ls_ready),
     .core_ls_write(core_ls_write),
     .core_ls_addr (core_ls_addr),
     .core_ls_wdata(core_ls_wdata),
-    .core_ls_rvalid(core_ls_rvalid),
+    .core_ls_rvalid(ls_rvalid),
     .core_ls_rdata(core_ls_rdata),
     .link_open    (link_open),
     .access_valid (access_valid),
@@ -323,7 +339,7 @@ module pyu_part
     .access_valid (access_valid),
     .access_thread(access_thread),
     .access_slot  (access_slot),
-    .req_valid    (req_valid),
+    .req_valid    (request_valid),
     .req_ready    (req_ready),
     .req_thread   (req_thread),
     .req_slot     (req_slot),
