@@ -259,8 +259,11 @@ module pyu_top
   logic [7:0]            part_rst_n;
 
   // READ PATH
+  logic                  ar_valid;
+  logic                  r_ready;
   logic [7:0]            req_valid;
   logic [7:0]            req_ready;
+  logic [7:0]            req_grant;
   logic [7:0][4:0]       req_thread;
   logic [7:0][1:0]       req_slot;
   logic [7:0][33:0]      req_line;
@@ -279,6 +282,7 @@ module pyu_top
   logic                  beat_last;
   logic [127:0]          beat_data;
   logic [7:0]            fill_valid;
+  logic [7:0]            fill_select;
   logic [4:0]            fill_thread;
   logic [1:0]            fill_slot;
   logic                  fill_last;
@@ -312,6 +316,13 @@ module pyu_top
   logic [7:0]            stat_drop;
   logic [15:0]           drops;
   logic [575:0]          bus_middle;
+
+  // HANDSHAKES BEFORE THE PORT GATES
+  logic                  apb_ready;
+  logic [7:0]            part_yield_ready;
+  logic [7:0]            part_resume_valid;
+  logic [7:0]            part_ls_ready;
+  logic [7:0]            part_ls_rvalid;
 
   // RESETS
   pyu_top_reset u_reset (
@@ -382,7 +393,7 @@ module pyu_top
       .clk      (clk_spine),
       .rst_n    (reset_top_n),
       .in_valid ({req_valid[column+4], req_valid[column]}),
-      .in_ready ({req_ready[column+4], req_ready[column]}),
+      .in_ready ({req_grant[column+4], req_grant[column]}),
       .in_data  ({{req_thread[column+4], req_slot[column+4], req_line[column+4]}, {req_thread[column], req_slot[column], req_line[column]}}),
       .out_valid(node1_valid[column]),
       .out_ready(node1_ready[column]),
@@ -420,7 +431,7 @@ module pyu_top
     .in_valid     (node3_valid),
     .in_ready     (node3_ready),
     .in_data      (node3_data),
-    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arvalid(ar_valid),
     .m_axi_arready(m_axi_arready),
     .m_axi_araddr (m_axi_araddr),
     .m_axi_arid   (m_axi_arid),
@@ -439,7 +450,7 @@ module pyu_top
     .rst_n        (reset_top_n),
     .reset_early_n(reset_west_n),
     .m_axi_rvalid (m_axi_rvalid),
-    .m_axi_rready (m_axi_rready),
+    .m_axi_rready (r_ready),
     .m_axi_rdata  (m_axi_rdata),
     .m_axi_rid    (m_axi_rid),
     .m_axi_rresp  (m_axi_rresp),
@@ -459,7 +470,7 @@ module pyu_top
     .beat_resp  (beat_resp),
     .beat_last  (beat_last),
     .beat_data  (beat_data),
-    .fill_valid (fill_valid),
+    .fill_valid (fill_select),
     .fill_thread(fill_thread),
     .fill_slot  (fill_slot),
     .fill_last  (fill_last),
@@ -477,7 +488,7 @@ module pyu_top
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
+    .apb_pready     (apb_ready),
     .apb_pslverr    (apb_pslverr),
     .settings_send  (settings_send),
     .settings_data  (settings_data),
@@ -571,13 +582,76 @@ module pyu_top
   // The top's own chains are stitched in the layout, so the RTL leaves them open.
   assign scan_out[8*PART_CHAINS +: TOP_CHAINS] = '0;
 
+  // PORT GATES
+  // A handshake bit is held low by the pin from the cycle in which its reset falls, and by
+  // the synchronized reset until the registers behind it hold their reset values. The pins
+  // also cover power-up, while those registers are unknown. reset_west_n covers the cycles
+  // after a short reset before the AR register has been reset, and it drives fewer loads
+  // than reset_top_n.
+  assign m_axi_arvalid = ar_valid & rst_n & reset_west_n;
+  assign m_axi_rready = r_ready & rst_n;
+  assign apb_pready = apb_ready & presetn & preset_n;
+
+  // The partitions hold these low with their own rst_n, so the pin covers the cycles before it.
+  assign core0_yield_ready = part_yield_ready[0] & rst_n;
+  assign core0_resume_valid = part_resume_valid[0] & rst_n;
+  assign core0_ls_ready = part_ls_ready[0] & rst_n;
+  assign core0_ls_rvalid = part_ls_rvalid[0] & rst_n;
+  assign core1_yield_ready = part_yield_ready[1] & rst_n;
+  assign core1_resume_valid = part_resume_valid[1] & rst_n;
+  assign core1_ls_ready = part_ls_ready[1] & rst_n;
+  assign core1_ls_rvalid = part_ls_rvalid[1] & rst_n;
+  assign core2_yield_ready = part_yield_ready[2] & rst_n;
+  assign core2_resume_valid = part_resume_valid[2] & rst_n;
+  assign core2_ls_ready = part_ls_ready[2] & rst_n;
+  assign core2_ls_rvalid = part_ls_rvalid[2] & rst_n;
+  assign core3_yield_ready = part_yield_ready[3] & rst_n;
+  assign core3_resume_valid = part_resume_valid[3] & rst_n;
+  assign core3_ls_ready = part_ls_ready[3] & rst_n;
+  assign core3_ls_rvalid = part_ls_rvalid[3] & rst_n;
+  assign core4_yield_ready = part_yield_ready[4] & rst_n;
+  assign core4_resume_valid = part_resume_valid[4] & rst_n;
+  assign core4_ls_ready = part_ls_ready[4] & rst_n;
+  assign core4_ls_rvalid = part_ls_rvalid[4] & rst_n;
+  assign core5_yield_ready = part_yield_ready[5] & rst_n;
+  assign core5_resume_valid = part_resume_valid[5] & rst_n;
+  assign core5_ls_ready = part_ls_ready[5] & rst_n;
+  assign core5_ls_rvalid = part_ls_rvalid[5] & rst_n;
+  assign core6_yield_ready = part_yield_ready[6] & rst_n;
+  assign core6_resume_valid = part_resume_valid[6] & rst_n;
+  assign core6_ls_ready = part_ls_ready[6] & rst_n;
+  assign core6_ls_rvalid = part_ls_rvalid[6] & rst_n;
+  assign core7_yield_ready = part_yield_ready[7] & rst_n;
+  assign core7_resume_valid = part_resume_valid[7] & rst_n;
+  assign core7_ls_ready = part_ls_ready[7] & rst_n;
+  assign core7_ls_rvalid = part_ls_rvalid[7] & rst_n;
+
+  // Toward the partitions the gates take each partition's own rst_n, from the spine register
+  // beside it, so no request or beat crosses into a partition in reset.
+  assign req_ready[0] = req_grant[0] & part_rst_n[0];
+  assign req_ready[1] = req_grant[1] & part_rst_n[1];
+  assign req_ready[2] = req_grant[2] & part_rst_n[2];
+  assign req_ready[3] = req_grant[3] & part_rst_n[3];
+  assign req_ready[4] = req_grant[4] & part_rst_n[4];
+  assign req_ready[5] = req_grant[5] & part_rst_n[5];
+  assign req_ready[6] = req_grant[6] & part_rst_n[6];
+  assign req_ready[7] = req_grant[7] & part_rst_n[7];
+  assign fill_valid[0] = fill_select[0] & part_rst_n[0];
+  assign fill_valid[1] = fill_select[1] & part_rst_n[1];
+  assign fill_valid[2] = fill_select[2] & part_rst_n[2];
+  assign fill_valid[3] = fill_select[3] & part_rst_n[3];
+  assign fill_valid[4] = fill_select[4] & part_rst_n[4];
+  assign fill_valid[5] = fill_select[5] & part_rst_n[5];
+  assign fill_valid[6] = fill_select[6] & part_rst_n[6];
+  assign fill_valid[7] = fill_select[7] & part_rst_n[7];
+
   // PARTITIONS
 
   pyu_part u_part0 (
     .clk                (clk_pair[0]),
     .rst_n              (part_rst_n[0]),
     .core_yield_valid   (core0_yield_valid),
-    .core_yield_ready   (core0_yield_ready),
+    .core_yield_ready   (part_yield_ready[0]),
     .core_yield_thread  (core0_yield_thread),
     .core_yield_mask    (core0_yield_mask),
     .core_yield_fetch   (core0_yield_fetch),
@@ -585,18 +659,18 @@ module pyu_top
     .core_yield_all     (core0_yield_all),
     .core_yield_prio    (core0_yield_prio),
     .core_yield_timeout (core0_yield_timeout),
-    .core_resume_valid  (core0_resume_valid),
+    .core_resume_valid  (part_resume_valid[0]),
     .core_resume_ready  (core0_resume_ready),
     .core_resume_thread (core0_resume_thread),
     .core_resume_cause  (core0_resume_cause),
     .core_resume_landed (core0_resume_landed),
     .core_resume_error  (core0_resume_error),
     .core_ls_valid      (core0_ls_valid),
-    .core_ls_ready      (core0_ls_ready),
+    .core_ls_ready      (part_ls_ready[0]),
     .core_ls_write      (core0_ls_write),
     .core_ls_addr       (core0_ls_addr),
     .core_ls_wdata      (core0_ls_wdata),
-    .core_ls_rvalid     (core0_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[0]),
     .core_ls_rdata      (core0_ls_rdata),
     .fill_valid         (fill_valid[0]),
     .fill_thread        (fill_thread),
@@ -624,7 +698,7 @@ module pyu_top
     .clk                (clk_pair[0]),
     .rst_n              (part_rst_n[1]),
     .core_yield_valid   (core1_yield_valid),
-    .core_yield_ready   (core1_yield_ready),
+    .core_yield_ready   (part_yield_ready[1]),
     .core_yield_thread  (core1_yield_thread),
     .core_yield_mask    (core1_yield_mask),
     .core_yield_fetch   (core1_yield_fetch),
@@ -632,18 +706,18 @@ module pyu_top
     .core_yield_all     (core1_yield_all),
     .core_yield_prio    (core1_yield_prio),
     .core_yield_timeout (core1_yield_timeout),
-    .core_resume_valid  (core1_resume_valid),
+    .core_resume_valid  (part_resume_valid[1]),
     .core_resume_ready  (core1_resume_ready),
     .core_resume_thread (core1_resume_thread),
     .core_resume_cause  (core1_resume_cause),
     .core_resume_landed (core1_resume_landed),
     .core_resume_error  (core1_resume_error),
     .core_ls_valid      (core1_ls_valid),
-    .core_ls_ready      (core1_ls_ready),
+    .core_ls_ready      (part_ls_ready[1]),
     .core_ls_write      (core1_ls_write),
     .core_ls_addr       (core1_ls_addr),
     .core_ls_wdata      (core1_ls_wdata),
-    .core_ls_rvalid     (core1_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[1]),
     .core_ls_rdata      (core1_ls_rdata),
     .fill_valid         (fill_valid[1]),
     .fill_thread        (fill_thread),
@@ -671,7 +745,7 @@ module pyu_top
     .clk                (clk_pair[1]),
     .rst_n              (part_rst_n[2]),
     .core_yield_valid   (core2_yield_valid),
-    .core_yield_ready   (core2_yield_ready),
+    .core_yield_ready   (part_yield_ready[2]),
     .core_yield_thread  (core2_yield_thread),
     .core_yield_mask    (core2_yield_mask),
     .core_yield_fetch   (core2_yield_fetch),
@@ -679,18 +753,18 @@ module pyu_top
     .core_yield_all     (core2_yield_all),
     .core_yield_prio    (core2_yield_prio),
     .core_yield_timeout (core2_yield_timeout),
-    .core_resume_valid  (core2_resume_valid),
+    .core_resume_valid  (part_resume_valid[2]),
     .core_resume_ready  (core2_resume_ready),
     .core_resume_thread (core2_resume_thread),
     .core_resume_cause  (core2_resume_cause),
     .core_resume_landed (core2_resume_landed),
     .core_resume_error  (core2_resume_error),
     .core_ls_valid      (core2_ls_valid),
-    .core_ls_ready      (core2_ls_ready),
+    .core_ls_ready      (part_ls_ready[2]),
     .core_ls_write      (core2_ls_write),
     .core_ls_addr       (core2_ls_addr),
     .core_ls_wdata      (core2_ls_wdata),
-    .core_ls_rvalid     (core2_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[2]),
     .core_ls_rdata      (core2_ls_rdata),
     .fill_valid         (fill_valid[2]),
     .fill_thread        (fill_thread),
@@ -718,7 +792,7 @@ module pyu_top
     .clk                (clk_pair[1]),
     .rst_n              (part_rst_n[3]),
     .core_yield_valid   (core3_yield_valid),
-    .core_yield_ready   (core3_yield_ready),
+    .core_yield_ready   (part_yield_ready[3]),
     .core_yield_thread  (core3_yield_thread),
     .core_yield_mask    (core3_yield_mask),
     .core_yield_fetch   (core3_yield_fetch),
@@ -726,18 +800,18 @@ module pyu_top
     .core_yield_all     (core3_yield_all),
     .core_yield_prio    (core3_yield_prio),
     .core_yield_timeout (core3_yield_timeout),
-    .core_resume_valid  (core3_resume_valid),
+    .core_resume_valid  (part_resume_valid[3]),
     .core_resume_ready  (core3_resume_ready),
     .core_resume_thread (core3_resume_thread),
     .core_resume_cause  (core3_resume_cause),
     .core_resume_landed (core3_resume_landed),
     .core_resume_error  (core3_resume_error),
     .core_ls_valid      (core3_ls_valid),
-    .core_ls_ready      (core3_ls_ready),
+    .core_ls_ready      (part_ls_ready[3]),
     .core_ls_write      (core3_ls_write),
     .core_ls_addr       (core3_ls_addr),
     .core_ls_wdata      (core3_ls_wdata),
-    .core_ls_rvalid     (core3_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[3]),
     .core_ls_rdata      (core3_ls_rdata),
     .fill_valid         (fill_valid[3]),
     .fill_thread        (fill_thread),
@@ -765,7 +839,7 @@ module pyu_top
     .clk                (clk_pair[2]),
     .rst_n              (part_rst_n[4]),
     .core_yield_valid   (core4_yield_valid),
-    .core_yield_ready   (core4_yield_ready),
+    .core_yield_ready   (part_yield_ready[4]),
     .core_yield_thread  (core4_yield_thread),
     .core_yield_mask    (core4_yield_mask),
     .core_yield_fetch   (core4_yield_fetch),
@@ -773,18 +847,18 @@ module pyu_top
     .core_yield_all     (core4_yield_all),
     .core_yield_prio    (core4_yield_prio),
     .core_yield_timeout (core4_yield_timeout),
-    .core_resume_valid  (core4_resume_valid),
+    .core_resume_valid  (part_resume_valid[4]),
     .core_resume_ready  (core4_resume_ready),
     .core_resume_thread (core4_resume_thread),
     .core_resume_cause  (core4_resume_cause),
     .core_resume_landed (core4_resume_landed),
     .core_resume_error  (core4_resume_error),
     .core_ls_valid      (core4_ls_valid),
-    .core_ls_ready      (core4_ls_ready),
+    .core_ls_ready      (part_ls_ready[4]),
     .core_ls_write      (core4_ls_write),
     .core_ls_addr       (core4_ls_addr),
     .core_ls_wdata      (core4_ls_wdata),
-    .core_ls_rvalid     (core4_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[4]),
     .core_ls_rdata      (core4_ls_rdata),
     .fill_valid         (fill_valid[4]),
     .fill_thread        (fill_thread),
@@ -812,7 +886,7 @@ module pyu_top
     .clk                (clk_pair[2]),
     .rst_n              (part_rst_n[5]),
     .core_yield_valid   (core5_yield_valid),
-    .core_yield_ready   (core5_yield_ready),
+    .core_yield_ready   (part_yield_ready[5]),
     .core_yield_thread  (core5_yield_thread),
     .core_yield_mask    (core5_yield_mask),
     .core_yield_fetch   (core5_yield_fetch),
@@ -820,18 +894,18 @@ module pyu_top
     .core_yield_all     (core5_yield_all),
     .core_yield_prio    (core5_yield_prio),
     .core_yield_timeout (core5_yield_timeout),
-    .core_resume_valid  (core5_resume_valid),
+    .core_resume_valid  (part_resume_valid[5]),
     .core_resume_ready  (core5_resume_ready),
     .core_resume_thread (core5_resume_thread),
     .core_resume_cause  (core5_resume_cause),
     .core_resume_landed (core5_resume_landed),
     .core_resume_error  (core5_resume_error),
     .core_ls_valid      (core5_ls_valid),
-    .core_ls_ready      (core5_ls_ready),
+    .core_ls_ready      (part_ls_ready[5]),
     .core_ls_write      (core5_ls_write),
     .core_ls_addr       (core5_ls_addr),
     .core_ls_wdata      (core5_ls_wdata),
-    .core_ls_rvalid     (core5_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[5]),
     .core_ls_rdata      (core5_ls_rdata),
     .fill_valid         (fill_valid[5]),
     .fill_thread        (fill_thread),
@@ -859,7 +933,7 @@ module pyu_top
     .clk                (clk_pair[3]),
     .rst_n              (part_rst_n[6]),
     .core_yield_valid   (core6_yield_valid),
-    .core_yield_ready   (core6_yield_ready),
+    .core_yield_ready   (part_yield_ready[6]),
     .core_yield_thread  (core6_yield_thread),
     .core_yield_mask    (core6_yield_mask),
     .core_yield_fetch   (core6_yield_fetch),
@@ -867,18 +941,18 @@ module pyu_top
     .core_yield_all     (core6_yield_all),
     .core_yield_prio    (core6_yield_prio),
     .core_yield_timeout (core6_yield_timeout),
-    .core_resume_valid  (core6_resume_valid),
+    .core_resume_valid  (part_resume_valid[6]),
     .core_resume_ready  (core6_resume_ready),
     .core_resume_thread (core6_resume_thread),
     .core_resume_cause  (core6_resume_cause),
     .core_resume_landed (core6_resume_landed),
     .core_resume_error  (core6_resume_error),
     .core_ls_valid      (core6_ls_valid),
-    .core_ls_ready      (core6_ls_ready),
+    .core_ls_ready      (part_ls_ready[6]),
     .core_ls_write      (core6_ls_write),
     .core_ls_addr       (core6_ls_addr),
     .core_ls_wdata      (core6_ls_wdata),
-    .core_ls_rvalid     (core6_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[6]),
     .core_ls_rdata      (core6_ls_rdata),
     .fill_valid         (fill_valid[6]),
     .fill_thread        (fill_thread),
@@ -906,7 +980,7 @@ module pyu_top
     .clk                (clk_pair[3]),
     .rst_n              (part_rst_n[7]),
     .core_yield_valid   (core7_yield_valid),
-    .core_yield_ready   (core7_yield_ready),
+    .core_yield_ready   (part_yield_ready[7]),
     .core_yield_thread  (core7_yield_thread),
     .core_yield_mask    (core7_yield_mask),
     .core_yield_fetch   (core7_yield_fetch),
@@ -914,18 +988,18 @@ module pyu_top
     .core_yield_all     (core7_yield_all),
     .core_yield_prio    (core7_yield_prio),
     .core_yield_timeout (core7_yield_timeout),
-    .core_resume_valid  (core7_resume_valid),
+    .core_resume_valid  (part_resume_valid[7]),
     .core_resume_ready  (core7_resume_ready),
     .core_resume_thread (core7_resume_thread),
     .core_resume_cause  (core7_resume_cause),
     .core_resume_landed (core7_resume_landed),
     .core_resume_error  (core7_resume_error),
     .core_ls_valid      (core7_ls_valid),
-    .core_ls_ready      (core7_ls_ready),
+    .core_ls_ready      (part_ls_ready[7]),
     .core_ls_write      (core7_ls_write),
     .core_ls_addr       (core7_ls_addr),
     .core_ls_wdata      (core7_ls_wdata),
-    .core_ls_rvalid     (core7_ls_rvalid),
+    .core_ls_rvalid     (part_ls_rvalid[7]),
     .core_ls_rdata      (core7_ls_rdata),
     .fill_valid         (fill_valid[7]),
     .fill_thread        (fill_thread),
