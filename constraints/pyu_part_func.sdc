@@ -54,6 +54,11 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
+# rst_n holds the core readies and valids and req_valid low in the cycle in which it falls, through
+# one gate at each port. These paths take the budgets above and need no exception. They leave
+# 833 - 330 - 380 - 25 = 98 ps from rst_n on the spine edge to a core output across the partition,
+# and 833 - 330 - 300 - 25 = 178 ps to req_valid.
+
 # Scan pins carry no data in this mode. They stand on the spine edge and keep the spine ports'
 # budgets so that their paths stay timed, and shift mode holds them to 1.3 ns.
 set scan_inputs [get_ports scan_in*]

@@ -40,6 +40,8 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
+# The paths from rst_n through the port gates keep their functional budgets here too.
+
 # SCAN
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 1300 $scan_inputs

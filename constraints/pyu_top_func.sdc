@@ -29,10 +29,22 @@ set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# rst_n and presetn are asynchronous inputs that reach only the first stages of their reset
-# synchronizers, which keep the same bound.
-set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# RESET PINS
+# rst_n and presetn are asynchronous inputs. Their paths to the first stages of the reset
+# synchronizers keep the crossings' bound and need no hold check.
+set reset_sync_inputs [get_pins {u_reset.u_sync_clk.stage1*/D u_reset.u_sync_pclk.stage1*/D u_reset.u_sync_preset_clk.stage1*/D}]
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n presetn}] -to $reset_sync_inputs
+set_false_path -hold -from [get_ports {rst_n presetn}] -to $reset_sync_inputs
+
+# rst_n also gates m_axi_arvalid, m_axi_rready and the core readies and valids, which must be low
+# in the cycle in which it falls. These paths get one clk period less the setup uncertainty, and the
+# timer takes the port's output budget off that, which leaves 833 - 25 - 420 = 388 ps to an AXI4
+# port and 833 - 25 - 330 = 478 ps to a core port. They need no hold check, because the pin has no
+# launching clock and a rising pin never reaches a port. The other input of every gate stays at its
+# reset value for four clk cycles after the pin rises.
+set reset_gated_ports [get_ports {m_axi_arvalid m_axi_rready core*_yield_ready core*_resume_valid core*_ls_ready core*_ls_rvalid}]
+set_max_delay -ignore_clock_latency 808 -from [get_ports rst_n] -to $reset_gated_ports
+set_false_path -hold -from [get_ports rst_n] -to $reset_gated_ports
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -80,3 +92,9 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# presetn also gates apb_pready. The specification allows no set_max_delay above 833 ps, less than
+# the port's output budget, so this path is timed as from an APB input with no outside delay. That
+# leaves it 10,000 - 25 - 4,000 = 5,975 ps, and it keeps its hold check.
+set_input_delay {*}$apb_outside -max 0 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
