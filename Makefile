@@ -123,13 +123,23 @@ model:
 	$(MAKE) -C model
 
 # PROOFS
-# The scan_en multicycle of the top's shift constraints rests on this proof. Its second task takes
-# the shared sample one edge early and must fail.
+# The scan_en multicycle of the top's shift constraints rests on the first proof. Its second task
+# takes the shared sample one edge early and must fail.
+# The second proves, from any state, that no ready or valid at either level's ports is high while
+# its reset is low, and that the top's own ones and the partition's stay low until the registers
+# behind them hold their reset values. It steps clk and pclk together with the clock gates open.
+# Its ungated tasks drive m_axi_arvalid and core_yield_ready straight from their registers, as
+# before the port gates, and must fail.
+FORMAL_PROOFS := clkgen_wrap_read reset_port_gates
+
 formal:
 	mkdir -p $(BUILD)/formal
-	$(SBY) -f --prefix $(BUILD)/formal/clkgen_wrap_read tests/cases/clkgen_wrap_read.sby \
-	  > $(BUILD)/formal/clkgen_wrap_read.log 2>&1 || { tail -n 20 $(BUILD)/formal/clkgen_wrap_read.log; exit 1; }
-	@grep -h 'DONE' $(BUILD)/formal/clkgen_wrap_read.log
+	@for proof in $(FORMAL_PROOFS); do \
+	  echo "$(SBY) -f -j $(TOOL_THREADS) --prefix $(BUILD)/formal/$$proof tests/cases/$$proof.sby"; \
+	  $(SBY) -f -j $(TOOL_THREADS) --prefix $(BUILD)/formal/$$proof tests/cases/$$proof.sby \
+	    > $(BUILD)/formal/$$proof.log 2>&1 || { tail -n 20 $(BUILD)/formal/$$proof.log; exit 1; }; \
+	  grep -h 'DONE' $(BUILD)/formal/$$proof.log; \
+	done
 
 # SIMULATION
 # Each bench's file list is tb/NAME_tb.f, and its runs are the plusargs of its design file. A run
