@@ -7,7 +7,8 @@ cases through it and reported only faults that they could show, each with its
 failing case. Findings DR-1 to DR-11 come from that review. Findings R2-1 to
 R2-5 come from the same kind of review of the behaviour that was settled after
 it. The plan was then fixed, and *Davao-PYU specification* and *Davao-PYU
-ports and registers* are the result.
+ports and registers* are the result. Findings R3-1 to R3-5 come from a review
+of the RTL after its freeze, and their fixes are changes after the freeze.
 
 The last column names the bench run, script or check that covers each row.
 A cover that does not exist yet is marked "not built yet". The table claims
@@ -208,3 +209,68 @@ no result. Results are in the run records.
        every count is zero and every queue is empty, and threads that wake
        are still offered.
      - Partition bench ``test=bist_traffic`` and top bench ``test=bist``
+   * - R3-1
+     - ``rst_n`` falls at the top in cycle a while the AR register holds a
+       request. ``m_axi_arvalid`` stays high until the register is reset in
+       cycle a+5, although AXI4 requires ARVALID low while ARESETn is low,
+       and after a reset of four cycles a memory already out of reset can
+       take the stale request in cycle a+4. Its beats can then complete a
+       new fill of the same ID, as in DR-2.
+     - high
+     - ``m_axi_arvalid`` is the register's valid gated by the ``rst_n`` pin
+       and by ``reset_west_n``, so it is low from cycle a to b+5 and 0 at
+       power-up. The pin's path to the port has a budget of 388 ps.
+     - ``make formal`` (``reset_port_gates``, task ``top``, with
+       ``ungated_arvalid`` as its bad input), and top bench
+       ``test=rst_ports``, not built yet
+   * - R3-2
+     - A core presents a yield in the cycle in which the partition's
+       ``rst_n`` is first presented low. ``core_yield_ready`` is a register
+       and still high, so the yield is transferred and then cleared by the
+       reset, and the core never gets its thread back. ``core_ls_ready``
+       loses a store the same way, and ``core_resume_valid``,
+       ``core_ls_rvalid`` and ``req_valid`` offer a thread, load data or a
+       request that the reset then clears.
+     - high
+     - Each is its register gated by ``rst_n`` at the port, so it is low from
+       the cycle in which ``rst_n`` is presented low until the first cycle
+       with ``rst_n`` high, and 0 while ``rst_n`` is low at power-up.
+     - ``make formal`` (``reset_port_gates``, task ``part``, with
+       ``ungated_yield_ready`` as its bad input), and partition bench
+       ``test=reset_ports``, not built yet
+   * - R3-3
+     - ``rst_n`` falls at the top in cycle a. The partitions see it only in
+       cycle a+4, so ``core<c>_yield_ready`` and ``core<c>_ls_ready`` accept
+       transfers in cycles a to a+4 that the reset then clears, and at
+       power-up they are unknown for the first five cycles. ``m_axi_rready``
+       is high in cycles a to a+3 likewise.
+     - high
+     - Every core ready and valid and ``m_axi_rready`` is gated by the
+       ``rst_n`` pin at the top. The partitions' own gates and the ready
+       register of the R port cover the cycles until reset values are
+       reached.
+     - ``make formal`` (``reset_port_gates``, task ``top``) for the cycles in
+       which the pin is low, and top bench ``test=rst_ports``, not built
+       yet, for the cycles after it rises
+   * - R3-4
+     - ``presetn`` falls in pclk cycle a while an APB transfer is in its
+       access phase. ``apb_pready`` is a register that the synchronized
+       reset reaches only in cycle a+3, so the transfer completes and the
+       register block then loses the written value. At power-up
+       ``apb_pready`` is unknown for the first three pclk cycles.
+     - medium
+     - ``apb_pready`` is its register gated by the ``presetn`` pin and the
+       synchronized ``preset_n``, so it is low from cycle a to b+3 and 0 at
+       power-up.
+     - ``make formal`` (``reset_port_gates``, task ``top``), and top bench
+       ``test=preset_ports``, not built yet
+   * - R3-5
+     - A beat for partition c reaches its ``fill_valid`` in cycle a+4, the
+       first cycle with that partition's ``rst_n`` low, and is dropped by
+       the reset, and ``req_ready`` toward the partition comes from a grant
+       register that is reset only in cycle a+5.
+     - low
+     - ``fill_valid`` and ``req_ready`` of partition c are gated by its
+       ``rst_n`` from the spine register beside it.
+     - ``make formal`` (``reset_port_gates``, task ``top``), and top bench
+       ``test=rst_ports``, not built yet

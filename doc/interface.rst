@@ -19,14 +19,18 @@ Conventions
 * A *transfer* on a valid and ready pair happens in a cycle in which both are
   high. Once valid is high it stays high, with every field stable, until the
   transfer. Only a reset drops it.
-* Every output of ``pyu_part`` comes from a register. Every input goes to a
-  register, except ``core_resume_ready`` and ``req_ready``, which act in their
-  own cycle on the register that they hold. An input that goes to a register
-  is *seen* by the partition in the cycle after it is presented.
+* Every output of ``pyu_part`` comes from a register. The readies and
+  valids (``core_yield_ready``, ``core_ls_ready``, ``core_resume_valid``,
+  ``core_ls_rvalid``, ``req_valid``) pass one gate with ``rst_n`` after it.
+  Every input goes to a register, except ``core_resume_ready`` and
+  ``req_ready``, which act in their own cycle on the register that they hold,
+  and ``rst_n``, which also reaches those gates. An input that goes to a
+  register is *seen* by the partition in the cycle after it is presented.
 * Payload outputs (``core_resume_thread``, ``core_resume_cause``,
   ``core_resume_landed``, ``core_resume_error``, ``core_ls_rdata``,
   ``req_thread``, ``req_slot``, ``req_line``) reset to 0 and are 0 while
-  their valid is low.
+  their valid is low, except in the cycles in which the valid is held low by
+  a reset that has not yet reached its registers (see `Resets`_).
 * Where a latency is called exact, the testbench may check it to the cycle.
   Elsewhere this document gives the order and a bound, and the testbench
   checks those.
@@ -57,7 +61,8 @@ above ``THREADS``.
      - in
      - 1
      -
-     - Synchronous reset, active low, from the top's reset pipeline
+     - Synchronous reset, active low, from the top's reset pipeline. Also
+       holds the readies and valids low in its own cycle.
    * - ``cfg_tick``
      - in
      - 1
@@ -564,11 +569,32 @@ parked thread, count, queue, buffer, offer and BIST state is cleared. The
 banks keep their contents, which can be half of a line cut by the reset, and
 a yield after the reset that waits for that slot without fetching it wakes at
 once. Parked, queued and ready threads are lost, so the core restarts them.
-Both readies are low in every cycle in reset, which
-includes the first cycle with ``rst_n`` high, so the first transfer can come
-in the second cycle with ``rst_n`` high. The readies are registers, so they
-can still be high in the first cycle in which ``rst_n`` is presented low, and
-a transfer in that cycle is lost with the rest of the state.
+Let ``rst_n`` be presented low from cycle p to cycle q. Each ready and valid
+is its register gated by ``rst_n``, so it is low from cycle p itself, and it
+is 0 rather than unknown while ``rst_n`` is low at power-up. The registers
+hold their reset values from cycle p+1 to cycle q+1, so the readies and
+valids stay low until cycle q+1, the first cycle with ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Port
+     - Low
+     - First high
+   * - ``core_yield_ready``, ``core_ls_ready``
+     - p to q+1
+     - q+2 at the earliest, once ``cfg_enable`` is high
+   * - ``core_resume_valid``, ``core_ls_rvalid``
+     - p to q+1
+     - when a thread or a load returns after the reset
+   * - ``req_valid``
+     - p to q+1
+     - when a yield taken after the reset fetches
+
+No transfer is accepted from cycle p on. A transfer in cycle p-1 or before
+completes at the port but is lost with the reset state. In cycle p the
+payload outputs can still hold the values of the cycle before.
 
 Partition timing summary
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,6 +633,9 @@ Partition timing summary
    * - ``bist_start`` presented
      - both readies low, ``bist_done`` low
      - 1, exact
+   * - ``rst_n`` presented low
+     - readies and valids low
+     - 0, exact
    * - ``rst_n`` presented low
      - every output at reset value
      - 1, exact
@@ -718,8 +747,10 @@ Where requests meet
        reads back, and STATUS[9] stays 1 until they do.
    * - A CMD write while the clk domain is in reset
      - PSLVERR, no effect (see `Commands`_)
-   * - A transfer in the cycle in which the logic behind it enters reset
-     - Lost with the reset state. No transfer is accepted in reset.
+   * - A transfer in the cycle before the reset falls at the level's pin
+     - Completes, and is lost with the reset state. No transfer is accepted
+       from the cycle in which the pin falls until the logic behind the port
+       has left reset (see `Resets`_).
 
 Top ports
 ---------
@@ -745,7 +776,8 @@ Top ports
      - 1
      -
      - Reset of the clk domain, active low, synchronized in the top. Also the
-       AXI4 port's ARESETn.
+       AXI4 port's ARESETn. Holds the clk side's readies and valids low in
+       its own cycle.
    * - ``pclk``
      - in
      - 1
@@ -755,7 +787,8 @@ Top ports
      - in
      - 1
      -
-     - Reset of the pclk domain, active low, synchronized in the top
+     - Reset of the pclk domain, active low, synchronized in the top. Holds
+       ``apb_pready`` low in its own cycle.
 
 .. list-table:: AXI4 read master
    :header-rows: 1
@@ -770,7 +803,7 @@ Top ports
      - out
      - 1
      - 0
-     - Registered
+     - Registered, gated by ``rst_n``
    * - ``m_axi_arready``
      - in
      - 1
@@ -830,7 +863,8 @@ Top ports
      - out
      - 1
      - 0
-     - 1 whenever the clk domain is out of reset
+     - Registered, gated by ``rst_n``. 1 whenever the clk domain is out of
+       reset.
    * - ``m_axi_rdata``
      - in
      - 128
@@ -895,7 +929,8 @@ Top ports
      - out
      - 1
      - 0
-     - High only in the cycle that completes a transfer. Low in reset.
+     - Registered, gated by ``presetn``. High only in the cycle that
+       completes a transfer. Low in reset.
    * - ``apb_pslverr``
      - out
      - 1
@@ -915,9 +950,10 @@ Top ports
      - as partition
      - as partition
      - as partition
-     - Partition c's ``core_*`` port of the same name, through buffers only,
-       in the same cycle (for example ``core3_resume_ready``,
-       ``core7_ls_rdata[63:0]``)
+     - Partition c's ``core_*`` port of the same name, through buffers, in
+       the same cycle (for example ``core3_resume_ready``,
+       ``core7_ls_rdata[63:0]``). The readies and valids are also gated by
+       ``rst_n``.
    * - ``bus_in``
      - in
      - 576
@@ -1120,7 +1156,8 @@ Resets
 ``rst_n`` then passes two more registers to the top's clk logic and, along
 the spine, to every partition's ``rst_n``, so both take the reset at the
 same edge. Let ``rst_n`` be presented low at the top from clk cycle a to
-cycle b, and ``presetn`` from pclk cycle a to cycle b.
+cycle b, and ``presetn`` from pclk cycle a to cycle b. ``rst_n`` must be low
+for at least four clk cycles, and ``presetn`` for at least four pclk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1130,33 +1167,67 @@ cycle b, and ``presetn`` from pclk cycle a to cycle b.
      - Cycles
    * - Partitions' ``rst_n`` ports low
      - a+4 to b+4
-   * - ``m_axi_rready`` low
-     - a+4 to b+4
-   * - Top clk logic and partitions at reset values (readies low)
+   * - Top clk logic and partitions at reset values
      - a+5 to b+5
-   * - Register block at reset values (``apb_pready`` low)
+   * - Register block at reset values
      - pclk cycles a+3 to b+3
 
-``rst_n`` must be low for at least four clk cycles, and ``presetn`` for at
-least four pclk cycles. Every transfer that would complete at an edge at
-which the logic behind the port is reset is refused:
-``m_axi_rready`` is low in exactly those cycles, and the readies of the
-partitions, ``req_ready`` inside and ``apb_pready`` are low in every cycle at
-reset values. Three cases remain, because these outputs are registers.
+Every ready and valid at a port is its register gated by the level's reset
+pin and, at the top, by a synchronized copy of it as well. The pin holds it
+low from the cycle in which the pin falls, and the copy and the registers'
+reset values hold it low until the logic behind the port has left reset. No
+transfer is accepted in those cycles, and none is presented.
 
-* The partitions' readies can still be high in cycle a+4. A core transfer
-  in that cycle is lost with the rest of the partition's state.
-* ``apb_pready`` can still be high in pclk cycle a+2. A transfer that
-  completes then is lost with the register block's state.
-* ``m_axi_arvalid`` can stay high until cycle a+4, after the memory side has
-  entered reset with ``rst_n``. The memory side must ignore AR in cycles
-  a to a+4 and must drop every read that it has not completed, as the
-  testbench's memory model does.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Port
+     - Low
+     - First high
+   * - ``m_axi_arvalid``
+     - a to b+5
+     - with the first request after the reset
+   * - ``m_axi_rready``
+     - a to b+4
+     - b+5, exact
+   * - ``core<c>_yield_ready``, ``core<c>_ls_ready``
+     - a to b+5
+     - b+6 at the earliest, once ``cfg_enable`` is back
+   * - ``core<c>_resume_valid``, ``core<c>_ls_rvalid``
+     - a to b+5
+     - when a thread or a load returns after the reset
+   * - ``apb_pready``
+     - pclk cycles a to b+3
+     - with the first transfer after the reset, b+4 at the earliest
+
+``m_axi_arvalid`` is low in every cycle in which ARESETn is low, as AXI4
+requires. A read that the AR register held when ``rst_n`` fell is dropped
+with the reset, and the memory side must drop every read that it has not
+completed, as the testbench's memory model does. Inside the top,
+``req_ready`` toward partition c and its ``fill_valid`` are low while that
+partition's ``rst_n`` is low and in the first cycle after, so no request
+leaves a partition in reset and no beat enters one. The R register takes a
+beat with its own ready register, which is low only from cycle a+4, so in
+cycles a to a+3 the top relies on the memory side holding RVALID low in
+reset, as AXI4 requires. A beat taken there anyway is cleared with the rest
+of the clk side's state.
+
+A transfer in the cycle before the pin falls completes at the port and is
+lost with the reset state. In the cycles in which a valid is held low by
+the pin before the registers are reset, its payload outputs
+(``m_axi_araddr``, ``m_axi_arid``, ``core<c>_resume_*``, ``core<c>_ls_rdata``)
+can still hold their last values.
 
 Power-up
 ~~~~~~~~
 
 Both resets must be low from power-up, and they can end in either order.
+While a reset pin is low, the readies and valids that it gates are 0, not
+unknown, from power-up on. The other outputs that are reset, and the
+registers behind them, are unknown until the synchronized reset reaches them, which is clk cycle 5
+after power-up for the clk side and pclk cycle 3 for the register block
+(with cycle 0 as the first with the pin low and its clock running).
 While ``presetn`` is low at the port the clk side ignores the register
 block, so when ``rst_n`` ends first, ``cfg_enable`` stays low and no command
 reaches the partitions until the register block has left reset and sent its

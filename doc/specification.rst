@@ -189,7 +189,8 @@ Top level
   synchronized ``rst_n`` passes two more registers to the top's clk logic
   and, along the spine, to every partition's ``rst_n``, so all of them take
   the reset at the same edge. ``rst_n`` is also the AXI4 port's ARESETn, so
-  the memory side discards outstanding reads with it. A third synchronizer
+  the memory side discards outstanding reads with it, and ``m_axi_arvalid``
+  is low in every cycle in which it is low. A third synchronizer
   brings ``presetn`` to clk, and while that copy is low the clk side takes no
   settings or commands from the register block, whose flops are unknown at
   power-up until its own reset has reached them. The two resets can
@@ -204,10 +205,23 @@ Reset of one domain alone
 
 Every flop resets synchronously, because the ASAP7 scan flops have no
 asynchronous reset. The reset synchronizers and the shift generator's phase
-counter are outside the scan chains. While a domain is in reset, every port
-behind it holds its ready (or ``apb_pready``) low, so no transfer is accepted.
-The readies are registers, which leaves one cycle at the start of a
-partition's reset in which a core transfer is lost with the reset state.
+counter are outside the scan chains.
+
+No port accepts or presents a transfer while the logic behind it is in reset.
+The readies and valids are registers, which take a synchronous reset only
+some cycles after the reset pin falls (five clk cycles at the top, one at a
+partition's ``rst_n``) and are unknown at power-up until then. Each one is
+therefore gated at its port with the pin of its level (``rst_n`` or
+``presetn`` at the top, ``rst_n`` at the partition). At the top the gate
+also takes a synchronized copy of the reset, or the partition's own gate,
+which holds the port low from the cycles after the pin rises until the
+registers hold their reset values. A ready or valid is thus low from the
+cycle in which the pin falls until the logic behind it has left reset, and
+it is 0, not unknown, while the pin is low at power-up. The cost is one gate
+per handshake bit and a path from each pin to its ports, timed against the
+port budgets (see `Port budgets`_). A transfer in the cycle before the pin
+falls still completes and is lost with the reset state. The exact cycles are
+in *Davao-PYU ports and registers*, section *Resets*.
 
 * A reset of ``rst_n`` alone clears every partition (thread state, counts,
   queues, the resume offer, BIST), the request tree, the spine and the clk
@@ -726,6 +740,16 @@ figure in the last column (428 and 508 ps). The generator's scan enable
 reaches the partition from a top register, like the spine ports, but with
 two clk periods to the next pulse (see `Clocking and test`_), and it must
 also hold past the edge at which it changes.
+
+``rst_n`` also reaches the partition's readies and valids through one gate in
+its own cycle (see `Reset of one domain alone`_). That leaves
+833 - 330 - 380 - 25 = 98 ps from the spine edge to a core output across the
+partition's height, and 833 - 330 - 300 - 25 = 178 ps to ``req_valid``. At the top, the
+path from a reset pin to a gated port gets one period of the port's clock
+less the setup uncertainty and the port's budget: 388 ps from ``rst_n`` to an
+AXI4 port, 478 ps to a core port, and 5,975 ps from ``presetn`` to
+``apb_pready``. These paths need no hold check, because a rising pin never
+reaches a port while the registers behind it are held in reset.
 
 IR drop
 ~~~~~~~
