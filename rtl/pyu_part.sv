@@ -88,6 +88,8 @@ module pyu_part
   logic                       fill_limit;
   logic [3:0]                 request_space;
   logic                       request_empty;
+  logic [THREADS*SLOTS-1:0]   fetch_pending;
+  logic                       fetches_idle;
 
   // FILL BEAT IN THE INPUT REGISTER
   logic                       beat_valid;
@@ -143,10 +145,12 @@ module pyu_part
   logic                       drain_idle;
 
   assign link_open  = cfg_enable & ~bist_hold;
-  assign drain_idle = fills_idle & request_empty & datapath_idle;
+  assign drain_idle = fills_idle & fetches_idle & request_empty & datapath_idle;
 
   // UNITS
-  pyu_part_ingress u_ingress (
+  pyu_part_ingress #(
+    .THREADS(THREADS)
+  ) u_ingress (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -173,7 +177,9 @@ module pyu_part
     .taken_fetch       (taken_fetch),
     .taken_all         (taken_all),
     .taken_prio        (taken_prio),
-    .taken_timeout     (taken_timeout)
+    .taken_timeout     (taken_timeout),
+    .fetch_pending     (fetch_pending),
+    .fetches_idle      (fetches_idle)
   );
 
   pyu_part_tracker #(
@@ -205,6 +211,7 @@ module pyu_part
     .head_accept  (head_accept),
     .head_thread  (head_thread),
     .head_fetch   (head_fetch),
+    .fetch_pending(fetch_pending),
     .fill_limit   (fill_limit),
     .slot_landed  (slot_landed),
     .slot_error   (slot_error),

@@ -30,6 +30,7 @@ module pyu_part_tracker
   input  logic                     head_accept,
   input  logic [THREAD_BITS-1:0]   head_thread,
   input  logic [SLOTS-1:0]         head_fetch,
+  input  logic [THREADS*SLOTS-1:0] fetch_pending,
   output logic                     fill_limit,
   output logic [THREADS*SLOTS-1:0] slot_landed,
   output logic [THREADS*SLOTS-1:0] slot_error,
@@ -112,7 +113,9 @@ module pyu_part_tracker
         end
       end
 
-      assign slot_landed[K] = count_zero[K] | ((count_q == 2'd1) & decrement);
+      // A parked yield's fetch that the yield queue still holds counts as a
+      // fill in flight, although its count has not been raised.
+      assign slot_landed[K] = ~fetch_pending[K] & (count_zero[K] | ((count_q == 2'd1) & decrement));
       assign slot_error[K]  = (error_q & ~increment) | error_set;
     end
   end
