@@ -347,7 +347,8 @@ Yields
 ~~~~~~
 
 A yield is transferred into a four-entry yield queue and is *taken* from
-there, at most one a cycle. Taking a yield parks the thread.
+there, at most one a cycle. Taking a yield parks the thread. A taken yield
+that fetches keeps its entry until the head of the queue takes its fetches.
 
 ``core_yield_ready`` is high in cycle n exactly when all of these hold:
 
@@ -357,9 +358,23 @@ there, at most one a cycle. Taking a yield parks the thread.
   running a BIST in cycle n-1 (see `Memory BIST`_), and
 * ``rst_n`` was presented high in cycle n-1.
 
-A yield can be taken from the cycle after its transfer on. The head of the
-queue is held while either of these applies, judged on the state at the
-start of the cycle:
+In every cycle outside a BIST, the oldest yield in the queue that has not
+been taken is taken. Taking needs no request room and no fill, so a yield
+transferred in cycle n is taken in cycle n+1, outside a BIST. In the cycle in
+which a yield is taken:
+
+* the thread's wait mask, wake mode, class and timeout are loaded,
+* every fetched slot counts as not landed from then on, and
+* the wake condition is evaluated as in `Wake`_, with the fetched slots
+  counted as not landed and the others judged after this cycle's writes. A
+  yield with mask 0 wakes in this cycle with cause 3, and a yield whose wait
+  already holds wakes in this cycle with cause 0 or 1.
+
+A taken yield with fetch mask 0 leaves the queue in that cycle. One that
+fetches stays there until the head of the queue takes its fetches. The head
+takes the fetches of a taken yield, and of the yield being taken in that
+cycle, unless either of these applies, judged on the state at the start of
+the cycle:
 
 * the request queue has no room for all its fetches (eight requests at most,
   not counting the one presented on ``req_*``), or
@@ -367,26 +382,21 @@ start of the cycle:
   lasts until that slot's oldest fill has its last beat written, at most one
   memory round trip.
 
-In every cycle outside a BIST, the head is taken if it is not held.
-Otherwise the oldest yield in the queue with fetch mask 0 is taken, if there
-is one. Such a yield needs no request and no fill, so neither hold applies to
-it. Yields that fetch are taken only at the head, in the order of their
-transfers, so their requests keep that order. The yields behind the taken one
-move up, and ``core_yield_ready`` keeps the rule above. Outside a BIST, every
-cycle therefore takes either a yield with fetch mask 0 or one ahead of it, so
-such a yield transferred in cycle n is taken in cycle n+4 at the latest.
+Fetches are taken only at the head, in the order of the transfers, so
+requests keep that order. In the cycle in which the head takes its fetches:
 
-In the cycle in which a yield is taken, at the head or past it:
-
-* the thread's wait mask, wake mode, class and timeout are loaded,
-* every fetched slot's count of fills in flight goes up by one, so a fetched
-  slot is not landed from then on, and its error bit is cleared,
+* every fetched slot's count of fills in flight goes up by one, and its
+  error bit is cleared,
 * one request per fetched slot, in ascending slot order, enters the request
   queue behind the requests of earlier yields, and
-* the wake condition is evaluated as in `Wake`_, with the fetched slots
-  counted as not landed and the others judged after this cycle's writes. A
-  yield with mask 0 wakes in this cycle with cause 3, and a yield whose wait
-  already holds wakes in this cycle with cause 0 or 1.
+* the entry leaves the queue.
+
+At most one entry leaves the queue in a cycle. When the head keeps its
+entry, the oldest taken yield with fetch mask 0 behind it leaves instead. The
+yields behind the one that leaves move up, and ``core_yield_ready`` keeps the
+rule above. A thread whose yield woke at its taking can be offered, resume
+and yield again while that yield's fetches are still queued. A slot fetched
+by any queued yield counts as not landed for every wait.
 
 A core must never yield a thread that is parked, ready or offered. The
 partition does not check this.
@@ -423,8 +433,9 @@ at most one cycle late and never lost.
 
 In the cycle in which a beat is written, its slot's error bit is set if
 ``fill_resp`` is not 0, and on a last beat the slot's count of fills in flight
-goes down by one. A slot with count zero has *landed*. A slot that lands in
-the cycle in which a yield fetching it is taken keeps the new fill in flight.
+goes down by one. A slot with count zero that no yield in the yield queue
+fetches has *landed*. A slot whose last fill is written in the cycle in
+which the head takes a fetch of it keeps the new fill in flight.
 If an error beat is written in the cycle in which a yield clears the slot's
 error bit, the bit is set. The bit therefore covers every fill since the slot
 was last fetched, older fills included, and firmware reads it as "some fill
@@ -541,10 +552,11 @@ From the cycle after, the readies follow their other conditions again.
 
 The partition first drains. Yields already in the yield queue stay there and
 are taken only after the march. Everything already taken completes. Its
-requests are issued, its beats are written and its threads wake and are
+fetches are taken at the head and its requests are issued, its beats are written and its threads wake and are
 offered as usual. Loads and stores in the queue take their pairs and loads
 return. The march starts in the first cycle in which every slot's count is
-zero, the request queue and ``req_*`` are empty, the load and store queue is
+zero, no taken yield's fetches are left in the yield queue, the request
+queue and ``req_*`` are empty, the load and store queue is
 empty, no load read is in flight, and no beat is buffered. Its sequence is
 in *Davao-PYU specification*, section *Memory BIST*. Every beat seen during
 the march is dropped, because no slot has a fill in flight, and threads that
@@ -659,18 +671,16 @@ Where requests meet
        Its data is then the newest fill's. The error bit is cleared at
        taking and set by any error beat written after, older fills included.
    * - A yield that would need a fourth fill in one slot
-     - It waits at the head of the yield queue until that slot's oldest fill
-       has its last beat written, and is taken in the following cycle. Yields
-       behind it that fetch wait too, and ``core_yield_ready`` falls when four
-       are queued.
-   * - A held head and a yield behind it that fetches nothing
-     - While the head is held, the yield is taken past it in the first cycle,
-       from the one after its transfer, in which no older yield that fetches
-       nothing is queued. It is parked and its timeout loaded then. A slot
-       that landed while it was queued counts as landed at the taking, as for
-       any yield whose wait already holds. A yield that fetches stays behind
-       the head, and a slot that it waits on without fetching counts only
-       from its taking.
+     - It is taken and parked in the cycle after its transfer. Its fetches
+       wait at the head of the yield queue until that slot's oldest fill has
+       its last beat written, and are taken in the following cycle. Fetches
+       of yields behind it wait too, and ``core_yield_ready`` falls when four
+       yields are queued.
+   * - A held head and yields behind it
+     - Every yield is taken and parked in the cycle after its transfer, and a
+       slot that it waits on without fetching wakes it when it lands, as for
+       any parked thread. Only its fetches wait behind the head, and its
+       fetched slots stay not landed until their fills land.
    * - A yield that waits for slots in flight without fetching them
      - No request. It wakes when they land, or at once if they have landed.
    * - A timeout and a last beat in one cycle
