@@ -7,7 +7,8 @@ cases through it and reported only faults that they could show, each with its
 failing case. Findings DR-1 to DR-11 come from that review. Findings R2-1 to
 R2-5 come from the same kind of review of the behaviour that was settled after
 it. The plan was then fixed, and *Davao-PYU specification* and *Davao-PYU
-ports and registers* are the result.
+ports and registers* are the result. Rows from RF-1 on are faults of the
+frozen RTL, each fixed after the freeze for the reason that its row gives.
 
 The last column names the bench run, script or check that covers each row.
 A cover that does not exist yet is marked "not built yet". The table claims
@@ -172,7 +173,8 @@ no result. Results are in the run records.
        needs no request room and no fill, so only BIST holds it. It is taken
        exactly as the head would be, parked with its wait state and timeout
        loaded and its wake evaluated in that cycle. Yields that fetch are
-       still taken in order, so requests keep their order.
+       still taken in order, so requests keep their order. Generalised by
+       RF-1.
      - Partition bench ``test=blocked_head``
    * - R2-3
      - The generator knew only ``scan_en``. In functional mode ``scan_en`` is
@@ -208,3 +210,26 @@ no result. Results are in the run records.
        every count is zero and every queue is empty, and threads that wake
        are still offered.
      - Partition bench ``test=bist_traffic`` and top bench ``test=bist``
+   * - RF-1
+     - Thread B fetched slot 1 earlier, and then yields to fetch slot 0 and
+       to wait, with mode any, for slot 1. Its yield is queued behind thread
+       A's, which is held at the head of the yield queue by a fourth fill or
+       a full request queue. Because B's yield fetches, it is not taken past
+       the head as in R2-2. Slot 1 lands while B is queued, not parked, so B
+       resumes only after A is taken, up to a memory round trip after the
+       beat instead of within six cycles, and the specification carried an
+       exception for this case.
+     - high
+     - Every yield is taken, and so parked, in the cycle after its transfer
+       outside BIST, whatever it fetches. This generalises R2-2 from yields
+       that fetch nothing to every yield. Only the fetches keep the queue
+       entry and wait, in order, for the head. A slot that a queued entry
+       fetches is not landed, and its count is raised, and its request
+       queued, when the head takes the fetches, so its beats still follow
+       every older fill of the slot on the slot's ID. The drain before a
+       march also waits for every parked yield's fetches (DR-4, R2-5).
+     - Partition bench ``test=park_blocked``, which measures
+       ``wake_to_resume_max`` with the request queue blocked and mixed
+       yields, is not built yet. ``make model`` covers the case in run
+       ``protocol_two_threads`` and fails on mutant
+       ``protocol_no_pending_mark``. The pipeline model does not cover it.

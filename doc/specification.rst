@@ -74,18 +74,19 @@ store port reaches the banks from the core edge.
 * **Yield queue.** A yield names the thread, a wait mask and a fetch mask over
   the four slots, a 34-bit line address per fetched slot, the wake mode (all
   or any), a priority class (0 to 3, 3 highest) and a 16-bit timeout in
-  ticks. It is accepted into a four-entry queue and taken from there, which
-  parks the thread. Yields that fetch are taken in order at the head. When the
-  head is held, the oldest queued yield that fetches nothing is taken past
-  it. Fetches go to an eight-entry request queue and from there to the top,
-  one request per line.
+  ticks. It is transferred into a four-entry queue, and outside BIST it is
+  taken in the next cycle, which parks the thread. A parked yield that fetches
+  keeps its entry until its fetches are taken, in order, at the head. Fetches
+  go to an eight-entry request queue and from there to the top, one request
+  per line.
 * **Fill tracker.** Each of the THREADS x 4 slots counts its fills in flight
   (0 to 3) and the beats of the current fill. The fills of one slot share one
   AXI ID, so they return in order, and a slot has landed when its count is
   zero. A slot that is waited for but not fetched issues no request, so a
-  thread can wait again for lines that are still in flight. Only a fourth
-  fill of one slot makes the head of the yield queue wait, for at most one
-  memory round trip, and only yields that fetch wait behind it.
+  thread can wait again for lines that are still in flight. A slot that a
+  queued yield fetches is not landed until its count has been raised. Only a
+  fourth fill of one slot makes the head's fetches wait, for at most one
+  memory round trip, and only fetches wait behind it.
 * **Wait queue.** Every parked thread has a timeout counter that counts the
   ticks sent by the register block. The wake condition is evaluated from the
   landed and waited masks.
@@ -139,18 +140,39 @@ Cycle 0 is the cycle in which the last beat is presented at the partition's
 
 The partition's bound is six cycles from the last beat at its input to the
 resume at its output, with no other thread ready, and firmware budgets assume
-it. It holds for a parked thread and, outside BIST, for a thread whose yield
-fetches nothing and is still in the yield queue when the last beat is
-presented. Such a yield is taken past a head that waits for request room or
-a fourth fill. Every cycle takes it or one of the at most three yields ahead
-of it, so it is taken by cycle 3 and wakes no later than cycle 3. A yield
-that fetches stays in order behind the head. A last beat that comes while it
-is queued, for a slot that it waits on without fetching, can therefore
-resume it up to a memory round trip later, and the bound does not cover it.
+it. It holds for every thread whose yield has been transferred into the
+yield queue, outside BIST, when the last beat is presented.
 
-The design takes four cycles for a parked thread, or five when a load held
-the pair. A queued yield can use all six, so the wake evaluation cannot be
-split over two cycles without breaking the bound. The six-cycle bound is
+The argument rests on parking. Every yield is taken in the cycle after its
+transfer, whatever it fetches, because taking needs neither request room nor
+a fill. Only the yield's fetches stay in the queue, and only they wait behind
+a head that is held by a fourth fill or by request room. Taking loads the
+wait mask, mode, class and timeout, starts the timeout, and evaluates the wake
+on the landed state after that cycle's writes. From then on the thread is
+evaluated every cycle like any parked thread. A slot that a queued fetch
+names is not landed, so a slot that lands early for a yield can only be one
+that it waits on without fetching, which is the case that the bound is for.
+With the last beat presented in cycle 0, a yield transferred in cycle -1 or
+earlier is parked by cycle 0, and one transferred in cycle 0 is taken in
+cycle 1 on the counts after the beat's write. Both therefore wake in cycle 1,
+or 2 when a load held the pair, and are offered in cycle 4, or 5.
+
+The only wait left is the wait to be taken. Outside BIST it is the one cycle
+after the transfer. A BIST holds the yields that are still queued until the
+march has ended, and they are then taken one a cycle, in order, so that a
+yield transferred in the first cycles after a march can wait up to four
+cycles. The march begins only when no fill is in flight and no parked
+yield's fetches are left in the queue, so a beat that lands in that window belongs to a fill requested
+after the march. The bound is not claimed for a yield while it waits there,
+nor for a yield that has not been transferred. ``core_yield_ready`` is low while four
+yields are queued, and every queued yield but one is then parked behind a
+held head, so this wait lasts no longer than the head's hold: one memory
+round trip for a fourth fill, or the time that the request tree takes to
+accept the queued requests.
+
+The design takes four cycles, or five when a load held the pair, which leaves
+one cycle of margin. The wake evaluation therefore cannot be split over two
+cycles without breaking the bound. The six-cycle bound is
 stated at the partition's ports. The spine adds a fixed two cycles from the
 R port to ``fill_*``, so from the R port the design takes 2 + 4 = 6 cycles,
 or 7 when a load held the pair, and the bound seen from the R port is
@@ -401,11 +423,14 @@ each partition's done flag and four fail bits from the status registers.
 
 On ``bist_start`` the partition stops accepting yields and loads and stores,
 but still issues every request of the yields that it has taken, and keeps
-offering threads that wake. Yields still in the yield queue wait for the end
-of the march. The march begins once every slot's fill count is zero, the
+offering threads that wake. Yields still in the yield queue that have not
+been taken wait for the end of the march. The march begins once every slot's
+fill count is zero, no taken yield's fetches are left in the yield queue, the
 request queue, the load and store queue and the load return pipeline are
-empty, and no beat is buffered. This wait is bounded by one memory round trip
-plus the queues, because the read channel is never stalled. The march then
+empty, and no beat is buffered. This wait is bounded by two memory round
+trips plus the queues, because the read channel is never stalled. The second
+round trip is that of a fetch held by a fourth fill, which is taken only when
+the oldest fill of its slot has been written. The march then
 runs these elements over every row, with all-zero and all-one 64-bit words:
 
 .. list-table::
@@ -799,11 +824,15 @@ leave out and their runs. Each counterexample is a stimulus file that the
 partition bench replays (``test=cases``). These findings bind the design, and
 *Davao-PYU ports and registers* states each of them:
 
-* A yield can be taken in the cycle in which the last beat of an older fill
-  of one of its slots is written. The count takes the increment and the
-  decrement together, and the slot stays in flight. The fourth-fill wait and
-  the request queue's room are judged on the state at the start of the
-  cycle.
+* A yield's fetches can be taken in the cycle in which the last beat of an
+  older fill of one of its slots is written. The count takes the increment
+  and the decrement together, and the slot stays in flight. The fourth-fill
+  wait and the request queue's room are judged on the state at the start of
+  the cycle.
+* A yield is parked before its fetches are taken. Until then the queue entry
+  keeps each fetched slot from landing, and the fill's beats cannot arrive,
+  because its request has not been queued. A slot that lands while a
+  thread's fetch of it is still queued would give the thread the older line.
 * Every parked thread, and the thread whose yield is being taken, is
   evaluated every cycle on the counts after that cycle's writes. A wake
   evaluated only as an event at the write loses the wake-up of a thread that
