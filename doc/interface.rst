@@ -439,7 +439,9 @@ which the head takes a fetch of it keeps the new fill in flight.
 If an error beat is written in the cycle in which a yield clears the slot's
 error bit, the bit is set. The bit therefore covers every fill since the slot
 was last fetched, older fills included, and firmware reads it as "some fill
-since the last fetch failed".
+since the last fetch failed". The bit is cleared when the head takes the fetch, so
+a thread that wakes while its fetch of a slot is still in the yield queue
+sees that slot's bit from the fills before it.
 
 Wake
 ~~~~
