@@ -84,15 +84,15 @@ module pyu_part_ingress
     assign write    = push & (push_index == COUNT_BITS'(e));
     assign valid[e] = count_q > COUNT_BITS'(e);
 
+    pyu_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write | shift[e]),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
     if (e < YIELD_DEPTH - 1) begin : g_shift
       assign shift[e] = (|remove[e:0]) & (count_q > COUNT_BITS'(e + 1));
-
-      pyu_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (write | shift[e]),
-        .test_enable(scan_en),
-        .gclk       (entry_clk)
-      );
 
       // A write and a shift never meet in one entry, so the data select uses
       // the shift and keeps the late yield valid off its wide fanout.
@@ -101,13 +101,6 @@ module pyu_part_ingress
       end
     end else begin : g_last
       assign shift[e] = 1'b0;
-
-      pyu_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (write),
-        .test_enable(scan_en),
-        .gclk       (entry_clk)
-      );
 
       always_ff @(posedge entry_clk) begin
         value_q <= entry_in;
