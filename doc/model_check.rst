@@ -2,12 +2,14 @@ Model check of the fill protocol
 ================================
 
 The fill tracker counts, for every slot of every thread, the fills in flight
-(0 to 3) and the beats of the current fill. A yield is taken at the head of
-the yield queue, which parks the thread, raises the count of every fetched
-slot and queues one request per fetched slot. The memory returns four beats a
+(0 to 3) and the beats of the current fill. A yield is taken from the yield
+queue in order, which parks the thread, and its entry stays in the queue until
+the head takes its fetches, which raises the count of every fetched slot and
+queues one request per fetched slot. The memory returns four beats a
 fill, in order within one AXI ID (one ID per slot) and interleaved across IDs.
-A slot has landed when its count is zero, and a parked thread wakes when all
-or any of its waited slots have landed, or on its timeout.
+A slot has landed when its count is zero and no queued entry fetches it, and
+a parked thread wakes when all or any of its waited slots have landed, or on
+its timeout.
 
 We checked this protocol with two Murphi models before the tracker's RTL was
 written. ``model/fill_protocol.m`` is a model of the messages between the
@@ -16,7 +18,9 @@ partition's path from a fill beat to the resume, cycle by cycle, with the
 load and store port that shares the bank pair. Both are checked with rumur.
 ``make -C model model`` generates each verifier, compiles it with
 ``cc -O2 -mcx16`` and runs it with four threads and a time limit of 300 s. The
-runs are not part of CI.
+runs are not part of CI. The message model was brought up to date after the RTL
+freeze, when every yield came to be parked before its fetches (RF-1 in
+*Design review of the architecture plan*).
 
 Message model
 -------------
@@ -31,8 +35,10 @@ Each rule is one message or one step of the partition:
 
 * a core yields a running thread, with a wait mask and a fetch mask over the
   two slots, all or any, and with or without a timeout,
-* the head of the yield queue is taken when the request queue has room for
-  its fetches and no fetched slot has three fills in flight,
+* the oldest yield in the queue that is not parked is parked, outside BIST,
+  and leaves the queue at once if it fetches nothing,
+* the head's fetches are taken, if the head is parked, when the request
+  queue has room for them and no fetched slot has three fills in flight,
 * the request queue issues its head to the memory,
 * the memory returns the next beat of its oldest read of any ID, and the
   fill's response (OKAY or an error) with its last beat,
@@ -51,9 +57,9 @@ The model checks these properties:
 
 * Ownership and order, by the beat checks above.
 * Data. A slot that a thread sees as landed holds the newest fill that the
-  thread asked for, never an older line. A ghost count of the fills not yet
-  written in full must be zero, for every slot fetched since the last reset
-  or march.
+  thread asked for, never an older line. A ghost count of the fills asked
+  for at parking and not yet written in full must be zero, for every slot
+  fetched since the last reset or march.
 * Errors. An error response of the newest fill is never missed in
   ``core_resume_error``.
 * Liveness. From every state without a pending reset, every thread can
@@ -63,12 +69,17 @@ The model checks these properties:
 Covers confirm that the runs reach a fourth fill held at the head, a fetch
 and a wait again on a slot with fills in flight, interleaved reads, a
 timeout, a BIST and a reset with fills in flight, a dropped beat and a stale
-error.
+error, a yield parked while its fetch waits behind a held head, and a wake
+of such a yield on another slot while a fourth fill of the other thread
+holds the head. The last needs two threads.
 
 Both threads with every feature do not fit in five minutes. Adding only the
-timeouts to the two-thread cut below already ran out of time (run
+timeouts to the earlier two-thread cut already ran out of time (run
 ``protocol_two_threads_timeouts``, 26.8 million states explored in 300 s,
-not finished), so ``make model`` runs the model in two cuts:
+not finished). Once yields were parked before their fetches, that cut with
+the reset and a yield queue of two entries ran out of time as well (run
+``protocol_two_threads`` with the reset, more than 20 million states in
+300 s, not finished), so ``make model`` runs the model in three cuts:
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +90,16 @@ not finished), so ``make model`` runs the model in two cuts:
    * - ``protocol_one_thread``
      - One thread of two slots, with every feature above
    * - ``protocol_two_threads``
-     - Two threads of two slots with the reset, without error responses,
+     - Two threads of two slots, without the reset, error responses,
        timeouts, any mode, BIST and stray beats. This cut keeps what two
-       threads share: the yield queue (a fourth fill holds the other thread's
-       yield), the request queue, reads of different threads interleaved at
-       the memory, and the reset.
+       threads share: the yield queue (a fourth fill of one thread holds the
+       head while the other thread's yield is parked behind it with a fetch,
+       and that yield wakes on a slot that it waits on without fetching), the
+       request queue and reads of different threads interleaved at the
+       memory. With one waited slot, mode all stands for mode any.
+   * - ``protocol_two_threads_reset``
+     - The same two threads with the reset and a yield queue of one entry,
+       so that no yield waits behind another.
 
 Pipeline model
 --------------
@@ -152,11 +168,13 @@ Results
 -------
 
 All figures are from one ``make -C model model`` run on this machine, with
-rumur 2025.02.02 and gcc 12.4 and four verifier threads, while the machine
-was shared with other jobs. The run took 12 minutes. State counts of passing
-runs do not depend on the load, times do. A failing run stops at its first
-counterexample, and where that is found depends on the threads' schedule,
-so its counts vary from run to run.
+rumur 2025.02.02 and gcc 12.4 and four verifier threads, after yields were
+parked before their fetches, while the machine was shared with other jobs.
+The run took 14 minutes. State counts of passing runs do not depend on the
+load, times do. A failing run stops at its first counterexample, and where
+that is found depends on the threads' schedule, so its counts vary from run
+to run. The pipeline model did not change, and its passing runs give the
+same state counts as before.
 
 .. list-table::
    :header-rows: 1
@@ -169,39 +187,44 @@ so its counts vary from run to run.
      - Time (s)
    * - ``protocol_one_thread``
      - pass
-     - 804,748
-     - 3,196,498
-     - 26
+     - 3,642,828
+     - 16,176,546
+     - 24
    * - ``protocol_two_threads``
      - pass
-     - 11,398,276
-     - 44,043,642
-     - 125
+     - 15,361,727
+     - 57,588,377
+     - 212
+   * - ``protocol_two_threads_reset``
+     - pass
+     - 4,500,428
+     - 18,466,942
+     - 52
    * - ``protocol_strict_error``
      - fails, ``error stale``
-     - 55,333
-     - 144,279
-     - 0
+     - 82,088
+     - 231,938
+     - 1
    * - ``pipeline``
      - pass
      - 2,768,747
      - 26,512,457
-     - 169
+     - 152
    * - ``pipeline_bound5``
      - pass
      - 2,768,747
      - 26,512,457
-     - 182
+     - 149
    * - ``pipeline_bound4``
      - fails, ``resume late``
-     - 85,504
-     - 344,621
-     - 2
+     - 220,800
+     - 1,092,310
+     - 5
    * - ``pipeline_strays``
      - pass
      - 503,204
      - 4,849,851
-     - 34
+     - 27
 
 ``pipeline_strays`` adds one stray beat to the pipeline model and runs with
 two yields and three fetches, to stay well inside the time limit.
@@ -228,38 +251,43 @@ named check. ``make model`` fails if one of them passes.
      - Fails on
      - States
    * - ``protocol_count_at_issue``
-     - Count raised when the request issues, not at taking
+     - Count raised when the request issues, not when the head takes the
+       fetches
      - ``landed data``
-     - 56
+     - 636
    * - ``protocol_reads_over_reset``
      - The memory keeps its reads over ``rst_n``
      - ``beat owner``
-     - 10,391
+     - 24,895
    * - ``protocol_accept_in_bist``
-     - The yield queue's head is taken during BIST
+     - Yields are parked during BIST
      - ``beat during march``
-     - 2,312
+     - 615
    * - ``protocol_no_fourth_hold``
      - No fourth-fill wait
      - ``fill count overflow``
-     - 42,212
+     - 171,087
+   * - ``protocol_no_pending_mark``
+     - A fetch still in the yield queue does not keep its slot from landing
+     - ``landed data``
+     - 56
    * - ``pipeline_access_ignores_buffer``
      - An access takes the pair while a beat is buffered
      - ``beat lost``
-     - 4,751
+     - 5,029
    * - ``pipeline_wake_on_event``
      - Parked threads are evaluated only when one of their slots lands, and
        a yield being taken on the counts before this cycle's writes
      - ``wake lost``
-     - 60,133
+     - 70,429
    * - ``pipeline_no_store_hold``
      - Requests do not wait for accesses to their slot
      - ``access overtaken by new line``
-     - 524,931
+     - 1,213,552
    * - ``pipeline_drop_on_count``
      - The drop is judged on the registered count alone
      - ``stray written``
-     - 54,948
+     - 139,232
 
 Findings
 --------
@@ -321,11 +349,20 @@ ports and registers* already states it, the section is named.
 * **BIST.** ``core_yield_ready`` low is not enough. A yield already in the
   yield queue must not be taken until the march has ended, or its beats are
   written into banks being marched (mutant ``protocol_accept_in_bist``,
-  section *Memory BIST*). The drain always ends, because nothing that has
-  been taken waits for the held queue.
+  section *Memory BIST*). The march must also wait until the fetches of every
+  parked yield have been taken and their fills written. The drain always
+  ends, because nothing that has been taken waits for a yield that is held.
 * **Fourth fill.** The wait always ends (liveness), because the three fills
-  in flight need nothing from the held yield. It holds every yield behind
-  it, of every thread, for up to one memory round trip.
+  in flight need nothing from the held yield. It holds the fetches of every
+  yield behind it, of every thread, for up to one memory round trip, but no
+  yield's parking.
+* **Pending fetch.** A yield is parked before the head takes its fetches.
+  Until then its fetched slots must count as not landed although their counts
+  have not been raised. Without that mark, a thread that waits for a slot
+  whose older fill lands while its own fetch is still queued takes the older
+  line (mutant ``protocol_no_pending_mark``, section *Fill beats*). The new
+  fill's beats cannot come before its request is queued, so they still
+  follow every older fill of the slot on its ID.
 * **Store hold.** With the hold, an access in the load and store queue when
   the yield is taken always reaches the bank first. Without it, a load
   transferred with the yield waits while beats of other fills stream into
@@ -359,8 +396,9 @@ Decisions in the models
   makes the store hold harder to meet.
 * The pipeline model's yield queue has two entries and the load and store
   queue two, as the design has for the latter. The request queues of both
-  models hold two requests, the fetches of one yield, so every yield can be
-  taken once the queue has drained, as with eight requests and four slots.
+  models hold two requests, the fetches of one yield, so every yield's
+  fetches can be taken once the queue has drained, as with eight requests
+  and four slots.
 * A thread's data are checked when it wakes, because nothing can write a
   landed slot of a woken thread before the core takes it back. A march in
   between is allowed to destroy them.
@@ -390,14 +428,24 @@ What the models leave out
 * ``cfg_enable``, load data and the load return pipeline, the request tree
   and the spine's latency.
 * Error responses, timeouts, any mode, BIST and stray beats with two
-  threads, for the run time.
+  threads, and the reset with two threads and a yield queue of two entries,
+  for the run time.
 * In the pipeline model, runs of more than three yields, four fetches or two
   accesses. With three yields, three fetches and three accesses it passed in
   280 s (run ``pipeline_q2``, 5,969,666 states, before the stray beat input
   was added), which is too close to the limit for ``make model``.
-* Taking a yield that fetches nothing past a held head. Both models take
-  yields only at the head, so that rule rests on the partition bench
-  (``test=blocked_head``, ``test=reyield``) and was not model-checked.
+* Parking before the fetches in the pipeline model. Its yield queue still
+  parks a yield only when the head takes it with its fetches, as the design
+  did before every yield was parked at once (*Design review of the
+  architecture plan*, RF-1). The message model checks the order of fills,
+  the pending fetches and the wake of a yield whose fetches wait behind a
+  held head, but it has no cycles. The resume bound for that yield is not
+  model-checked and rests on the partition bench (``test=park_blocked``,
+  not built yet).
+* In the message model, the removal of at most one queue entry a cycle. A
+  parked entry that fetches nothing leaves the queue at once there, while the
+  design can keep it for a cycle or more when the head leaves in the same
+  cycle. Such an entry holds no fetch, so it changes only the queue's room.
 * Fairness. Liveness is checked as reachability, so a schedule that starves a
   thread forever is not found.
 

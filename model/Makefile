@@ -4,6 +4,8 @@ export MODEL_BUILD
 CHECK = sh check.sh
 PIPELINE = RUMUR_FLAGS="--deadlock-detection off" $(CHECK) fill_pipeline.m
 TWO_THREADS_OFF = stale error reported|beat dropped|timeout with fills in flight|bist with fills in flight
+ONE_THREAD_OFF = wake with its fetch behind a fourth fill
+QUEUE_OF_TWO = parked with its fetch behind a held head|wake with its fetch behind a fourth fill
 
 .PHONY: model protocol pipeline mutants
 
@@ -11,9 +13,11 @@ model: protocol pipeline mutants
 
 # PROTOCOL
 protocol:
-	$(CHECK) fill_protocol.m protocol_one_thread pass THREADS=1
-	COVERS_OFF="$(TWO_THREADS_OFF)" $(CHECK) fill_protocol.m protocol_two_threads pass \
-	  ERRORS=false TIMEOUTS=false ANY=false BISTS=0 STRAYS=0
+	COVERS_OFF="$(ONE_THREAD_OFF)" $(CHECK) fill_protocol.m protocol_one_thread pass THREADS=1
+	COVERS_OFF="$(TWO_THREADS_OFF)|reset with fills in flight" $(CHECK) fill_protocol.m protocol_two_threads pass \
+	  ERRORS=false TIMEOUTS=false ANY=false BISTS=0 STRAYS=0 RESETS=0
+	COVERS_OFF="$(TWO_THREADS_OFF)|$(QUEUE_OF_TWO)" $(CHECK) fill_protocol.m protocol_two_threads_reset pass \
+	  ERRORS=false TIMEOUTS=false ANY=false BISTS=0 STRAYS=0 YIELD_DEPTH=1
 	$(CHECK) fill_protocol.m protocol_strict_error "error stale" THREADS=1 STRICT_ERROR=true
 
 # PIPELINE
@@ -30,6 +34,7 @@ mutants:
 	$(CHECK) fill_protocol.m protocol_reads_over_reset "beat owner" THREADS=1 MUTANT=2
 	$(CHECK) fill_protocol.m protocol_accept_in_bist "beat during march" THREADS=1 MUTANT=3
 	$(CHECK) fill_protocol.m protocol_no_fourth_hold "fill count overflow" THREADS=1 MUTANT=4
+	$(CHECK) fill_protocol.m protocol_no_pending_mark "landed data" THREADS=1 MUTANT=5
 	$(PIPELINE) pipeline_access_ignores_buffer "beat lost" MUTANT=1
 	$(PIPELINE) pipeline_wake_on_event "wake lost" MUTANT=2
 	$(PIPELINE) pipeline_no_store_hold "access overtaken by new line" MUTANT=3

@@ -15,7 +15,8 @@ const
   ANY: true;                                     -- yields may wake on any slot
 
   -- 0 as specified, 1 count at issue, 2 memory keeps reads over reset,
-  -- 3 yields parked during BIST, 4 no fourth-fill hold
+  -- 3 yields parked during BIST, 4 no fourth-fill hold,
+  -- 5 a queued fetch does not keep its slot from landing
   MUTANT: 0;
 
   -- An error bit must equal the response of the newest fill, not only cover it.
@@ -26,6 +27,7 @@ type
   thread_t: scalarset(THREADS);
   slot_t: 0..SLOTS-1;
   count_t: 0..MAX_FILLS;
+  pending_t: 0..MAX_FILLS+YIELD_DEPTH;
   beat_t: 0..BEATS-1;
   mask_t: array [slot_t] of boolean;
   yield_index_t: 0..YIELD_DEPTH-1;
@@ -43,9 +45,15 @@ type
   thread_rec: record
     phase: phase_t;
     wait: mask_t;
-    fetch: mask_t;
     all: boolean;
     timed: boolean;
+  end;
+
+  -- A parked yield keeps its entry until the head takes its fetches.
+  yield_rec: record
+    thread: thread_t;
+    fetch: mask_t;
+    parked: boolean;
   end;
 
   -- pending, valid and bad are checker state, not design state
@@ -53,7 +61,7 @@ type
     count: count_t;
     beat: beat_t;
     error_bit: boolean;
-    pending: count_t;                            -- fills accepted and not written in full
+    pending: pending_t;                          -- fills asked for and not written in full
     valid: boolean;                              -- slot fetched since reset or march
     bad: boolean;                                -- newest fill had an error beat
   end;
@@ -69,7 +77,7 @@ type
 var
   thread: array [thread_t] of thread_rec;
   slot: array [thread_t] of array [slot_t] of slot_rec;
-  yield_queue: array [yield_index_t] of thread_t;
+  yield_queue: array [yield_index_t] of yield_rec;
   yield_count: yield_count_t;
   request_queue: array [request_index_t] of fill_rec;
   request_count: request_count_t;
@@ -91,22 +99,43 @@ begin
   return mask;
 end;
 
-function fetched(t: thread_t): 0..SLOTS;
+function fetched(y: yield_rec): 0..SLOTS;
 var
   n: 0..SLOTS;
 begin
   n := 0;
   for s: slot_t do
-    if thread[t].fetch[s] then
+    if y.fetch[s] then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
+function queued_fetch(t: thread_t; s: slot_t): boolean;
+begin
+  return exists i: yield_index_t do
+    i < yield_count & yield_queue[i].thread = t & yield_queue[i].fetch[s] end;
+end;
+
 function landed(t: thread_t; s: slot_t): boolean;
 begin
-  return slot[t][s].count = 0;
+  return slot[t][s].count = 0 & (MUTANT = 5 | !queued_fetch(t, s));
+end;
+
+function fourth_fill_held(): boolean;
+begin
+  return yield_count > 0
+    & exists s: slot_t do
+        yield_queue[0].fetch[s] & slot[yield_queue[0].thread][s].count = MAX_FILLS end;
+end;
+
+function head_held(): boolean;
+begin
+  return yield_count > 0
+    & (request_count + fetched(yield_queue[0]) > REQUEST_DEPTH
+       | MUTANT != 4 & exists s: slot_t do
+           yield_queue[0].fetch[s] & slot[yield_queue[0].thread][s].count = MAX_FILLS end);
 end;
 
 function condition(t: thread_t): boolean;
@@ -123,13 +152,15 @@ begin
   return exists t: thread_t do exists s: slot_t do slot[t][s].count > 0 end end;
 end;
 
-procedure pop_yield();
+procedure remove_yield(k: yield_index_t);
 begin
   for i: yield_index_t do
-    if i + 1 < yield_count then
-      yield_queue[i] := yield_queue[i + 1];
-    else
-      undefine yield_queue[i];
+    if i >= k then
+      if i + 1 < yield_count then
+        yield_queue[i] := yield_queue[i + 1];
+      else
+        undefine yield_queue[i];
+      end;
     end;
   end;
   yield_count := yield_count - 1;
@@ -164,7 +195,6 @@ end;
 procedure clear_thread(t: thread_t);
 begin
   undefine thread[t].wait;
-  undefine thread[t].fetch;
   undefine thread[t].all;
   undefine thread[t].timed;
 end;
@@ -286,50 +316,47 @@ rule "yield"
 begin
   thread[t].phase := QUEUED;
   thread[t].wait := decode(wait_code);
-  thread[t].fetch := decode(fetch_code);
   thread[t].all := all;
   thread[t].timed := timed;
-  yield_queue[yield_count] := t;
+  yield_queue[yield_count].thread := t;
+  yield_queue[yield_count].fetch := decode(fetch_code);
+  yield_queue[yield_count].parked := false;
   yield_count := yield_count + 1;
 end;
 end;
 
--- ACCEPT AT THE QUEUE HEAD
-rule "accept"
-  yield_count > 0
+-- PARK THE OLDEST QUEUED YIELD
+-- Parking needs neither request room nor a fill, so only BIST holds it. An
+-- entry without fetches leaves at once, the others wait for the head.
+ruleset k: yield_index_t do
+rule "park"
+  k < yield_count & !yield_queue[k].parked
+  & forall i: yield_index_t do i >= k | yield_queue[i].parked end
   & (bist = BIST_IDLE | MUTANT = 3)
-  & request_count + fetched(yield_queue[0]) <= REQUEST_DEPTH
-  & (MUTANT = 4 | forall s: slot_t do
-       !thread[yield_queue[0]].fetch[s] | slot[yield_queue[0]][s].count < MAX_FILLS end)
 ==>
 var
   t: thread_t;
 begin
-  t := yield_queue[0];
-  pop_yield();
+  t := yield_queue[k].thread;
+  if k > 0 & fetched(yield_queue[k]) > 0 & head_held() then
+    cover "parked with its fetch behind a held head" true;
+  end;
 
   for s: slot_t do
     alias target: slot[t][s] do
-      if thread[t].fetch[s] then
-        if target.count > 0 then
-          cover "fetch with fills in flight" true;
-        end;
-        assert "fill count overflow" target.count < MAX_FILLS;
-        if MUTANT != 1 then
-          target.count := target.count + 1;
-        end;
+      if yield_queue[k].fetch[s] then
         target.pending := target.pending + 1;
         target.valid := true;
         target.bad := false;
-        target.error_bit := false;
-        request_queue[request_count].thread := t;
-        request_queue[request_count].slot := s;
-        request_queue[request_count].stale := false;
-        request_count := request_count + 1;
-      elsif thread[t].wait[s] & target.count > 0 then
+      elsif thread[t].wait[s] & (target.count > 0 | queued_fetch(t, s)) then
         cover "wait again on a fill in flight" true;
       end;
     end;
+  end;
+
+  yield_queue[k].parked := true;
+  if fetched(yield_queue[k]) = 0 then
+    remove_yield(k);
   end;
 
   if forall s: slot_t do !thread[t].wait[s] end then
@@ -339,6 +366,38 @@ begin
   else
     thread[t].phase := PARKED;
   end;
+end;
+end;
+
+-- TAKE THE FETCHES OF A PARKED HEAD
+-- The head waits while the request queue lacks room for its fetches and
+-- while a slot that it fetches has three fills in flight.
+rule "take fetches"
+  yield_count > 0 & yield_queue[0].parked & !head_held()
+==>
+var
+  t: thread_t;
+begin
+  t := yield_queue[0].thread;
+  for s: slot_t do
+    alias target: slot[t][s] do
+      if yield_queue[0].fetch[s] then
+        if target.count > 0 then
+          cover "fetch with fills in flight" true;
+        end;
+        assert "fill count overflow" target.count < MAX_FILLS;
+        if MUTANT != 1 then
+          target.count := target.count + 1;
+        end;
+        target.error_bit := false;
+        request_queue[request_count].thread := t;
+        request_queue[request_count].slot := s;
+        request_queue[request_count].stale := false;
+        request_count := request_count + 1;
+      end;
+    end;
+  end;
+  remove_yield(0);
 end;
 
 -- REQUEST ISSUE
@@ -403,6 +462,11 @@ rule "wake"
   thread[t].phase = PARKED & condition(t)
 ==>
 begin
+  if fourth_fill_held() & yield_queue[0].thread != t
+     & exists i: yield_index_t do
+         i < yield_count & yield_queue[i].thread = t & fetched(yield_queue[i]) > 0 end then
+    cover "wake with its fetch behind a fourth fill" true;
+  end;
   wake(t);
 end;
 
@@ -447,6 +511,7 @@ end;
 
 rule "bist march"
   bist = BIST_DRAIN & request_count = 0 & !in_flight()
+  & forall i: yield_index_t do i >= yield_count | !yield_queue[i].parked end
 ==>
 begin
   bist := BIST_MARCH;
@@ -505,10 +570,7 @@ end;
 
 liveness "bist ends" resets_left > 0 | bist = BIST_IDLE;
 
-cover "fourth fill held"
-  yield_count > 0
-  & exists s: slot_t do
-      thread[yield_queue[0]].fetch[s] & slot[yield_queue[0]][s].count = MAX_FILLS end;
+cover "fourth fill held" fourth_fill_held();
 
 cover "interleaved reads"
   memory_count = 2 & memory[0].sent > 0 & memory[1].sent > 0;
