@@ -150,33 +150,31 @@ a head that is held by a fourth fill or by request room. Taking loads the
 wait mask, mode, class and timeout, starts the timeout, and evaluates the wake
 on the landed state after that cycle's writes. From then on the thread is
 evaluated every cycle like any parked thread. A slot that a queued fetch
-names is not landed, so a slot that lands early for a yield can only be one
-that it waits on without fetching, which is the case that the bound is for.
-With the last beat presented in cycle 0, a yield transferred in cycle -1 or
-earlier is parked by cycle 0, and one transferred in cycle 0 is taken in
-cycle 1 on the counts after the beat's write. Both therefore wake in cycle 1,
-or 2 when a load held the pair, and are offered in cycle 4, or 5.
+names is not landed, so a yield never wakes on an older fill of a slot that
+it fetches. With the last beat presented in cycle 0, a yield transferred in
+cycle -1 or earlier is parked by cycle 0, and one transferred in cycle 0 is
+taken in cycle 1 on the counts after the beat's write. Both therefore wake in
+cycle 1, or 2 when a load held the pair, and are offered in cycle 4, or 5.
 
 The only wait left is the wait to be taken. Outside BIST it is the one cycle
 after the transfer. A BIST holds the yields that are still queued until the
 march has ended, and they are then taken one a cycle, in order, so that a
 yield transferred in the first cycles after a march can wait up to four
 cycles. The march begins only when no fill is in flight and no parked
-yield's fetches are left in the queue, so a beat that lands in that window belongs to a fill requested
-after the march. The bound is not claimed for a yield while it waits there,
-nor for a yield that has not been transferred. ``core_yield_ready`` is low while four
-yields are queued, and every queued yield but one is then parked behind a
-held head, so this wait lasts no longer than the head's hold: one memory
-round trip for a fourth fill, or the time that the request tree takes to
-accept the queued requests.
+yield's fetches are left in the queue, so a beat that lands in that window
+belongs to a fill requested after the march. The bound is not claimed for a
+yield while it waits there, nor for a yield that has not been transferred.
+``core_yield_ready`` is low while four yields are queued, and all of them but
+the newest are then parked behind a held head, so the wait for a transfer
+lasts no longer than the head's hold: one memory round trip for a fourth
+fill, or the time that the request tree takes to accept the queued requests.
 
-The design takes four cycles, or five when a load held the pair, which leaves
-one cycle of margin. The wake evaluation therefore cannot be split over two
-cycles without breaking the bound. The six-cycle bound is
-stated at the partition's ports. The spine adds a fixed two cycles from the
-R port to ``fill_*``, so from the R port the design takes 2 + 4 = 6 cycles,
-or 7 when a load held the pair, and the bound seen from the R port is
-2 + 6 = 8.
+The design takes four cycles, or five when a load held the pair, for every
+thread that the bound covers. A wake evaluation split over two cycles would
+use the sixth. The six-cycle bound is stated at the partition's ports. The
+spine adds a fixed two cycles from the R port to ``fill_*``, so from the R
+port the design takes 2 + 4 = 6 cycles, or 7 when a load held the pair, and
+the bound seen from the R port is 2 + 6 = 8.
 
 A slot is landed only when its last beat is written, so a load accepted after
 the resume reads the fill's data. The partition bench measures the bound as
