@@ -47,17 +47,21 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-set spine_inputs [get_ports {rst_n fill_* req_ready cfg_* bist_start}]
+set spine_inputs [get_ports {fill_* req_ready cfg_* bist_start}]
 set spine_outputs [get_ports {req_valid req_thread* req_slot* req_line* bist_done bist_fail* stat_drop}]
 set_input_delay {*}$outside -max 330 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# rst_n holds the core readies and valids and req_valid low in the cycle in which it falls, through
-# one gate at each port. These paths take the budgets above and need no exception. They leave
-# 833 - 330 - 380 - 25 = 98 ps from rst_n on the spine edge to a core output across the partition,
-# and 833 - 330 - 300 - 25 = 178 ps to req_valid.
+# RESET
+# rst_n comes from the reset register of the partition's column, which stands in the spine beside
+# the partition's spine edge, so it takes 160 ps and not a spine port's 330 ps. It holds the core
+# readies and valids and req_valid low in the cycle in which it falls, through one gate at each
+# port, and these paths need no exception: 833 - 160 - 380 - 25 = 268 ps are left from the spine
+# edge to a core output across the partition, and 833 - 160 - 300 - 25 = 348 ps to req_valid.
+set_input_delay {*}$outside -max 160 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan pins carry no data in this mode. They stand on the spine edge and keep the spine ports'
 # budgets so that their paths stay timed, and shift mode holds them to 1.3 ns.

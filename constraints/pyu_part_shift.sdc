@@ -33,14 +33,18 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-set spine_inputs [get_ports {rst_n fill_* req_ready cfg_* bist_start}]
+set spine_inputs [get_ports {fill_* req_ready cfg_* bist_start}]
 set spine_outputs [get_ports {req_valid req_thread* req_slot* req_line* bist_done bist_fail* stat_drop}]
 set_input_delay {*}$outside -max 330 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# The paths from rst_n through the port gates keep their functional budgets here too.
+# RESET
+# The column's reset register beside the partition, with the paths through the port gates, as in
+# the functional constraints.
+set_input_delay {*}$outside -max 160 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN
 set scan_inputs [get_ports {scan_en scan_in*}]

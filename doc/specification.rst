@@ -750,10 +750,16 @@ top is placed).
      - 380 ps
      - 428 ps
    * - ``fill_*``, ``req_ready``, ``cfg_tick``, ``cfg_enable``,
-       ``bist_start``, ``rst_n``
+       ``bist_start``
      - from top registers one cycle away along the spine, + clock derate 30 ps
      - 330 ps
      - 478 ps
+   * - ``rst_n``
+     - from the column's reset register in the spine beside the partition:
+       DFFHQNx1 90 ps + one buffer and up to 30 um of wire 40 ps + clock
+       derate 30 ps
+     - 160 ps
+     - 648 ps
    * - ``req_valid``, ``req_thread``, ``req_slot``, ``req_line``,
        ``bist_done``, ``bist_fail``, ``stat_drop``
      - to top registers one cycle away along the spine
@@ -778,8 +784,10 @@ also hold past the edge at which it changes.
 
 ``rst_n`` also reaches the partition's readies and valids through one gate in
 its own cycle (see `Reset of one domain alone`_). That leaves
-833 - 330 - 380 - 25 = 98 ps from the spine edge to a core output across the
-partition's height, and 833 - 330 - 300 - 25 = 178 ps to ``req_valid``. At the top, the
+833 - 160 - 380 - 25 = 268 ps from the spine edge to a core output across the
+partition's height, and 833 - 160 - 300 - 25 = 348 ps to ``req_valid``. With
+a spine port's 330 ps, the first would have been 98 ps, which synthesis
+missed by 33 ps. At the top, the
 path from a reset pin to a gated port gets one period of the port's clock
 less the setup uncertainty and the port's budget: 388 ps from ``rst_n`` to an
 AXI4 port, 478 ps to a core port, and 5,975 ps from ``presetn`` to
