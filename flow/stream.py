@@ -45,5 +45,11 @@ for cell in layout.each_cell():
 if empty:
     sys.exit("no layout for cells: " + " ".join(sorted(empty)[:20]))
 
-layout.write(settings["out"])
+# GDS WRITE
+# Timestamps are written as zero, so that the same layout always gives the same bytes. The top's
+# sign-off needs the partition's GDS to be the file that the partition's own run judged, and a
+# rewrite stamped with the time of day differed from it in its cell headers.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(settings["out"], save)
 print(f"Stream: {top.name} with {layout.cells()} cells written to {settings['out']}")
