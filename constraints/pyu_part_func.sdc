@@ -56,11 +56,12 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # RESET
 # rst_n comes from the reset register of the partition's column, which stands in the spine beside
-# the partition's spine edge, so it takes 160 ps and not a spine port's 330 ps. It holds the core
-# readies and valids and req_valid low in the cycle in which it falls, through one gate at each
-# port, and these paths need no exception: 833 - 160 - 380 - 25 = 268 ps are left from the spine
-# edge to a core output across the partition, and 833 - 160 - 300 - 25 = 348 ps to req_valid.
-set_input_delay {*}$outside -max 160 [get_ports rst_n]
+# the partition's spine edge, so it takes 250 ps and not a spine port's 330 ps (see the partition
+# budgets of the specification). It holds the core readies and valids and req_valid low in the
+# cycle in which it falls, through one gate at each port, and these paths need no exception:
+# 833 - 250 - 380 - 25 = 178 ps are left from the spine edge to a core output across the
+# partition, and 833 - 250 - 300 - 25 = 258 ps to req_valid.
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan pins carry no data in this mode. They stand on the spine edge and keep the spine ports'

@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 # RESET
 # The column's reset register beside the partition, with the paths through the port gates, as in
 # the functional constraints.
-set_input_delay {*}$outside -max 160 [get_ports rst_n]
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN

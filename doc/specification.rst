@@ -757,9 +757,11 @@ top is placed).
    * - ``rst_n``
      - from the column's reset register in the spine beside the partition:
        DFFHQNx1 90 ps + one buffer and up to 30 um of wire 40 ps + clock
-       derate 30 ps
-     - 160 ps
-     - 648 ps
+       derate 30 ps, + 90 ps because the top clocks its spine registers
+       later than the partitions' registers (968 against 846 ps at global
+       route in run R08)
+     - 250 ps
+     - 558 ps
    * - ``req_valid``, ``req_thread``, ``req_slot``, ``req_line``,
        ``bist_done``, ``bist_fail``, ``stat_drop``
      - to top registers one cycle away along the spine
@@ -784,10 +786,12 @@ also hold past the edge at which it changes.
 
 ``rst_n`` also reaches the partition's readies and valids through one gate in
 its own cycle (see `Reset of one domain alone`_). That leaves
-833 - 160 - 380 - 25 = 268 ps from the spine edge to a core output across the
-partition's height, and 833 - 160 - 300 - 25 = 348 ps to ``req_valid``. With
+833 - 250 - 380 - 25 = 178 ps from the spine edge to a core output across the
+partition's height, and 833 - 250 - 300 - 25 = 258 ps to ``req_valid``. With
 a spine port's 330 ps, the first would have been 98 ps, which synthesis
-missed by 33 ps. At the top, the
+missed by 33 ps. With 160 ps, the partition's reset tree took the time
+that it was given and set a setup time of 311 ps at its ``rst_n`` pin, which
+the top missed by 184 ps at global route. At the top, the
 path from a reset pin to a gated port gets one period of the port's clock
 less the setup uncertainty and the port's budget: 388 ps from ``rst_n`` to an
 AXI4 port, 478 ps to a core port, and 5,975 ps from ``presetn`` to
