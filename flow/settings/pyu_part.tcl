@@ -103,7 +103,10 @@ set max_routing_layer M6
 # Global routing keeps the full capacity of every layer. A cut of 10% on M2 to M4 overflowed
 # along the spine edge, where the corridor has no M6 and the wider M5 pairs take vertical tracks.
 set routing_adjustments {}
-set route_slack_limit 20
+# Detailed routing starts within 40 ps. Global route read from +22.5 to -32.8 ps on the scheduler's
+# pick path between builds that differ only in the rst_n budget, and the ECO stage, which repairs on
+# the extracted wires, took the top from -44.6 ps to +0.1 ps in run R08.
+set route_slack_limit 40
 set route_time_limit 2400
 set max_supply_layer M6
 
