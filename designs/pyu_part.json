@@ -50,10 +50,10 @@
       "+test=errors",
       "+test=store_fetch",
       "+test=bist_traffic",
-      "+test=resets",
+      "+test=reset_ports",
       "+test=cases",
       "+test=random +seed=1",
-      "+test=blocked_head"
+      "+test=park_blocked"
     ]
   },
   "spec": "doc/specification.rst",

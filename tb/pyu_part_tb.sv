@@ -403,6 +403,7 @@ module pyu_part_tb;
   longint       tick_at [$];
   bit           bist_pulse = 0;
   longint       last_yield_accept = -1;
+  longint       last_access_accept = -1;
 
   function automatic void yield_thread(int thread, bit [3:0] mask, bit [3:0] fetch, bit all, int prio, int timeout);
     core_yield_t y;
@@ -550,6 +551,7 @@ module pyu_part_tb;
                                                                   core_resume_landed, core_resume_error}))
                     || (req_valid === 1'b1 && $isunknown({req_thread, req_slot, req_line}))
                     || (bist_done === 1'b1 && $isunknown(bist_fail));
+    ports.closed_unknown = $isunknown({core_yield_ready, core_ls_ready, core_resume_valid, core_ls_rvalid, req_valid});
   endfunction
 
   bit trace = 0;
@@ -601,28 +603,55 @@ module pyu_part_tb;
   // Bench bookkeeping of the handshakes of the cycle just sampled.
   bit     in_reset = 0;
   bit     offer_open = 0;               // the offer of the cycle just sampled was not taken
+  bit     offer_in_reset = 0;           // keep the links offered through a reset
+  int     reset_cycle = 0;              // cycles since rst_n was presented low
+  int     closed_handshakes = 0;
   longint last_beat_at [128];
   longint offered_at [32];
 
+  // From the cycle in which rst_n is presented low to the first cycle with rst_n high, no
+  // handshake may complete and every valid is low.
+  function automatic void check_closed_links();
+    string when = (in_reset && ports.rst_n) ? "the first cycle with rst_n high"
+                                            : $sformatf("reset cycle %0d", reset_cycle);
+    if (ports.yield_valid && ports.yield_ready) bench_fail($sformatf("yield handshake completed in %s", when));
+    if (ports.ls_valid && ports.ls_ready) bench_fail($sformatf("load and store handshake completed in %s", when));
+    if (ports.resume_valid) bench_fail($sformatf("core_resume_valid high in %s%s", when, ports.resume_ready ? ", handshake completed" : ""));
+    if (ports.req_valid) bench_fail($sformatf("req_valid high in %s%s", when, ports.req_ready ? ", handshake completed" : ""));
+    if (ports.ls_rvalid) bench_fail($sformatf("core_ls_rvalid high in %s", when));
+    if ((ports.yield_valid && ports.yield_ready) || (ports.ls_valid && ports.ls_ready) || (ports.resume_valid && ports.resume_ready)
+        || (ports.req_valid && ports.req_ready)) closed_handshakes++;
+  endfunction
+
   function automatic void observe();
     longint cycle = now() - 1;
+    if (offer_in_reset && (!ports.rst_n || in_reset)) check_closed_links();
     if (!ports.rst_n) begin
+      reset_cycle++;
       if (in_reset) return;
       in_reset = 1;
       resets_seen++;
       forget_requests();
-      yields.delete();
-      accesses.delete();
       loads_out.delete();
       for (int t = 0; t < 32; t++) busy[t] = 0;
+      if (offer_in_reset) foreach (yields[i]) busy[yields[i].thread] = 1;
+      else begin
+        yields.delete();
+        accesses.delete();
+      end
       req_credit = 0;
       offer_open = 0;
       return;
     end
-    in_reset = 0;
+    reset_cycle = 0;
+    if (in_reset) begin
+      in_reset = 0;
+      if (offer_in_reset) return;
+    end
     if (ports.fill_valid && ports.fill_last) last_beat_at[{ports.fill_thread, ports.fill_slot}] = cycle;
     if (ports.resume_valid && !offer_open) offered_at[ports.resume_thread] = cycle;
     offer_open = ports.resume_valid && !ports.resume_ready;
+    if (ports.ls_valid && ports.ls_ready) last_access_accept = cycle;
     if (ports.yield_valid && ports.yield_ready && yields.size() != 0) begin
       yield_taken[ports.yield_thread] = cycle;
       last_yield_accept = cycle;
@@ -1001,8 +1030,9 @@ module pyu_part_tb;
       wait_free(5, 100);
       wait_requests(issued + 1);
     end
-    // Yields that fetch stay behind the held head and fill the queue. Thread 7 fetches
-    // nothing, so it is taken past them from the last place.
+    // Every yield is parked at once, and those that wait for nothing resume. Their fetches stay
+    // behind the held head and fill the queue, so thread 7, which fetches nothing, leaves it
+    // at once and threads 10 to 12 wait on the link.
     issued = requests_seen;
     yield_thread(5, 4'b0000, 4'b0001, 1, 0, 0);
     yield_thread(6, 4'b0000, 4'b0010, 1, 3, 0);
@@ -1012,7 +1042,9 @@ module pyu_part_tb;
     for (int t = 10; t < 13; t++) yield_thread(t, 4'b0000, 4'b0000, 1, 0, 0);
     step(40);
     if (requests_seen != issued) bench_fail("a request was issued behind a fourth-fill wait");
-    if (!busy[5] || !busy[6] || !busy[8] || !busy[9]) bench_fail("a fetching yield behind a fourth-fill wait was taken");
+    if (!model.queued(5) || !model.queued(6) || !model.queued(8) || !model.queued(9))
+      bench_fail("the fetches of a yield behind a fourth-fill wait left the yield queue");
+    if (busy[5] || busy[6] || busy[8] || busy[9]) bench_fail("a yield without wait behind a fourth-fill wait was not parked at once");
     if (busy[7]) bench_fail("a yield without fetches did not pass a fourth-fill wait");
     if (yields.size() != 3) bench_fail("the yield link kept accepting with four fetching yields queued");
     release_now(5, 0);
@@ -1085,7 +1117,7 @@ module pyu_part_tb;
       issued = requests_seen;
       yield_thread(thread, 4'b0000, 4'b0001 << s, 1, 0, 0);
       step(8);
-      if (!model.queued(thread)) bench_fail($sformatf("thread %0d was taken for a fourth fill of slot %0d", thread, s));
+      if (!model.queued(thread)) bench_fail($sformatf("the fourth fetch of thread %0d slot %0d left the yield queue", thread, s));
       release_now(thread, s);
       wait_free(thread, 100);
       wait_requests(issued + 1);
@@ -1498,8 +1530,8 @@ module pyu_part_tb;
     fill_slots(1, 4'b0110);
     check_slots(1, 4'b0110);
 
-    // A yield without fetches behind a held head is transferred with bist_start, so it is
-    // in the queue once the BIST runs and must wait for the march like the head.
+    // A yield without fetches behind a held head is transferred with bist_start. It is parked
+    // at once like every yield, while the head's fetch waits for the end of the march.
     manual_return = 1;
     for (int i = 0; i < 3; i++) begin
       issued = requests_seen;
@@ -1513,13 +1545,12 @@ module pyu_part_tb;
     yield_thread(3, 4'b0000, 4'b0000, 1, 0, 0);
     bist_pulse = 1;
     step(20);
-    if (!busy[3] || yields.size() != 0) bench_fail("a yield without fetches was taken past a held head during BIST");
+    if (busy[3] || yields.size() != 0) bench_fail("a yield without fetches transferred with bist_start was not parked at once");
     for (int i = 0; i < 3; i++) release_now(2, 0);
     start = now();
     while (!ports.bist_done && now() - start < 30000) step();
     if (!ports.bist_done) bench_fail("BIST behind a held head did not finish");
-    if (!busy[3]) bench_fail("a yield without fetches resumed before the march ended");
-    wait_free(3, 100);
+    if (requests_seen != issued) bench_fail("the fetch of a held head was issued before the march ended");
     wait_requests(issued + 1);
     release_now(2, 0);
     wait_free(2);
@@ -1528,12 +1559,16 @@ module pyu_part_tb;
   endtask
 
   // TEST resets
+  // A thread is not yielded while its earlier fetches still wait in the yield queue, because the
+  // specification does not say whether such a fetch counts for the new wait.
+  int traffic_threads = 32;
+
   task automatic random_traffic(int cycles, bit with_stores);
     longint start = now();
     while (now() - start < cycles) begin
       if (random_range(0, 3) == 0) begin
-        int t = random_range(0, 31);
-        if (!busy[t] && yields.size() < 4) begin
+        int t = random_range(0, traffic_threads - 1);
+        if (!busy[t] && !model.queued(t) && yields.size() < 4) begin
           bit [3:0] mask = random_range(0, 15);
           bit [3:0] fetch = random_range(0, 15);
           bit       all = random_range(0, 1);
@@ -1592,6 +1627,113 @@ module pyu_part_tb;
       check_slots(0, 4'b1111);
     end
     tick_period = 0;
+  endtask
+
+  // TEST reset_ports
+  // Threads 30 and 31 are kept for the transfers offered through each reset. Loads read only
+  // slots 0 and 1 of thread 31, which nothing writes after the start, and stores go to its
+  // slots 2 and 3, so every load of the run has one predicted value.
+  task automatic reset_traffic(int cycles);
+    longint start = now();
+    while (now() - start < cycles) begin
+      if (random_range(0, 2) == 0 && yields.size() < 2) begin
+        int t = random_range(0, 29);
+        if (!busy[t] && !model.queued(t)) begin
+          bit [3:0] fetch = 4'b0001 << random_range(0, 3);
+          bit [3:0] mask;
+          if (random_range(0, 1) == 0) fetch = fetch | (4'b0001 << random_range(0, 3));
+          if (random_range(0, 4) == 0) fetch = 4'b0000;
+          mask = fetch | 4'(random_range(0, 15));
+          // A thread waits for every slot that it fetches, so no slot gets a fourth fill.
+          yield_thread(t, mask, fetch, 1, random_range(0, 3), (fetch == 0) ? random_range(1, 6) : 0);
+        end
+      end
+      if (random_range(0, 1) == 0 && accesses.size() < 2) begin
+        if (random_range(0, 3) == 0) access(1, word_addr(31, 3, random_range(0, 3), random_range(0, 1)), random_data());
+        else access(0, word_addr(31, random_range(0, 1), random_range(0, 3), random_range(0, 1)));
+      end
+      step();
+    end
+  endtask
+
+  task automatic reset_offers(int round);
+    int beat = round % 4;
+    int half = (round / 4) % 2;
+    yield_thread(31, 4'b0001, 4'b0000, 1, 3, 0);
+    yield_thread(30, 4'b0100, 4'b0100, 1, 2, 0);
+    access(1, word_addr(31, 2, beat, half), random_data());
+    access(0, word_addr(31, 2, beat, half));
+    access(0, word_addr(31, 0, beat, half));
+  endtask
+
+  task automatic test_reset_ports();
+    int     in_flight [4];
+    string  what [4] = '{"fills", "requests", "accesses", "offered resumes"};
+    int     exact_before;
+    lat_min = 4;
+    lat_max = 30;
+    tick_period = 5;
+    req_mode = 0;
+    resume_mode = 0;
+    for (int i = 0; i < 4; i++) in_flight[i] = 0;
+
+    // the power-up transfers
+    wait_links(40);
+    if (last_yield_accept != 7 || last_access_accept < 7)
+      bench_fail($sformatf("transfers offered from power-up were taken in cycles %0d and %0d, 7 expected",
+                           last_yield_accept, last_access_accept));
+    wait_free(31, 100);
+    wait_quiet();
+    offer_in_reset = 1;
+    fill_slots(31, 4'b0011);
+    fill_slots(30, 4'b0001);
+    traffic_threads = 30;
+
+    for (int round = 0; round < 8; round++) begin
+      int length = (round % 4) + 1;
+      exact_before = model.loads_exact;
+      resume_pct = 60;
+      resume_mode = 1;
+      req_mode = 1;
+      req_pct = 70;
+      reset_traffic(100 + 17 * round);
+
+      // requests wait and a resume is held on offer as rst_n falls
+      req_mode = 3;
+      resume_mode = 2;
+      reset_traffic(6);
+      if (jobs_pending() != 0) in_flight[0]++;
+      if (ports.req_valid) in_flight[1]++;
+      if (model.accesses_queued() != 0 || loads_out.size() != 0) in_flight[2]++;
+      if (ports.resume_valid) in_flight[3]++;
+      rst_n = 0;
+      req_mode = 0;
+      resume_mode = 0;
+      reset_offers(round);
+      step(length);
+      rst_n = 1;
+      wait_links(200);
+      wait_free(31, 200);
+      wait_free(30, 400);
+      expect_resume(31, 0, 4'b0001);
+      expect_resume(30, 0, 4'b0100);
+      wait_quiet();
+      if (model.loads_exact < exact_before + 2) bench_fail($sformatf("round %0d: the loads after the reset were not checked", round));
+    end
+    for (int i = 0; i < 4; i++) begin
+      $display("NOTE %s in flight at %0d of 8 resets", what[i], in_flight[i]);
+      if (in_flight[i] == 0) bench_fail($sformatf("no reset met %s in flight", what[i]));
+    end
+    if (model.loads_open != 0) bench_fail($sformatf("%0d loads had no predicted value", model.loads_open));
+    $display("NOTE %0d handshakes completed in reset", closed_handshakes);
+    check_slots(31, 4'b1111);
+
+    // the earlier rounds, with the links cleared at each reset
+    offer_in_reset = 0;
+    traffic_threads = 32;
+    resume_mode = 0;
+    req_mode = 0;
+    test_resets();
   endtask
 
   // TEST cases
@@ -1743,7 +1885,7 @@ module pyu_part_tb;
     $display("NOTE %0d cases", count);
   endtask
 
-  // TEST blocked_head
+  // TEST park_blocked
   // The waiter fetches slot 0 without waiting, then yields to wait for it behind the holder's
   // held yield, and the fill of slot 0 returns while the head is still held.
   task automatic blocked_round(bit by_room, int holder, int waiter, int filler, output int latency);
@@ -1796,7 +1938,7 @@ module pyu_part_tb;
     if (by_room) wait_free(filler + 3, 100);
     step(6);
     if (ports.resume_valid) bench_fail("a thread was still offered when the waiter's fill was released");
-    if (!model.queued(holder)) bench_fail($sformatf("thread %0d was taken before the waiter's fill was released", holder));
+    if (!model.queued(holder)) bench_fail($sformatf("the fetch of thread %0d left the yield queue before the waiter's fill was released", holder));
 
     // the measured fill
     release_now(waiter, 0);
@@ -1809,7 +1951,7 @@ module pyu_part_tb;
       if (!model.queued(holder))
         bench_fail($sformatf("thread %0d left the yield queue before thread %0d resumed", holder, waiter));
       if (requests_seen != issued) bench_fail($sformatf("a request was issued while %s held the head", hold));
-      if (!by_room && !busy[filler]) bench_fail("a fetching yield behind a held head was taken");
+      if (!by_room && !model.queued(filler)) bench_fail("the fetch of a yield behind a held head left the yield queue");
     end
 
     // release the head
@@ -1830,7 +1972,7 @@ module pyu_part_tb;
       wait_free(filler + 6, 100);
       if (!busy[filler + 5] && !busy[filler + 6] && offered_at[filler + 5] >= offered_at[filler + 6])
         bench_fail("the younger of two yields without fetches was taken first past a held head");
-      if (!busy[filler + 4]) bench_fail("a yield held by the request queue's room was taken");
+      if (!model.queued(filler + 4)) bench_fail("a fetch held by the request queue's room left the yield queue");
       req_mode = 0;
     end
     wait_free(waiter, 4 * slow_latency);
@@ -1857,7 +1999,106 @@ module pyu_part_tb;
     check_slots(waiter, 4'b0001);
   endtask
 
-  task automatic test_blocked_head();
+  // MIXED WAITERS BEHIND A HELD HEAD
+  // Four waiters each have one slot in flight from an earlier fetch. The head is held by a
+  // fourth fill (hold 0), by a full request queue (hold 1) or by both (hold 2), and each waiter
+  // then yields behind it: without fetches, and with fetches of its own that wait in order
+  // behind the head while the waiter is parked. The waited slot's fill is then returned, one
+  // waiter at a time with no other thread ready.
+  task automatic park_round(int hold, int holder, int base, int filler, ref int worst);
+    int        issued;
+    int        waiter [4];
+    int        slot [4];
+    bit [3:0]  mask [4];
+    bit [3:0]  fetch [4];
+    bit        all [4];
+    bit [3:0]  landed [4];
+    string     hold_name [3] = '{"a fourth fill", "a full request queue", "a fourth fill and a full request queue"};
+    manual_return = 1;
+    req_mode = 0;
+    resume_mode = 0;
+    for (int i = 0; i < 4; i++) waiter[i] = base + i;
+    slot = '{0, 2, 1, 3};
+    mask = '{4'b0001, 4'b0101, 4'b0010, 4'b1001};
+    fetch = '{4'b0000, 4'b0001, 4'b1100, 4'b0011};
+    all = '{1, 0, 1, 0};
+    landed = '{4'b0001, 4'b0100, 4'b0010, 4'b1000};
+
+    // one fill in flight for each waiter
+    issued = requests_seen;
+    for (int i = 0; i < 4; i++) yield_thread(waiter[i], 4'b0000, 4'b0001 << slot[i], 1, 0, 0);
+    wait_requests(issued + 4);
+    for (int i = 0; i < 4; i++) wait_free(waiter[i], 100);
+
+    // hold the head
+    if (hold != 1) begin
+      slow_thread = holder;
+      for (int i = 0; i < 3; i++) begin
+        issued = requests_seen;
+        yield_thread(holder, 4'b0000, 4'b0001, 1, 2, 0);
+        wait_free(holder, 100);
+        wait_requests(issued + 1);
+      end
+    end
+    if (hold != 0) begin
+      req_mode = 3;
+      manual_return = 0;
+      yield_thread(filler, 4'b0000, 4'b1111, 1, 1, 0);
+      yield_thread(filler + 1, 4'b0000, 4'b1111, 1, 1, 0);
+      yield_thread(filler + 2, 4'b0000, 4'b0001, 1, 1, 0);
+      wait_links(100);
+      for (int t = filler; t < filler + 3; t++) wait_free(t, 100);
+      step(4);
+      if (!ports.req_valid || model.requests_queued() != REQ_QUEUE) bench_fail("the request queue and req_* did not fill");
+    end
+    issued = requests_seen;
+    yield_thread(holder, 4'b0001, 4'b0001, 1, 2, 0);
+    for (int i = 0; i < 4; i++) yield_thread(waiter[i], mask[i], fetch[i], all[i], i % 4, 0);
+    wait_links(100);
+    step(6);
+    if (ports.resume_valid) bench_fail("a thread was offered before the waiters' fills were returned");
+    if (!model.queued(holder)) bench_fail($sformatf("the head's fetch left the yield queue while %s held it", hold_name[hold]));
+    for (int i = 0; i < 4; i++) begin
+      if (!busy[waiter[i]]) bench_fail($sformatf("thread %0d resumed before its waited slot landed", waiter[i]));
+    end
+
+    // return the waited slots one at a time
+    for (int i = 0; i < 4; i++) begin
+      int     w = waiter[i];
+      int     s = {w[4:0], slot[i][1:0]};
+      int     latency;
+      longint start;
+      release_now(w, slot[i]);
+      start = now();
+      while (busy[w] && now() - start < 40) step();
+      if (busy[w]) begin
+        latency = int'(now() - last_beat_at[s]);
+        $display("NOTE behind %s: thread %0d (fetch %b, %s on %b) not resumed %0d cycles after its last beat",
+                 hold_name[hold], w, fetch[i], all[i] ? "all" : "any", mask[i], latency);
+      end else begin
+        latency = int'(offered_at[w] - last_beat_at[s]);
+        $display("NOTE behind %s: thread %0d (fetch %b, %s on %b) offered %0d cycles after its last beat",
+                 hold_name[hold], w, fetch[i], all[i] ? "all" : "any", mask[i], latency);
+        expect_resume(w, all[i] ? 0 : 1, landed[i]);
+      end
+      if (latency > worst) worst = latency;
+      if (requests_seen != issued) bench_fail($sformatf("a request was issued while %s held the head", hold_name[hold]));
+      step(4);
+    end
+
+    // release the head and return every fill
+    req_mode = 0;
+    wait_free(holder, 8 * slow_latency);
+    for (int i = 0; i < 4; i++) wait_free(waiter[i], 8 * slow_latency);
+    slow_thread = -1;
+    manual_return = 0;
+    for (int t = 0; t < 32; t++) for (int s = 0; s < 4; s++) while (unreleased(t, s) != 0) void'(release_fill(t, s));
+    wait_quiet();
+    for (int i = 0; i < 4; i++) check_slots(waiter[i], mask[i] | fetch[i]);
+    check_slots(holder, 4'b0001);
+  endtask
+
+  task automatic test_park_blocked();
     int latency;
     int worst = -1;
     lat_min = 4;
@@ -1866,7 +2107,10 @@ module pyu_part_tb;
     if (latency > worst) worst = latency;
     blocked_round(1, 6, 5, 8, latency);
     if (latency > worst) worst = latency;
-    $display("FIGURE blocked_wake_to_resume_max %0d", worst);
+    park_round(0, 20, 12, 24, worst);
+    park_round(1, 21, 12, 24, worst);
+    park_round(2, 22, 16, 27, worst);
+    $display("FIGURE wake_to_resume_max %0d", worst);
     if (worst < 0) bench_fail("no resume was measured behind a held head");
     if (worst > WAKE_BOUND)
       bench_fail($sformatf("a wait behind a held head resumed %0d cycles after its last beat, bound %0d", worst, WAKE_BOUND));
@@ -1895,7 +2139,7 @@ module pyu_part_tb;
           int t = random_range(0, 31);
           int s = random_range(0, 3);
           bit last = random_range(0, 1);
-          if (!busy[t] && jobs[{t[4:0], s[1:0]}].size() == 0 && model.in_flight({t[4:0], s[1:0]}) == 0)
+          if (!busy[t] && !model.queued(t) && jobs[{t[4:0], s[1:0]}].size() == 0 && model.in_flight({t[4:0], s[1:0]}) == 0)
             push_raw_beat(t, s, last, 0, random_beat());
         end
       end
@@ -1921,6 +2165,14 @@ module pyu_part_tb;
     next_line = 34'h1_0000_0000 + 34'(seed) * 34'h10_0000;
     for (int t = 0; t < 32; t++) busy[t] = 0;
     for (int s = 0; s < 128; s++) accept_resets[s] = 0;
+    // Transfers are offered on both core links from power-up.
+    if (test_name == "reset_ports") begin
+      model.check_power_up = 1;
+      offer_in_reset = 1;
+      yield_thread(31, 4'b0000, 4'b0000, 1, 3, 0);
+      access(1, word_addr(31, 3, 0, 0), 64'h0123_4567_89ab_cdef);
+      load_expect(word_addr(31, 3, 0, 0), 64'h0123_4567_89ab_cdef);
+    end
     startup();
     case (test_name)
       "wake_bound":   test_wake_bound();
@@ -1931,10 +2183,10 @@ module pyu_part_tb;
       "errors":       test_errors();
       "store_fetch":  test_store_fetch();
       "bist_traffic": test_bist_traffic();
-      "resets":       test_resets();
+      "reset_ports":  test_reset_ports();
       "cases":        test_cases();
       "random":       test_random();
-      "blocked_head": test_blocked_head();
+      "park_blocked": test_park_blocked();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
     step(20);

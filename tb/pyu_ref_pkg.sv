@@ -7,8 +7,10 @@ package pyu_ref_pkg;
   //   pyu_ref::parked(t)      thread t is queued, parked, ready or offered
   //   pyu_ref::quiet()        nothing queued, parked, in flight or outstanding
   //   pyu_ref::in_flight(s)   fills of slot s ({thread, slot}) whose last beat has not been seen
-  //   pyu_ref::queued(t)      thread t is in the yield queue, not yet taken
+  //   pyu_ref::queued(t)      thread t has a yield in the yield queue, not yet parked or with fetches not issued
   //   pyu_ref::requests_queued()  requests in the request queue, not counting req_*
+  //   pyu_ref::accesses_queued()  accesses in the load and store queue
+  //   pyu_ref::check_power_up  also check the readies and valids in the first cycle at power-up
   //   pyu_ref::errors         mismatches so far, each printed as a MISMATCH line
   //   pyu_ref::report()       one line of counts
   //   pyu_ref::verbose        print when threads are taken and wake
@@ -73,6 +75,7 @@ package pyu_ref_pkg;
     bit [3:0]   bist_fail;
     bit         stat_drop;
     bit         unknown;                // a control output, or a valid payload, not 0 or 1
+    bit         closed_unknown;         // a ready or valid not 0 or 1
   } pyu_ports_t;
 
   // RECORDS
@@ -87,6 +90,7 @@ package pyu_ref_pkg;
     bit [1:0]   prio;
     bit [15:0]  timeout;
     longint     y;                      // transfer cycle
+    bit         parked;
   } yield_t;
 
   typedef struct {
@@ -137,6 +141,7 @@ package pyu_ref_pkg;
     bit [1:0] cause;
     bit [3:0] landed;
     bit [3:0] error;
+    bit [3:0] error_free;               // waited slots whose fetch is not issued, error bit either old or 0
     longint   entered;
     longint   beat_c;                   // last beat that met the wait, -INF for none
     bit       held;
@@ -150,6 +155,7 @@ package pyu_ref_pkg;
     int            errors;
     bit            started;
     bit            reset_hold;
+    bit            check_power_up;
 
     // THREADS
     thread_state_e state [THREADS];
@@ -215,6 +221,7 @@ package pyu_ref_pkg;
       errors = 0;
       started = 0;
       reset_hold = 0;
+      check_power_up = 0;
       verbose = 0;
       now = 0;
       clear_state();
@@ -254,11 +261,27 @@ package pyu_ref_pkg;
     endfunction
 
     function bit queued(int t);
-      return state[t] == QUEUED;
+      foreach (yq[i]) begin
+        if (yq[i].thread == t) return 1;
+      end
+      return 0;
     endfunction
 
     function int requests_queued();
       return reqq.size();
+    endfunction
+
+    function int accesses_queued();
+      return lsq.size();
+    endfunction
+
+    // slots of thread t whose fetch waits in the yield queue
+    function automatic bit [3:0] pending_fetch(int t, bit skip_head = 0);
+      bit [3:0] slots = '0;
+      for (int i = skip_head ? 1 : 0; i < yq.size(); i++) begin
+        if (yq[i].thread == t) slots |= yq[i].fetch;
+      end
+      return slots;
     endfunction
 
     function bit quiet();
@@ -414,7 +437,17 @@ package pyu_ref_pkg;
     endfunction
 
     // CHECKS
+    // Every ready and valid is 0, and known, from the first edge at which rst_n is low until the
+    // partition has left reset.
+    function void check_closed(pyu_ports_t p, string when);
+      if (p.closed_unknown) fail($sformatf("a ready or valid is unknown %s", when));
+      if (p.yield_ready || p.ls_ready || p.resume_valid || p.ls_rvalid || p.req_valid)
+        fail($sformatf("ready or valid high %s (yield_ready %0d ls_ready %0d resume_valid %0d ls_rvalid %0d req_valid %0d)",
+                       when, p.yield_ready, p.ls_ready, p.resume_valid, p.ls_rvalid, p.req_valid));
+    endfunction
+
     function void check_reset_outputs(pyu_ports_t p);
+      if (p.closed_unknown) fail("a ready or valid is unknown in reset");
       if (p.resume_valid || p.req_valid || p.yield_ready || p.ls_ready || p.ls_rvalid || p.bist_done || p.stat_drop)
         fail($sformatf("outputs not at reset values in reset (resume %0d req %0d yield_ready %0d ls_ready %0d rvalid %0d done %0d drop %0d)",
                        p.resume_valid, p.req_valid, p.yield_ready, p.ls_ready, p.ls_rvalid, p.bist_done, p.stat_drop));
@@ -465,10 +498,13 @@ package pyu_ref_pkg;
                        offer_valid ? $sformatf(" (thread %0d)", offer_thread) : ""));
       else if (p.resume_valid) begin
         wake_t w = wake[offer_thread];
-        if (p.resume_thread != offer_thread || p.resume_cause != w.cause || p.resume_landed != w.landed || p.resume_error != w.error)
-          fail($sformatf("resume thread %0d cause %0d landed %b error %b, expected thread %0d cause %0d landed %b error %b",
+        bit    error_ok = (p.resume_error & ~w.error_free) == (w.error & ~w.error_free)
+                          && (p.resume_error & w.error_free & ~w.error) == 0;
+        if (p.resume_thread != offer_thread || p.resume_cause != w.cause || p.resume_landed != w.landed || !error_ok)
+          fail($sformatf("resume thread %0d cause %0d landed %b error %b, expected thread %0d cause %0d landed %b error %b%s",
                          p.resume_thread, p.resume_cause, p.resume_landed, p.resume_error,
-                         offer_thread, w.cause, w.landed, w.error));
+                         offer_thread, w.cause, w.landed, w.error,
+                         (w.error_free != 0) ? $sformatf(" (bits %b may read 0)", w.error_free) : ""));
       end
       if (!p.resume_valid && (p.resume_thread != 0 || p.resume_cause != 0 || p.resume_landed != 0 || p.resume_error != 0))
         fail("resume payload not 0 while core_resume_valid is low");
@@ -558,12 +594,13 @@ package pyu_ref_pkg;
       end
     endfunction
 
-    function void set_wake(int t, bit [1:0] cause, bit [3:0] landed, longint beat_c, bit held);
+    function void set_wake(int t, bit [1:0] cause, bit [3:0] landed, longint beat_c, bit held, bit [3:0] pending = '0);
       wake[t].pick_from = now + 2;
       wake[t].entered = now + 1;
       wake[t].cause = cause;
       wake[t].landed = (cause == 3) ? 4'b0000 : landed;
       wake[t].error = (cause == 3) ? 4'b0000 : current[t].mask & {err[t * 4 + 3], err[t * 4 + 2], err[t * 4 + 1], err[t * 4]};
+      wake[t].error_free = (cause == 3) ? 4'b0000 : current[t].mask & pending;
       wake[t].beat_c = beat_c;
       wake[t].held = held;
       state[t] = READY;
@@ -580,7 +617,8 @@ package pyu_ref_pkg;
     endfunction
 
     function void cycle(pyu_ports_t p);
-      int       take;
+      int       park;
+      bit       issue;
       bit       move;
       bit       drained_lo;
       bit       drained_hi;
@@ -597,7 +635,10 @@ package pyu_ref_pkg;
 
       if (!p.rst_n) begin
         if (reset_hold) check_reset_outputs(p);
-        else if (started) enter_reset();
+        else if (started) begin
+          check_closed(p, "in the cycle in which rst_n is presented low");
+          enter_reset();
+        end else if (check_power_up) check_closed(p, "at power-up");
         clear_state();
         started = 1;
         reset_hold = 1;
@@ -622,17 +663,13 @@ package pyu_ref_pkg;
       for (int s = 0; s < THREADS * 4; s++) error_now[s] = 0;
 
       // decisions on the state at the start of the cycle
-      // A held head lets the oldest yield without fetches go ahead of it. Yields with fetches
-      // keep their order, so their requests still leave in the order of transfer.
-      take = -1;
-      if (yq.size() != 0 && !running()) begin
-        if (yq[0].y <= now - 1 && head_clear(yq[0])) take = 0;
-        else begin
-          for (int i = 1; i < yq.size(); i++) begin
-            if (take < 0 && yq[i].y <= now - 1 && yq[i].fetch == 0) take = i;
-          end
-        end
+      // Every yield is parked in the cycle after its transfer. Only its fetches wait, in order,
+      // behind a head that is held for request room or by a fourth fill, or while a BIST runs.
+      park = -1;
+      for (int i = 0; i < yq.size(); i++) begin
+        if (!yq[i].parked && yq[i].y <= now - 1) park = i;
       end
+      issue = yq.size() != 0 && yq[0].y <= now - 1 && yq[0].fetch != 0 && !running() && head_clear(yq[0]);
       move = (!req_valid_q || (p.req_valid && p.req_ready)) && reqq.size() != 0;
       hold_q = "the request register was full";
       for (int i = 0; i < lsq.size(); i++) begin
@@ -716,12 +753,14 @@ package pyu_ref_pkg;
       end
       for (int t = 0; t < THREADS; t++) begin
         bit [3:0] landed;
+        bit [3:0] pending;
         if (state[t] != PARKED) continue;
-        for (int s = 0; s < 4; s++) landed[s] = count[t * 4 + s] == 0;
+        pending = pending_fetch(t);
+        for (int s = 0; s < 4; s++) landed[s] = count[t * 4 + s] == 0 && !pending[s];
         landed = landed & current[t].mask;
-        if (current[t].all && landed == current[t].mask) set_wake(t, 0, landed, beat_c[t], beat_held[t]);
-        else if (!current[t].all && landed != 0) set_wake(t, 1, landed, beat_c[t], beat_held[t]);
-        else if (timed_out[t]) set_wake(t, 2, landed, -INF, 0);
+        if (current[t].all && landed == current[t].mask) set_wake(t, 0, landed, beat_c[t], beat_held[t], pending);
+        else if (!current[t].all && landed != 0) set_wake(t, 1, landed, beat_c[t], beat_held[t], pending);
+        else if (timed_out[t]) set_wake(t, 2, landed, -INF, 0, pending);
       end
 
       // resume register
@@ -749,35 +788,46 @@ package pyu_ref_pkg;
         offer_thread = (next >= 0) ? next : 0;
       end
 
-      // take one yield
-      if (take >= 0) begin
-        yield_t   y = yq[take];
-        int       t = y.thread;
-        bit [3:0] landed;
-        yq.delete(take);
-        if (verbose) $display("MODEL %0d thread %0d taken%s", now, t, (take == 0) ? "" : $sformatf(" from position %0d", take));
-        current[t] = y;
-        taken_at[t] = now;
-        counter[t] = y.timeout;
-        state[t] = PARKED;
+      // issue the fetches of the head
+      if (issue) begin
+        yield_t y = yq[0];
+        if (verbose) $display("MODEL %0d thread %0d fetches %b issued", now, y.thread, y.fetch);
         for (int s = 0; s < 4; s++) begin
-          int       slot = t * 4 + s;
+          int       slot = y.thread * 4 + s;
           request_t r;
-          landed[s] = count[slot] == 0 && !y.fetch[s];
           if (!y.fetch[s]) continue;
           count[slot]++;
           err[slot] = error_now[slot];
           fills[slot].push_back('{y: y.y});
-          r.thread = t;
+          r.thread = y.thread;
           r.slot = s;
           r.line = y.lines[34 * s +: 34];
           r.y = y.y;
           reqq.push_back(r);
         end
+      end
+
+      // park the yield transferred in the cycle before
+      if (park >= 0) begin
+        yield_t   y = yq[park];
+        int       t = y.thread;
+        bit [3:0] landed;
+        bit [3:0] pending = pending_fetch(t, issue);
+        yq[park].parked = 1;
+        if (verbose) $display("MODEL %0d thread %0d parked%s", now, t, (pending & y.fetch) != 0 ? ", its fetches wait" : "");
+        current[t] = y;
+        taken_at[t] = now;
+        counter[t] = y.timeout;
+        state[t] = PARKED;
+        for (int s = 0; s < 4; s++) landed[s] = count[t * 4 + s] == 0 && !y.fetch[s] && !pending[s];
         landed = landed & y.mask;
         if (y.mask == 0) set_wake(t, 3, 4'b0000, -INF, 0);
-        else if (y.all && landed == y.mask) set_wake(t, 0, landed, -INF, 0);
-        else if (!y.all && landed != 0) set_wake(t, 1, landed, -INF, 0);
+        else if (y.all && landed == y.mask) set_wake(t, 0, landed, -INF, 0, pending);
+        else if (!y.all && landed != 0) set_wake(t, 1, landed, -INF, 0, pending);
+      end
+      if (issue) yq.delete(0);
+      for (int i = yq.size() - 1; i >= 0; i--) begin
+        if (yq[i].parked && yq[i].fetch == 0) yq.delete(i);
       end
 
       // request register
@@ -798,6 +848,7 @@ package pyu_ref_pkg;
         y.prio = p.yield_prio;
         y.timeout = p.yield_timeout;
         y.y = now;
+        y.parked = 0;
         if (state[y.thread] != FREE) fail($sformatf("testbench yielded thread %0d, which is %s", y.thread, state[y.thread].name()));
         state[y.thread] = QUEUED;
         yq.push_back(y);
