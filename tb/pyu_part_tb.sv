@@ -1726,7 +1726,8 @@ module pyu_part_tb;
     end
     if (model.loads_open != 0) bench_fail($sformatf("%0d loads had no predicted value", model.loads_open));
     $display("NOTE %0d handshakes completed in reset", closed_handshakes);
-    check_slots(31, 4'b1111);
+    // a store to slot 3 that a reset cut leaves its word unknown
+    check_slots(31, 4'b0111);
 
     // the earlier rounds, with the links cleared at each reset
     offer_in_reset = 0;
