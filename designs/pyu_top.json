@@ -73,6 +73,8 @@
       "+test=workload",
       "+test=rst_alone",
       "+test=preset_alone",
+      "+test=rst_ports",
+      "+test=preset_ports",
       "+test=bist",
       "+test=errors",
       "+test=timeouts",

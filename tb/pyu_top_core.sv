@@ -33,6 +33,7 @@ module pyu_top_core
   input  logic          sweep,               // traffic fetches every slot of every thread four times in a row
   input  int            pressure_thread,     // loads of this thread keep the port busy, or -1
   input  int            pressure_slot,
+  input  logic          hold_offers,         // a yield and a store stay on the core links, also through a reset
 
   // DIRECTED YIELD
   input  int            directed_requests,
@@ -266,11 +267,15 @@ module pyu_top_core
         end
       end
     end
-    accesses.delete();
+    // A store kept on the port through a reset is taken after it, and its read-back then checks it.
+    if (!(hold_offers && accesses.size() != 0 && accesses[0].write)) begin
+      accesses.delete();
+      access_on_port = 1'b0;
+    end
+    foreach (accesses[k]) accesses_left[accesses[k].thread]++;
     loads.delete();
     unbounded.delete();
     requests.delete();
-    access_on_port   = 1'b0;
     held_offer       = 1'b0;
     last_offer_cycle = -1;
     last_stall_cycle = -1;
@@ -773,6 +778,34 @@ module pyu_top_core
     end
   endtask
 
+  // HELD OFFERS
+  // A fetch and wait of one slot by an idle thread, and a store with its read-back to a slot of
+  // thread 31, which only directed yields use. Neither slot is fetched by the other offer.
+  task automatic hold_yield();
+    int slot;
+    slot = int'(partition) % SLOTS;
+    for (int t = 0; t < thread_count - 1; t++) begin
+      if (state[t] == IDLE && fills[t][slot].size() < 2) begin
+        offer_yield(t, 4'(1 << slot), 4'(1 << slot), 1'b1, 2'd3, 16'd0, 1'b0);
+        return;
+      end
+    end
+  endtask
+
+  task automatic hold_store();
+    access_t store;
+    access_t readback;
+    store.write     = 1'b1;
+    store.addr      = {5'(THREADS - 1), 2'((int'(partition) + 2) % SLOTS), 3'($urandom)};
+    store.data      = {$urandom, $urandom};
+    store.thread    = THREADS - 1;
+    readback        = store;
+    readback.write  = 1'b0;
+    accesses.push_back(store);
+    accesses.push_back(readback);
+    accesses_left[THREADS - 1] += 2;
+  endtask
+
   // One slot at a time, so that nothing holds the four fetches apart and the first is still in flight at the fourth
   task automatic sweep_yield();
     int thread;
@@ -876,6 +909,8 @@ module pyu_top_core
         offer_yield(int'(directed_thread), directed_mask, directed_fetch, directed_all, directed_prio,
                     directed_timeout, directed_slow);
         directed_done++;
+      end else if (hold_offers) begin
+        hold_yield();
       end else if (traffic && sweep && directed_done >= directed_requests) begin
         sweep_yield();
       end else if (traffic && directed_done >= directed_requests && count_parked() < max_parked) begin
@@ -894,6 +929,9 @@ module pyu_top_core
     end
 
     // Next load or store
+    if (!access_on_port && accesses.size() == 0 && hold_offers && fills[THREADS - 1][(int'(partition) + 2) % SLOTS].size() == 0) begin
+      hold_store();
+    end
     if (!access_on_port && accesses.size() == 0 && pressure_thread >= 0) begin
       access_t load;
       load.write  = 1'b0;

@@ -13,6 +13,7 @@ module pyu_top_memory
   input  logic [9:0]   stray_id,
   input  int           stray_length,        // beats of such a burst, the last one with RLAST
   input  logic         echo_last,           // every last beat is followed at once by one stray beat of its ID
+  input  logic         offer_in_reset,      // R beats of random IDs are offered while rst_n is low
 
   input  logic         arvalid,
   output logic         arready,
@@ -177,6 +178,10 @@ module pyu_top_memory
       rid       = 10'($urandom);
       rresp     = 2'($urandom);
       stray_done = stray_requests;
+      if (!rst_n && active && offer_in_reset) begin
+        rvalid = 1'b1;
+        rlast  = 1'($urandom);
+      end
     end else begin
       logic       holding;
       logic       echo;

@@ -326,6 +326,7 @@ module pyu_top_tb;
   logic [9:0] stray_id;
   int         stray_length;
   logic       echo_last;
+  logic       memory_offer_in_reset;
   int         memory_echoes;
   int         memory_outstanding;
   int         memory_failures;
@@ -343,6 +344,7 @@ module pyu_top_tb;
     .stray_id       (stray_id),
     .stray_length   (stray_length),
     .echo_last      (echo_last),
+    .offer_in_reset (memory_offer_in_reset),
     .arvalid        (m_axi_arvalid),
     .arready        (m_axi_arready),
     .araddr         (m_axi_araddr),
@@ -393,6 +395,7 @@ module pyu_top_tb;
   logic        sweep;
   int          pressure_thread;
   int          pressure_slot;
+  logic        hold_offers;
 
   int          directed_requests     [PARTITIONS];
   logic [4:0]  directed_thread       [PARTITIONS];
@@ -459,6 +462,7 @@ module pyu_top_tb;
       .sweep                 (sweep),
       .pressure_thread       (pressure_thread),
       .pressure_slot         (pressure_slot),
+      .hold_offers           (hold_offers),
       .directed_requests     (directed_requests[c]),
       .directed_thread       (directed_thread[c]),
       .directed_mask         (directed_mask[c]),
@@ -542,6 +546,7 @@ module pyu_top_tb;
 
   // CYCLE MONITOR
   longint       cycle;
+  logic         reset_watch;                 // check the ports in reset, from power-up on when set at time 0
   int           reset_cycles;                // clk cycles since rst_n went low
   int           release_cycles;              // clk cycles since rst_n went high
   logic         enable_closed;               // every yield and load port must be closed
@@ -562,17 +567,18 @@ module pyu_top_tb;
     reset_cycles <= rst_n ? 0 : reset_cycles + 1;
     release_cycles <= !rst_n ? 0 : release_cycles < 1000 ? release_cycles + 1 : release_cycles;
 
-    // Closed ports in reset, which the logic takes four and five cycles after the pin
-    if ((!rst_n && reset_cycles >= RREADY_LAG) || (rst_n && release_cycles < RREADY_LAG)) begin
-      if (m_axi_rready !== 1'b0) fail("m_axi_rready high in reset");
+    // Closed ports from the first edge at which rst_n is low until the logic behind them has left
+    // reset, four cycles after rst_n rises for the R port and five for the rest
+    if (reset_watch && (!rst_n || release_cycles < RREADY_LAG)) begin
+      if (m_axi_rready !== 1'b0) fail($sformatf("m_axi_rready %b in reset (%s)", m_axi_rready, reset_phase()));
     end
-    if ((!rst_n && reset_cycles >= RESET_LAG) || (rst_n && release_cycles < RESET_LAG)) begin
-      if (m_axi_arvalid !== 1'b0) fail("m_axi_arvalid high in reset");
+    if (reset_watch && (!rst_n || release_cycles < RESET_LAG)) begin
+      if (m_axi_arvalid !== 1'b0) fail($sformatf("m_axi_arvalid %b in reset (%s)", m_axi_arvalid, reset_phase()));
       for (int c = 0; c < PARTITIONS; c++) begin
-        if (core_yield_ready[c] !== 1'b0) fail($sformatf("core%0d_yield_ready high in reset", c));
-        if (core_ls_ready[c] !== 1'b0) fail($sformatf("core%0d_ls_ready high in reset", c));
-        if (core_resume_valid[c] !== 1'b0) fail($sformatf("core%0d_resume_valid high in reset", c));
-        if (core_ls_rvalid[c] !== 1'b0) fail($sformatf("core%0d_ls_rvalid high in reset", c));
+        if (core_yield_ready[c] !== 1'b0) fail($sformatf("core%0d_yield_ready %b in reset (%s)", c, core_yield_ready[c], reset_phase()));
+        if (core_ls_ready[c] !== 1'b0) fail($sformatf("core%0d_ls_ready %b in reset (%s)", c, core_ls_ready[c], reset_phase()));
+        if (core_resume_valid[c] !== 1'b0) fail($sformatf("core%0d_resume_valid %b in reset (%s)", c, core_resume_valid[c], reset_phase()));
+        if (core_ls_rvalid[c] !== 1'b0) fail($sformatf("core%0d_ls_rvalid %b in reset (%s)", c, core_ls_rvalid[c], reset_phase()));
       end
     end
 
@@ -642,6 +648,17 @@ module pyu_top_tb;
     scan_phase_seen <= scan_phase;
   end
 
+  function automatic string reset_phase();
+    if (!rst_n) return $sformatf("clk cycle %0d with rst_n low", reset_cycles);
+    return $sformatf("clk cycle %0d with rst_n high", release_cycles);
+  endfunction
+
+  // ARVALID is ARESETn's to hold low as soon as rst_n falls.
+  always @(negedge rst_n) begin
+    #1ps;
+    if (reset_watch && m_axi_arvalid !== 1'b0) fail($sformatf("m_axi_arvalid %b 1 ps after rst_n fell", m_axi_arvalid));
+  end
+
   // Bus data changes between edges
   always @(negedge clk) begin
     for (int k = 0; k < 18; k++) bus_in[32*k +: 32] = $urandom;
@@ -662,8 +679,10 @@ module pyu_top_tb;
     s_pready  <= apb_pready;
     s_pslverr <= apb_pslverr;
     s_prdata  <= apb_prdata;
-    if ((!presetn && preset_cycles >= PRESET_LAG) || (presetn && preset_release < PRESET_LAG)) begin
-      if (apb_pready !== 1'b0) fail("apb_pready high in presetn");
+    if (reset_watch && (!presetn || preset_release < PRESET_LAG)) begin
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b in reset (pclk cycle %0d with presetn %s)%s", apb_pready,
+                                              presetn ? preset_release : preset_cycles, presetn ? "high" : "low",
+                                              (apb_psel && apb_penable && apb_pready === 1'b1) ? ", transfer completed" : ""));
     end
     if (presetn && preset_release >= PRESET_LAG) begin
       if ($isunknown({apb_pready, apb_pslverr})) fail("apb_pready or apb_pslverr unknown");
@@ -895,6 +914,7 @@ module pyu_top_tb;
     repeat (8) @(negedge pclk);
     @(negedge clk);
     rst_n = 1'b1;
+    reset_watch = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
     wait_status(32'h100, 32'h100, 200, "start");
@@ -1110,6 +1130,151 @@ module pyu_top_tb;
     $display("FIGURE reset_to_yield_cycles %0d", waited);
   endtask
 
+  // PORTS THROUGH A RESET OF rst_n ALONE
+  // Every core link holds a yield or a store from the cycle before rst_n falls, the memory offers R
+  // beats while rst_n is low, and APB reads run back to back. The ports stay closed until the logic
+  // behind them has left reset, and the first yield, store and read-back after it are checked by the
+  // cores' scoreboards.
+  logic apb_loop;
+
+  task automatic apb_reads_back_to_back();
+    logic [31:0] data;
+    logic        seen_reset;
+    int          reads;
+    seen_reset = 1'b0;
+    reads = 0;
+    while (apb_loop) begin
+      apb_read(reads % 2 ? REG_STATUS : REG_CTRL, data, 1'b0, 1'b1);
+      if (reads % 2 == 0 && data !== 32'd1) fail($sformatf("CTRL reads %h while rst_n is low", data));
+      if (reads % 2 == 1 && data[8] === 1'b0) seen_reset = 1'b1;
+      reads++;
+    end
+    if (!seen_reset) fail("STATUS[8] never read 0 during rst_n");
+  endtask
+
+  task automatic run_rst_ports();
+    int yields_before [PARTITIONS];
+    int loads_before [PARTITIONS];
+    int waited;
+    logic done;
+    reset_watch = 1'b1;
+    start_up(12);
+    pick_order = 1;
+    max_parked = 12;
+    traffic    = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      all_cores_busy(3, 3000, "before rst_n");
+      hold_offers = 1'b1;
+      memory_offer_in_reset = 1'b1;
+      clk_cycles(2);
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (!core_yield_valid[c] || !core_ls_valid[c]) fail($sformatf("core %0d offers no transfer as rst_n falls", c));
+      end
+      apb_loop = 1'b1;
+      fork
+        apb_reads_back_to_back();
+        begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          tick_epoch++;
+          tick_period = -1;
+          clk_cycles(120 + 17 * round);
+          for (int c = 0; c < PARTITIONS; c++) begin
+            if (!core_yield_valid[c] || !core_ls_valid[c]) fail($sformatf("core %0d offers no transfer at the end of rst_n", c));
+            yields_before[c] = yields[c];
+            loads_before[c] = loads_checked[c];
+          end
+          @(negedge clk);
+          rst_n = 1'b1;
+          memory_offer_in_reset = 1'b0;
+          apb_loop = 1'b0;
+        end
+      join
+
+      // The yield and the store held through the reset are the first transfers after it
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        done = 1'b1;
+        for (int c = 0; c < PARTITIONS; c++) begin
+          if (yields[c] == yields_before[c] || loads_checked[c] == loads_before[c]) done = 1'b0;
+        end
+      end while (!done && waited < 2000);
+      if (!done) fail("a yield or store held through rst_n was not taken and read back after it");
+      hold_offers = 1'b0;
+      settle();
+      tick_period = 12;
+      tick_epoch++;
+      clk_cycles(300);
+    end
+    drain(10000);
+    summary();
+  endtask
+
+  // PORTS THROUGH A RESET OF presetn ALONE
+  // An APB transfer is offered in every pclk cycle from the edge at which presetn falls, and the clk
+  // side keeps its traffic. No transfer completes until the register block has left reset, and one
+  // that starts in the first cycle after presetn rises completes as the first after the reset.
+  task automatic run_preset_ports();
+    int resumes_before;
+    int yields_before;
+    int completed;
+    reset_watch = 1'b1;
+    start_up(0);
+    set_tick(12);
+    timeout_permille = 100;
+    timeout_min      = 20;
+    timeout_max      = 60;
+    max_parked       = 8;
+    traffic          = 1'b1;
+    all_cores_busy(4, 3000, "before presetn");
+    for (int round = 0; round < 3; round++) begin
+      tick_epoch++;
+      tick_period = -1;
+      resumes_before = sum(resumes);
+      yields_before = sum(yields);
+      completed = 0;
+      @(negedge pclk);
+      presetn     = 1'b0;
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = round == 1;
+      apb_paddr   = round == 1 ? REG_TICK : REG_CTRL;
+      apb_pwdata  = 32'd7;
+      repeat (4 + 2 * round) begin
+        @(negedge pclk);
+        // a completed transfer is followed at once by the next
+        if (s_pready === 1'b1 && apb_penable) begin
+          completed++;
+          apb_penable = 1'b0;
+        end else begin
+          apb_penable = 1'b1;
+        end
+      end
+      if (completed != 0) fail($sformatf("round %0d: %0d APB transfers completed in presetn", round, completed));
+      presetn = 1'b1;
+      apb_expect_at_once(REG_CTRL, 32'd0, $sformatf("round %0d: CTRL in the first cycle after presetn", round));
+      apb_expect(REG_TICK, 32'hffff_ffff, 32'd0, "TICK after presetn");
+      if (sum(yields) == yields_before) fail("no yield taken while presetn was low");
+
+      // The reset values reach the clk side, and the bench sets them again
+      repeat (14) @(negedge pclk);
+      if (sum(resumes) == resumes_before) fail("no resume during and after presetn");
+      tick_period = 0;
+      tick_epoch++;
+      enable_closed = 1'b1;
+      settle();
+      clk_cycles(100);
+      enable_closed = 1'b0;
+      apb_write(REG_CTRL, 32'd1);
+      set_tick(12);
+      clk_cycles(200);
+    end
+    drain(10000);
+    summary();
+  endtask
+
   // RESET OF presetn ALONE
   task automatic reset_apb(string what);
     int resumes_before;
@@ -1276,7 +1441,8 @@ module pyu_top_tb;
     end
     apb_expect(REG_BIST_FAIL, 32'hffff_ffff, 32'd0, "BIST_FAIL of the quiet BIST");
 
-    // A yield held at the head by a fourth fill when BIST starts is taken only after the march
+    // A fetch held at the head by a fourth fill when BIST starts is issued only after the march, so
+    // the thread that waits for it resumes after the march
     for (int round = 0; round < 3; round++) begin
       int baseline [PARTITIONS];
       for (int c = 0; c < PARTITIONS; c++) begin
@@ -1287,7 +1453,7 @@ module pyu_top_tb;
     end
     for (int c = 0; c < PARTITIONS; c++) begin
       held[c] = directed_resumed[c];
-      probe(c, 4'b0000, 4'b0001, 1'b0, 16'd0, 1'b1);
+      probe(c, 4'b0001, 4'b0001, 1'b1, 16'd0, 1'b1);
     end
     clk_cycles(20);
     command_cycle = cycle;
@@ -1299,10 +1465,10 @@ module pyu_top_tb;
       if (data[7:0] == 8'hff) break;
     end
     if (data[7:0] != 8'hff) fail($sformatf("BIST with a held yield did not finish, STATUS %h", data));
-    wait_probes(held, 400, "yield held across BIST");
+    wait_probes(held, SLOW_LATENCY + 400, "yield held across BIST");
     for (int c = 0; c < PARTITIONS; c++) begin
       if (directed_resume_cycle[c] < command_cycle + MARCH_CYCLES) begin
-        fail($sformatf("core %0d took its held yield %0d cycles after the BIST command, before the march ended", c,
+        fail($sformatf("core %0d resumed on its held fetch %0d cycles after the BIST command, before the march ended", c,
                        directed_resume_cycle[c] - command_cycle));
       end
     end
@@ -1523,9 +1689,9 @@ module pyu_top_tb;
     summary();
   endtask
 
-  // Thread 31 has three slow fills of slot 0 in flight, so its next fetch of the slot waits at the head.
-  // Thread 30 yields behind it without fetches, is taken past it in the cycle after its transfer, and is
-  // offered four cycles after the transfer while thread 31 is still queued.
+  // Thread 31 has three slow fills of slot 0 in flight, so its next fetch of the slot waits at the head,
+  // while thread 31 is parked waiting for it. Thread 30 yields behind it without fetches and is offered
+  // four cycles after its transfer, while thread 31 still waits for its fetch.
   task automatic probe_past_held_head();
     int baseline [PARTITIONS];
     for (int round = 0; round < 3; round++) begin
@@ -1537,7 +1703,7 @@ module pyu_top_tb;
     end
     for (int c = 0; c < PARTITIONS; c++) begin
       baseline[c] = directed_resumed[c];
-      probe(c, 4'b0000, 4'b0001, 1'b0, 16'd0, 1'b1);
+      probe(c, 4'b0001, 4'b0001, 1'b1, 16'd0, 1'b1);
     end
     clk_cycles(20);
     for (int c = 0; c < PARTITIONS; c++) probe(c, 4'b0000, 4'b0000, 1'b0, 16'd0, 1'b0, THREADS - 2);
@@ -1554,7 +1720,7 @@ module pyu_top_tb;
       end
       baseline[c] = directed_resumed[c];
     end
-    wait_probes(baseline, SLOW_LATENCY + 400, "yield held by a fourth fill");
+    wait_probes(baseline, 2 * SLOW_LATENCY + 400, "yield held by a fourth fill");
     drain(10000);
   endtask
 
@@ -1916,7 +2082,12 @@ module pyu_top_tb;
     failures       = 0;
     cycle          = 0;
     reset_cycles   = 0;
+    release_cycles = 0;
     preset_cycles  = 0;
+    preset_release = 0;
+    reset_watch    = 1'b0;
+    hold_offers    = 1'b0;
+    memory_offer_in_reset = 1'b0;
     rst_n          = 1'b0;
     presetn        = 1'b0;
     test_mode      = 1'b0;
@@ -1940,6 +2111,7 @@ module pyu_top_tb;
     stray_requests = 0;
     stray_id       = '0;
     stray_length   = 4;
+    apb_loop       = 1'b0;
     core_checking  = 1'b1;
     tick_period    = 0;
     tick_epoch     = 0;
@@ -1972,6 +2144,8 @@ module pyu_top_tb;
       "workload":     run_workload();
       "rst_alone":    run_rst_alone();
       "preset_alone": run_preset_alone();
+      "rst_ports":    run_rst_ports();
+      "preset_ports": run_preset_ports();
       "bist":         run_bist();
       "errors":       run_errors();
       "timeouts":     run_timeouts();
