@@ -173,7 +173,8 @@ no result. Results are in the run records.
        exactly as the head would be, parked with its wait state and timeout
        loaded and its wake evaluated in that cycle. Yields that fetch are
        still taken in order, so requests keep their order.
-     - Partition bench ``test=blocked_head``
+     - Partition bench ``test=park_blocked``, which also runs waiters that
+       fetch behind the held head
    * - R2-3
      - The generator knew only ``scan_en``. In functional mode ``scan_en`` is
        low, as in capture, so after reset the gates gave two pulses and
