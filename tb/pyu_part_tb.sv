@@ -2014,6 +2014,7 @@ module pyu_part_tb;
     bit [3:0]  fetch [4];
     bit        all [4];
     bit [3:0]  landed [4];
+    bit        late [4];
     string     hold_name [3] = '{"a fourth fill", "a full request queue", "a fourth fill and a full request queue"};
     manual_return = 1;
     req_mode = 0;
@@ -2072,6 +2073,7 @@ module pyu_part_tb;
       release_now(w, slot[i]);
       start = now();
       while (busy[w] && now() - start < 40) step();
+      late[i] = busy[w];
       if (busy[w]) begin
         latency = int'(now() - last_beat_at[s]);
         $display("NOTE behind %s: thread %0d (fetch %b, %s on %b) not resumed %0d cycles after its last beat",
@@ -2090,7 +2092,14 @@ module pyu_part_tb;
     // release the head and return every fill
     req_mode = 0;
     wait_free(holder, 8 * slow_latency);
-    for (int i = 0; i < 4; i++) wait_free(waiter[i], 8 * slow_latency);
+    for (int i = 0; i < 4; i++) begin
+      wait_free(waiter[i], 8 * slow_latency);
+      if (late[i] && !busy[waiter[i]]) begin
+        int latency = int'(offered_at[waiter[i]] - last_beat_at[{waiter[i][4:0], slot[i][1:0]}]);
+        $display("NOTE behind %s: thread %0d offered only %0d cycles after its last beat", hold_name[hold], waiter[i], latency);
+        if (latency > worst) worst = latency;
+      end
+    end
     slow_thread = -1;
     manual_return = 0;
     for (int t = 0; t < 32; t++) for (int s = 0; s < 4; s++) while (unreleased(t, s) != 0) void'(release_fill(t, s));
