@@ -653,7 +653,7 @@ module pyu_top_tb;
     return $sformatf("clk cycle %0d with rst_n high", release_cycles);
   endfunction
 
-  // ARVALID is ARESETn's to hold low as soon as rst_n falls.
+  // rst_n is ARESETn, so m_axi_arvalid must be low as soon as it falls.
   always @(negedge rst_n) begin
     #1ps;
     if (reset_watch && m_axi_arvalid !== 1'b0) fail($sformatf("m_axi_arvalid %b 1 ps after rst_n fell", m_axi_arvalid));
