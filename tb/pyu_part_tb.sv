@@ -616,8 +616,8 @@ module pyu_part_tb;
                                             : $sformatf("reset cycle %0d", reset_cycle);
     if (ports.yield_valid && ports.yield_ready) bench_fail($sformatf("yield handshake completed in %s", when));
     if (ports.ls_valid && ports.ls_ready) bench_fail($sformatf("load and store handshake completed in %s", when));
-    if (ports.resume_valid) bench_fail($sformatf("core_resume_valid high in %s%s", when, ports.resume_ready ? ", handshake completed" : ""));
-    if (ports.req_valid) bench_fail($sformatf("req_valid high in %s%s", when, ports.req_ready ? ", handshake completed" : ""));
+    if (ports.resume_valid) bench_fail($sformatf("core_resume_valid high in %0s%0s", when, ports.resume_ready ? ", handshake completed" : ""));
+    if (ports.req_valid) bench_fail($sformatf("req_valid high in %0s%0s", when, ports.req_ready ? ", handshake completed" : ""));
     if (ports.ls_rvalid) bench_fail($sformatf("core_ls_rvalid high in %s", when));
     if ((ports.yield_valid && ports.yield_ready) || (ports.ls_valid && ports.ls_ready) || (ports.resume_valid && ports.resume_ready)
         || (ports.req_valid && ports.req_ready)) closed_handshakes++;

@@ -680,7 +680,7 @@ module pyu_top_tb;
     s_pslverr <= apb_pslverr;
     s_prdata  <= apb_prdata;
     if (reset_watch && (!presetn || preset_release < PRESET_LAG)) begin
-      if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b in reset (pclk cycle %0d with presetn %s)%s", apb_pready,
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b in reset (pclk cycle %0d with presetn %0s)%0s", apb_pready,
                                               presetn ? preset_release : preset_cycles, presetn ? "high" : "low",
                                               (apb_psel && apb_penable && apb_pready === 1'b1) ? ", transfer completed" : ""));
     end
