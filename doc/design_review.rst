@@ -179,7 +179,8 @@ no result. Results are in the run records.
        loaded and its wake evaluated in that cycle. Yields that fetch are
        still taken in order, so requests keep their order. Generalised by
        RF-1.
-     - Partition bench ``test=blocked_head``
+     - Partition bench ``test=park_blocked``, which also runs waiters that
+       fetch behind the held head
    * - R2-3
      - The generator knew only ``scan_en``. In functional mode ``scan_en`` is
        low, as in capture, so after reset the gates gave two pulses and
@@ -230,7 +231,7 @@ no result. Results are in the run records.
        power-up. The pin's path to the port has a budget of 388 ps.
      - ``make formal`` (``reset_port_gates``, task ``top``, with
        ``ungated_arvalid`` as its bad input), and top bench
-       ``test=rst_ports``, not built yet
+       ``test=rst_ports``
    * - R3-2
      - A core presents a yield in the cycle in which the partition's
        ``rst_n`` is first presented low. ``core_yield_ready`` is a register
@@ -245,7 +246,7 @@ no result. Results are in the run records.
        with ``rst_n`` high, and 0 while ``rst_n`` is low at power-up.
      - ``make formal`` (``reset_port_gates``, task ``part``, with
        ``ungated_yield_ready`` as its bad input), and partition bench
-       ``test=reset_ports``, not built yet
+       ``test=reset_ports``
    * - R3-3
      - ``rst_n`` falls at the top in cycle a. The partitions see it only in
        cycle a+4, so ``core<c>_yield_ready`` and ``core<c>_ls_ready`` accept
@@ -271,7 +272,7 @@ no result. Results are in the run records.
        synchronized ``preset_n``, so it is low from cycle a to b+3 and 0 at
        power-up.
      - ``make formal`` (``reset_port_gates``, task ``top``), and top bench
-       ``test=preset_ports``, not built yet
+       ``test=preset_ports``
    * - R3-5
      - A beat for partition c reaches its ``fill_valid`` in cycle a+4, the
        first cycle with that partition's ``rst_n`` low, and is dropped by
@@ -281,7 +282,7 @@ no result. Results are in the run records.
      - ``fill_valid`` and ``req_ready`` of partition c are gated by its
        ``rst_n`` from the spine register beside it.
      - ``make formal`` (``reset_port_gates``, task ``top``), and top bench
-       ``test=rst_ports``, not built yet
+       ``test=rst_ports``
    * - RF-1
      - Thread B fetched slot 1 earlier, and then yields to fetch slot 0 and
        to wait, with mode any, for slot 1. Its yield is queued behind thread
@@ -302,6 +303,6 @@ no result. Results are in the run records.
        march also waits for every parked yield's fetches (DR-4, R2-5).
      - Partition bench ``test=park_blocked``, which measures
        ``wake_to_resume_max`` with the request queue blocked and mixed
-       yields, is not built yet. ``make model`` covers the case in run
+       yields. ``make model`` covers the case in run
        ``protocol_two_threads`` and fails on mutant
        ``protocol_no_pending_mark``. The pipeline model does not cover it.
