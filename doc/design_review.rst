@@ -117,8 +117,8 @@ no result. Results are in the run records.
        less the SRAMs, and the outline follows from it by formula. The stacks
        stand against the west and east edges with every pin edge facing
        logic.
-     - The floorplan check (``scripts/check_floorplan``). Its run in CI is
-       not built yet.
+     - The floorplan check (``scripts/check_floorplan``), which CI runs on
+       both levels' placements.
    * - DR-9
      - Just east of the west column the spine carries about 920 wires and the
        12-um channel about 530. Under a 17-um corridor with stock M5 straps
