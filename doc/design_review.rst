@@ -299,8 +299,9 @@ no result. Results are in the run records.
        entry and wait, in order, for the head. A slot that a queued entry
        fetches is not landed, and its count is raised, and its request
        queued, when the head takes the fetches, so its beats still follow
-       every older fill of the slot on the slot's ID. The drain before a
-       march also waits for every parked yield's fetches (DR-4, R2-5).
+       every older fill of the slot on the slot's ID. Fetches that the head
+       has not taken when a BIST starts wait for the end of the march, as
+       the yields did before (DR-4, R2-5).
      - Partition bench ``test=park_blocked``, which measures
        ``wake_to_resume_max`` with the request queue blocked and mixed
        yields. ``make model`` covers the case in run

@@ -363,10 +363,10 @@ that fetches keeps its entry until the head of the queue takes its fetches.
   running a BIST in cycle n-1 (see `Memory BIST`_), and
 * ``rst_n`` was presented high in cycle n-1.
 
-In every cycle outside a BIST, the oldest yield in the queue that has not
-been taken is taken. Taking needs no request room and no fill, so a yield
-transferred in cycle n is taken in cycle n+1, outside a BIST. In the cycle in
-which a yield is taken:
+In every cycle, the oldest yield in the queue that has not been taken is
+taken. Taking needs no request room and no fill, so a yield transferred in
+cycle n is taken in cycle n+1, during a BIST too. In the cycle in which a
+yield is taken:
 
 * the thread's wait mask, wake mode, class and timeout are loaded,
 * every fetched slot counts as not landed from then on, and
@@ -557,14 +557,15 @@ rises. ``bist_done`` and ``bist_fail`` are cleared in cycle n+1, and both
 readies are low from cycle n+1 until the cycle in which ``bist_done`` rises.
 From the cycle after, the readies follow their other conditions again.
 
-The partition first drains. Yields already in the yield queue stay there and
-are taken only after the march. Everything already taken completes. Its
-fetches are taken at the head and its requests are issued, its beats are written and its threads wake and are
-offered as usual. Loads and stores in the queue take their pairs and loads
-return. The march starts in the first cycle in which every slot's count is
-zero, no taken yield's fetches are left in the yield queue, the request
-queue and ``req_*`` are empty, the load and store queue is
-empty, no load read is in flight, and no beat is buffered. Its sequence is
+The partition first drains. Yields in the yield queue are taken as usual,
+but the head takes no more fetches until the march has ended, so a taken
+yield's fetches that are still in the queue wait, and their slots stay
+unlanded. Requests already queued are issued, their beats are written and
+threads wake and are offered as usual. Loads and stores in the queue take
+their pairs and loads return. The march starts in the first cycle in which
+every slot's count is zero, the request queue and ``req_*`` are empty, the
+load and store queue is empty, no load read is in flight, and no beat is
+buffered. Its sequence is
 in *Davao-PYU specification*, section *Memory BIST*. Every beat seen during
 the march is dropped, because no slot has a fill in flight, and threads that
 time out are still offered.
@@ -745,9 +746,9 @@ Where requests meet
      - It cannot be told from the fill's own beat and is written as its next
        beat. A stray ``fill_last`` ends the fill early.
    * - ``bist_start`` with fills in flight
-     - Requests of yields already taken are issued, beats are written and
-       threads wake and are offered. Yields still in the yield queue wait
-       for the end of the march. The march starts when everything else has
+     - Requests already queued are issued, beats are written and threads
+       wake and are offered. Fetches still in the yield queue wait for the
+       end of the march. The march starts when everything else has
        drained.
    * - ``bist_start`` during a running BIST
      - Ignored

@@ -434,15 +434,15 @@ starts it in all partitions by a write to the command register, and reads
 each partition's done flag and four fail bits from the status registers.
 
 On ``bist_start`` the partition stops accepting yields and loads and stores,
-but still issues every request of the yields that it has taken, and keeps
-offering threads that wake. Yields still in the yield queue that have not
-been taken wait for the end of the march. The march begins once every slot's
-fill count is zero, no taken yield's fetches are left in the yield queue, the
-request queue, the load and store queue and the load return pipeline are
-empty, and no beat is buffered. This wait is bounded by two memory round
-trips plus the queues, because the read channel is never stalled. The second
-round trip is that of a fetch held by a fourth fill, which is taken only when
-the oldest fill of its slot has been written. The march then
+but still issues every request that the head of the yield queue has taken,
+and keeps offering threads that wake. A yield transferred in the cycle of
+``bist_start`` is parked like any other, and every parked yield's fetches
+that the head has not yet taken wait for the end of the march, so their slots
+stay unlanded until then. The march begins once every slot's fill count is
+zero, the request queue, the load and store queue and the load return
+pipeline are empty, and no beat is buffered. This wait is bounded by one
+memory round trip plus the queues, because the read channel is never
+stalled. The march then
 runs these elements over every row, with all-zero and all-one 64-bit words:
 
 .. list-table::

@@ -89,7 +89,6 @@ module pyu_part
   logic [3:0]                 request_space;
   logic                       request_empty;
   logic [THREADS*SLOTS-1:0]   fetch_pending;
-  logic                       fetches_idle;
 
   // FILL BEAT IN THE INPUT REGISTER
   logic                       beat_valid;
@@ -152,7 +151,7 @@ module pyu_part
   logic                       request_valid;
 
   assign link_open  = cfg_enable & ~bist_hold;
-  assign drain_idle = fills_idle & fetches_idle & request_empty & datapath_idle;
+  assign drain_idle = fills_idle & request_empty & datapath_idle;
 
   // PORT GATES
   // rst_n holds every ready and valid low itself. The registers behind them take the reset
@@ -194,8 +193,7 @@ module pyu_part
     .taken_all         (taken_all),
     .taken_prio        (taken_prio),
     .taken_timeout     (taken_timeout),
-    .fetch_pending     (fetch_pending),
-    .fetches_idle      (fetches_idle)
+    .fetch_pending     (fetch_pending)
   );
 
   pyu_part_tracker #(

@@ -31,8 +31,7 @@ module pyu_part_ingress
   output logic                       taken_all,
   output logic [PRIO_BITS-1:0]       taken_prio,
   output logic [TIMEOUT_BITS-1:0]    taken_timeout,
-  output logic [THREADS*SLOTS-1:0]   fetch_pending,   // fetched by a queued yield, not yet counted
-  output logic                       fetches_idle     // no parked yield left in the queue
+  output logic [THREADS*SLOTS-1:0]   fetch_pending    // fetched by a queued yield, not yet counted
 );
 
   localparam int WAIT_BITS  = THREAD_BITS + SLOTS + 1 + PRIO_BITS + TIMEOUT_BITS;
@@ -128,7 +127,7 @@ module pyu_part_ingress
     end
   end
 
-  assign taken = accept_open & (|park_entry);
+  assign taken = |park_entry;
 
   always_comb begin
     {taken_thread, taken_mask, taken_all, taken_prio, taken_timeout} = '0;
@@ -157,13 +156,13 @@ module pyu_part_ingress
 
   // HEAD FETCHES
   // The head's fetches wait while a slot that it fetches has three fills in
-  // flight and while the request queue has no room for all of them. A head
-  // that is not parked also waits for the end of a memory test.
+  // flight, while the request queue has no room for all of them, and for the
+  // end of a memory test.
   assign fetch_count = 3'(head_fetch[0]) + 3'(head_fetch[1]) + 3'(head_fetch[2]) + 3'(head_fetch[3]);
   assign head_valid  = valid[0];
-  assign head_parked = parked_q[0] | accept_open;
+  assign head_parked = parked_q[0] | park_entry[0];
   assign head_free   = ~fill_limit & (request_space >= 4'(fetch_count));
-  assign head_accept = head_valid & head_parked & head_free;
+  assign head_accept = head_valid & head_parked & head_free & accept_open;
 
   // REMOVAL OF A PARKED YIELD WITHOUT FETCHES
   // When the head stays, the oldest parked entry behind it that fetches
@@ -171,7 +170,7 @@ module pyu_part_ingress
   always_comb begin
     bypass_entry = '0;
     for (int e = YIELD_DEPTH - 1; e > 0; e--) begin
-      if (valid[e] && fetch_q[e] == '0 && (parked_q[e] || (park_entry[e] && accept_open))) begin
+      if (valid[e] && fetch_q[e] == '0 && (parked_q[e] || park_entry[e])) begin
         bypass_entry    = '0;
         bypass_entry[e] = 1'b1;
       end
@@ -185,7 +184,7 @@ module pyu_part_ingress
 
   // PARKED MARKS
   // Marks shift with their entries, and a pushed entry is never parked.
-  assign parked_set = parked_q | (park_entry & {YIELD_DEPTH{accept_open}});
+  assign parked_set = parked_q | park_entry;
 
   always_comb begin
     for (int e = 0; e < YIELD_DEPTH - 1; e++) begin
@@ -193,8 +192,6 @@ module pyu_part_ingress
     end
     parked_next[YIELD_DEPTH-1] = parked_set[YIELD_DEPTH-1] & (count_kept == COUNT_BITS'(YIELD_DEPTH));
   end
-
-  assign fetches_idle = ~(valid[0] & parked_q[0]);
 
   // COUNT AND READY
   // Both counts are formed before the accept is known, so the valid input passes one
