@@ -51,6 +51,18 @@ The same marker stood at the same point in the R06 partition, under a MAJx2
 where R08 has an SDFHx1, so routing from M2 instead of M1 did not remove it
 and its cause is not the cell. It stays listed.
 
+Correction, found later: this run did not judge R08's partition. Its own
+export of the DEF has R06's checksum and 55,872 components (R08's has
+55,729), its drc markers are byte for byte those of the R06 run, and every
+figure equals R06's to the last digit, while its report names R08's files
+as inputs. The R08 files were most likely copied into the build folder while
+the run was reading it. The marker is R06's: there the router's M1 jog of
+net1404 crossed the B pin of the MAJx2 at that point, which the move of
+routing to M2 removed. A drc run (``--only drc``) on R08's own GDS found no
+marker outside the stock rules, so the row was taken out of
+``signoff/pending``. The partition figures above, and the partition's rows of
+``runs/signoff.csv`` from this run, are R06's.
+
 Top sign-off
 ------------
 
