@@ -151,7 +151,7 @@ set min_routing_layer M2
 # detoured and slowed, which put 120 ps between the bus stages at global route.
 set min_clock_layer M5
 set max_routing_layer M7
-set routing_adjustments {}
+set routing_adjustments {M4 0.1 M6 0.1}
 # The top goes on to detailed routing within 120 ps, and the ECO stage repairs the rest on the
 # extracted wires. Global route read -42 to -104 ps from one build to the next, and on run R07
 # the ECO took -65 ps after routing to -0.2 ps. The misses count from the late arrival of a
