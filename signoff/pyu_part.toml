@@ -21,8 +21,38 @@ sdc = ["constraints/pyu_part_shift.sdc"]
 
 # PORT BUDGETS
 # Derived from the top's budgets in the specification, section Port budgets.
+# rst_n comes from the column's reset register beside the partition and takes 250 ps (the
+# partition budgets of the specification); every other spine input takes 330 ps.
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bist_*"
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
