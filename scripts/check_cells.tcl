@@ -101,7 +101,7 @@ proc is_buffer {inst} {
 proc pin_class {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
-    return "partition [expr {[$iterm isOutputSignal] ? "output" : "input"}]"
+    return "[[$inst getMaster] getName] [expr {[$iterm isOutputSignal] ? "output" : "input"}]"
   }
   if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isSequential]} {
     return "register [lindex [split [string map {\\ {}} [$inst getName]] {.[}] 0]"
