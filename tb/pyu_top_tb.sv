@@ -964,6 +964,7 @@ module pyu_top_tb;
   longint first_offer    [PARTITIONS];
   int     resume_threads [PARTITIONS][$];
   longint resume_cycles  [PARTITIONS][$];
+  int     resume_causes  [PARTITIONS][$];
 
   always @(posedge clk) begin
     if (order_log) begin
@@ -977,6 +978,36 @@ module pyu_top_tb;
         if (core_resume_valid[c] && core_resume_ready[c]) begin
           resume_threads[c].push_back(int'(core_resume_thread[c]));
           resume_cycles[c].push_back(cycle);
+          resume_causes[c].push_back(int'(core_resume_cause[c]));
+        end
+      end
+    end
+  end
+
+  task automatic clear_order_log();
+    for (int c = 0; c < PARTITIONS; c++) begin
+      accept_threads[c].delete();
+      accept_prios[c].delete();
+      accept_cycles[c].delete();
+      resume_threads[c].delete();
+      resume_cycles[c].delete();
+      resume_causes[c].delete();
+      first_offer[c] = -1;
+    end
+  endtask
+
+  // YIELD QUEUE WATCH
+  logic   queue_watch;
+  longint ready_low   [PARTITIONS];          // first cycle of the watch with core_yield_ready low
+  longint head_landed [PARTITIONS];          // first last beat of thread 31 slot 0 at the R port in the watch
+
+  always @(posedge clk) begin
+    if (queue_watch) begin
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (ready_low[c] < 0 && core_yield_ready[c] === 1'b0) ready_low[c] <= cycle;
+        if (head_landed[c] < 0 && m_axi_rvalid && m_axi_rready && m_axi_rlast &&
+            m_axi_rid == {3'(c), 5'(THREADS - 1), 2'd0}) begin
+          head_landed[c] <= cycle;
         end
       end
     end
@@ -1686,6 +1717,7 @@ module pyu_top_tb;
     $display("yields that met a fourth fill: %0d", sum(fourth_waits));
     if (sum(fourth_waits) < 8) fail($sformatf("only %0d yields met a fourth fill", sum(fourth_waits)));
     probe_past_held_head();
+    for (int round = 0; round < 2; round++) probe_full_yield_queue(round);
     summary();
   endtask
 
@@ -1722,6 +1754,143 @@ module pyu_top_tb;
     end
     wait_probes(baseline, 2 * SLOW_LATENCY + 400, "yield held by a fourth fill");
     drain(10000);
+  endtask
+
+  // Thread 31 meets a fourth fill of slot 0 at the head, and threads 30 to 27 yield with fetches right behind it, back to
+  // back. Each of them is taken in the cycle after its transfer, so those that wait for nothing, or only for landed
+  // slots, are offered four cycles after the transfer although the head holds their fetches. core_yield_ready falls
+  // after the fourth transfer, and the fifth yield is transferred once the head's fetch is taken, which follows the
+  // write of the oldest fill's last beat, five cycles after the R port, or six when a load held the pair.
+  task automatic probe_full_yield_queue(int round);
+    int         threads [5] = '{THREADS - 1, THREADS - 2, THREADS - 3, THREADS - 4, THREADS - 5};
+    logic [3:0] fetches [5] = '{4'b0001, 4'b0010, 4'b0110, 4'b1110, 4'b0100};
+    logic [3:0] masks   [5];
+    logic       modes   [5];
+    int         offered [PARTITIONS];
+    int         baseline [PARTITIONS];
+    int         waited;
+    logic       done;
+
+    // Round 0 waits for nothing, round 1 waits for slot 0, which has landed, in all and any modes
+    masks[0] = 4'b0001;
+    modes[0] = 1'b1;
+    for (int k = 1; k < 5; k++) begin
+      masks[k] = round == 0 ? 4'b0000 : k == 2 ? 4'b1001 : 4'b0001;
+      modes[k] = k % 2 == 1;
+    end
+
+    // Three slow fills of thread 31 slot 0
+    for (int fill = 0; fill < 3; fill++) begin
+      for (int c = 0; c < PARTITIONS; c++) begin
+        baseline[c] = directed_resumed[c];
+        probe(c, 4'b0000, 4'b0001, 1'b0, 16'd0, 1'b1);
+      end
+      wait_probes(baseline, 200, "slow fills before a full yield queue");
+    end
+
+    // Offer each yield as soon as the one before it is on the link
+    clear_order_log();
+    for (int c = 0; c < PARTITIONS; c++) begin
+      ready_low[c]   = -1;
+      head_landed[c] = -1;
+      baseline[c]    = directed_resumed[c];
+      offered[c]     = 0;
+      probe(c, masks[0], fetches[0], modes[0], 16'd0, 1'b1, threads[0]);
+    end
+    order_log   = 1'b1;
+    queue_watch = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (offered[c] < 4 && core_yield_valid[c] && core_yield_thread[c] == 5'(threads[offered[c]])) begin
+          offered[c]++;
+          probe(c, masks[offered[c]], fetches[offered[c]], modes[offered[c]], 16'd0, 1'b0, threads[offered[c]]);
+        end
+        if (offered[c] < 4) done = 1'b0;
+      end
+    end while (!done && waited < 400);
+    if (!done) fail($sformatf("full yield queue, round %0d: the yields were not offered in turn", round));
+
+    // Every resume, the head's last
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      done = 1'b1;
+      for (int c = 0; c < PARTITIONS; c++) if (directed_resumed[c] < baseline[c] + 5) done = 1'b0;
+    end while (!done && waited < 2 * SLOW_LATENCY + 400);
+    if (!done) fail($sformatf("full yield queue, round %0d: not every yield resumed", round));
+    clk_cycles(10);
+    order_log   = 1'b0;
+    queue_watch = 1'b0;
+
+    for (int c = 0; c < PARTITIONS; c++) check_full_queue(c, round, threads, masks, modes);
+    drain(10000);
+  endtask
+
+  task automatic check_full_queue(int core, int round, int threads [5], logic [3:0] masks [5], logic modes [5]);
+    string what;
+    int    early;
+    what = $sformatf("full yield queue, round %0d, core %0d", round, core);
+    if (accept_threads[core].size() != 5) begin
+      fail($sformatf("%s: %0d yields transferred, expected 5", what, accept_threads[core].size()));
+      return;
+    end
+    for (int k = 0; k < 5; k++) begin
+      if (accept_threads[core][k] != threads[k]) begin
+        fail($sformatf("%s: transfer %0d is thread %0d, expected %0d", what, k, accept_threads[core][k], threads[k]));
+        return;
+      end
+    end
+
+    // Four transfers back to back, then ready low until the head moves
+    early = 0;
+    foreach (accept_cycles[core][k]) if (ready_low[core] >= 0 && accept_cycles[core][k] < ready_low[core]) early++;
+    if (ready_low[core] < 0) fail({what, ": core_yield_ready never fell"});
+    else if (early != 4) fail($sformatf("%s: %0d yields transferred before core_yield_ready fell, expected 4", what, early));
+    else if (ready_low[core] != accept_cycles[core][3] + 1) begin
+      fail($sformatf("%s: core_yield_ready fell %0d cycles after the fourth transfer", what,
+                     ready_low[core] - accept_cycles[core][3]));
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (accept_cycles[core][k] != accept_cycles[core][0] + k) begin
+        fail($sformatf("%s: transfer %0d came %0d cycles after the first", what, k,
+                       accept_cycles[core][k] - accept_cycles[core][0]));
+      end
+    end
+    if (head_landed[core] < 0) begin
+      fail({what, ": no last beat of the head's oldest fill"});
+    end else if (accept_cycles[core][4] < head_landed[core] + 5 || accept_cycles[core][4] > head_landed[core] + 6) begin
+      fail($sformatf("%s: fifth yield transferred %0d cycles after the oldest fill's last beat at the R port", what,
+                     accept_cycles[core][4] - head_landed[core]));
+    end
+
+    // Every yield behind the head wakes at its taking, and the head on its fill
+    for (int k = 0; k < 5; k++) begin
+      int index;
+      logic [1:0] cause;
+      index = -1;
+      foreach (resume_threads[core][r]) if (resume_threads[core][r] == threads[k]) index = r;
+      if (index < 0) begin
+        fail($sformatf("%s: thread %0d did not resume", what, threads[k]));
+        continue;
+      end
+      cause = masks[k] == 4'b0000 ? CAUSE_NOWAIT : modes[k] ? CAUSE_ALL : CAUSE_ANY;
+      if (resume_causes[core][index] != int'(cause)) begin
+        fail($sformatf("%s: thread %0d resumed with cause %0d, expected %0d", what, threads[k], resume_causes[core][index],
+                       cause));
+      end
+      if (k == 0 && resume_cycles[core][index] <= accept_cycles[core][4]) begin
+        fail($sformatf("%s: the head resumed before its fetch was taken", what));
+      end
+      if (k > 0 && resume_cycles[core][index] != accept_cycles[core][k] + 4) begin
+        fail($sformatf("%s: thread %0d offered %0d cycles after its transfer, expected 4", what, threads[k],
+                       resume_cycles[core][index] - accept_cycles[core][k]));
+      end
+    end
   endtask
 
   // Every thread of every core fetches each slot four times in a row, so the fourth fetch of each of the
@@ -1843,14 +2012,7 @@ module pyu_top_tb;
     int waited;
     logic full;
     int target;
-    for (int c = 0; c < PARTITIONS; c++) begin
-      accept_threads[c].delete();
-      accept_prios[c].delete();
-      accept_cycles[c].delete();
-      resume_threads[c].delete();
-      resume_cycles[c].delete();
-      first_offer[c] = -1;
-    end
+    clear_order_log();
     target = thread_window < THREADS - 1 ? thread_window : THREADS - 1;
     ready_mode = 2;
     order_log  = 1'b1;
@@ -2107,6 +2269,7 @@ module pyu_top_tb;
     bus_history    = 0;
     scan_phase_seen = 1'b0;
     order_log      = 1'b0;
+    queue_watch    = 1'b0;
     memory_active  = 1'b1;
     stray_requests = 0;
     stray_id       = '0;
