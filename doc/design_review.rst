@@ -293,8 +293,8 @@ no result. Results are in the run records.
        beat instead of within six cycles, and the specification carried an
        exception for this case.
      - high
-     - Every yield is taken, and so parked, in the cycle after its transfer
-       outside BIST, whatever it fetches. This generalises R2-2 from yields
+     - Every yield is taken, and so parked, in the cycle after its transfer,
+       whatever it fetches, during a BIST too. This generalises R2-2 from yields
        that fetch nothing to every yield. Only the fetches keep the queue
        entry and wait, in order, for the head. A slot that a queued entry
        fetches is not landed, and its count is raised, and its request
@@ -307,3 +307,55 @@ no result. Results are in the run records.
        yields. ``make model`` covers the case in run
        ``protocol_two_threads`` and fails on mutant
        ``protocol_no_pending_mark``. The pipeline model does not cover it.
+       ``test=bist_traffic`` covers a yield transferred with ``bist_start``
+       and a held head's fetch during the march.
+   * - R3-6
+     - In shift mode phases 1 to 3 clock partitions only, so the port
+       reference of their core links found no register of the top's own and
+       stood on the ideal edge, about 700 ps ahead of the partitions'
+       registers. The core inputs of partitions 4 to 7 missed hold by
+       303 ps in the top's sign-off of run R08.
+     - high
+     - The shift constraints give such a phase a virtual clock whose latency
+       is the mean arrival at its partitions' clock pins plus the insertion
+       that the partition's view states (min and max clock tree path).
+     - Run R10's top sign-off in shift mode (``slack``)
+   * - R3-7
+     - The top's whole sign-off failed levels because the partition's GDS
+       had been written again with the same layout. The writer stamped the
+       time into the file, so the same layout gave a new file.
+     - medium
+     - The GDS is written without time stamps, so the same layout gives the
+       same bytes, and ``make signoff`` runs the partition's whole sign-off
+       before the top's in one build.
+     - Run R10's partition and top sign-offs (``levels``)
+   * - R3-8
+     - The partition's drc marker V0.M1.AUX.3 at (40.58, 19.30) um, listed
+       since run R06, was read again in a run that was recorded as R08's but
+       had judged R06's files. In R06 the router's M1 jog crossed a cell's
+       pin arm over its V0.
+     - low
+     - Routing from M2 (run R08) had removed it. A drc run on R08's own GDS
+       found no marker, and the row left ``signoff/pending``.
+     - Run R10's partition sign-off (``drc``)
+   * - R3-9
+     - The top's static drop of run R08 read 3.66% and 4.11% against 1.7%,
+       with the partitions counted at 0 mW. A solve of the channel's grid
+       put the drop in the M5 straps from the channel's single M6 pair and in
+       single-cut stacks to rails 5.4 um from the nearest stack.
+     - high
+     - Not fixed. A denser grid (M5 pairs every 2.7 um, M7 every 4.32 um)
+       brought the drop to 1.27% and 1.45% with the partitions' current,
+       but left 721 router violations in the spine, so the spine's track
+       budget has to come first (run P01).
+     - Run P01; the top's sign-off ``ir``
+   * - R3-10
+     - The top's hold buffers take 15.73% of its cell area (run R08) against
+       7%. Port inputs take 3,000 of the 4,980, because the reference at the
+       mean arrival is read early for hold while a port register captures
+       late, with 5% derates on about 800 ps of latency.
+     - medium
+     - Not fixed. It needs the designed clock structure, with a lower
+       latency at the top and less spread in the partition's tree (run
+       C03).
+     - ``make check-cells-top``, which counts the hold buffers by class

@@ -188,44 +188,41 @@ so when ``rst_n`` ends first ``cfg_enable`` stays low and no command reaches
 the partitions until the register block has left reset and sent its reset
 settings. The block has one supply, so there is no supply order.
 
-The RTL is being changed so that every ready and valid is low while the
-logic behind it is in reset, its first cycle included, and ``m_axi_arvalid``
-is low from the moment ``rst_n`` falls at the pin. The table gives the
-behaviour after that change, with ``rst_n`` presented low from ``clk`` cycle a
-to cycle b and ``presetn`` from ``pclk`` cycle a to cycle b.
+Every ready and valid at a port is its register gated by the level's reset
+pin and, at the top, by a synchronized copy as well, so no port accepts or
+presents a transfer from the cycle in which its reset pin falls until the
+logic behind it has left reset, and these ports are 0, not unknown, at
+power-up while the pin is low. With ``rst_n`` presented low from ``clk``
+cycle a to cycle b and ``presetn`` from ``pclk`` cycle a to cycle b:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Ports
-     - In reset (after the change)
+     - Low
    * - ``m_axi_arvalid``
-     - Low in every cycle in which ``rst_n`` is low at the pin, and until
-       the clk logic leaves reset in cycle b+5
+     - ``clk`` cycles a to b+5, from the moment ``rst_n`` falls
    * - ``m_axi_rready``
-     - Low in cycles a+4 to b+4
+     - ``clk`` cycles a to b+4
    * - ``core<c>_yield_ready``, ``core<c>_ls_ready``,
        ``core<c>_resume_valid``, ``core<c>_ls_rvalid``
-     - Low in cycles a+4 to b+5, so that no transfer completes at an edge
-       at which the partition is reset
+     - ``clk`` cycles a to b+5
    * - ``apb_pready``
-     - Low in ``pclk`` cycles a+2 to b+3
+     - ``pclk`` cycles a to b+3
    * - ``bus_out``
      - Not reset. It keeps passing ``bus_in`` two cycles later.
    * - ``scan_phase``
      - 0
 
-The views of run R08 are of the RTL before the change, in which these ports
-are plain registers with synchronous resets. The partitions' readies can
-then still be high in cycle a+4 and ``apb_pready`` in ``pclk`` cycle a+2, and
-a transfer in that cycle is lost with the state behind it. ``m_axi_arvalid``
-can stay high until cycle a+4, after the memory side has entered reset with
-``rst_n``, so the memory side must ignore AR in cycles a to a+4 and drop
-every read that it has not completed. At power-up these registers are unknown
-until the synchronized reset reaches them, in ``clk`` cycle 5 and ``pclk``
-cycle 3 with the resets low from cycle 0, and no transfer may start before.
-*Davao-PYU ports and registers*, section *Resets*, gives these cycles.
+The memory side must drop every read that it has not completed when
+ARESETn falls and hold RVALID low in reset, as AXI4 requires. A transfer in
+the cycle before a pin falls completes and is lost with the reset state,
+and a payload can keep its last value in the cycles in which its valid is
+held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives
+every cycle and the first transfer after each reset. The gates were added
+after the RTL freeze (findings R3-1 to R3-5 of *Design review of the
+architecture plan*) and are in the layouts of run R10.
 
 A reset of ``rst_n`` alone clears every partition, the request tree, the
 spine and the clk copies of the settings. The banks keep their contents, and

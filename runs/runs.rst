@@ -159,6 +159,37 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 3,305
      - 2,960.4
+   * - P01
+     - ``53af40a``
+     - ``pyu_top``
+     - global route, denser grid (taken back)
+     - -97.7 (global route)
+     -
+     - +4.2 (FF)
+     - 0
+     -
+     - 2,934.0
+   * - R10
+     - ``b3e7462``
+     - ``pyu_part``
+     - routed, ECO, GDS
+     - +9.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 3,485.5
+   * - R10
+     - ``b3e7462``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +1.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 2,583.3
+
 Bench and sign-off runs:
 
 .. list-table::
@@ -193,3 +224,23 @@ Bench and sign-off runs:
      - ``9475f64``
      - scan shift and four-state reset simulations on the R08 netlists
      - 52 chains of the top and 6 of the partition shift, capture and load; reset passes in all three orders
+   * - C03
+     - ``5fd9156``, ``9475f64``
+     - hold buffers of the R08 top counted by class (``make check-cells-top``)
+     - 2,365 of 4,980 on ``bus_in``, 820 on the core outputs, 556 on AXI4 R; see ``c03_hold_buffer_classes.rst``
+   * - S03
+     - ``571218c``
+     - scan shift timed from ``scan_phase``, and BIST over APB on the R08 netlists
+     - every chain of both levels shifts and captures, 32 of 32 banks marched; see ``doc/signoff_checks.rst``
+   * - H01
+     - ``ecbc881``
+     - ``make handoff`` on the R08 layouts
+     - 62 views and their manifest in 257 s; pin orders match the floorplan settings on every edge
+   * - B03
+     - ``b3e7462``
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on both levels
+     - all passed; coverage partition 98.8% and 98.4%, top 99.3% and 98.4%; mutants 100% at both levels, control mutants 100% and 95% (one survivor at the top)
+   * - C04
+     - ``b3e7462``
+     - project's own checks on the R10 layouts
+     - hold buffers partition 7.53%, top 17.53% (limit 7%); flat timing misses; shift drop top 1.665% and 1.556% (1.7%); phase spread up to 108.4 ps; scan, reset and BIST simulations pass; see ``r10_reset_gates_and_park.rst``
