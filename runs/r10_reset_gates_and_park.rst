@@ -115,3 +115,23 @@ change and the new reset tree.
 
 Sign-off
 --------
+
+``signoff run signoff/pyu_part.toml --record`` on the R10 partition gave
+SIGNOFF FAIL with 27 checks passed, lvs, drc (no marker), slack, sdc,
+gatesim (24 of 24), coverage and mutants among them::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  goals        3 of 4 items passed
+          fail die_area_um2/max: 8197.5 (at most 8170)
+    figures: ... setup_slack_ns=0.033672 hold_slack_ns=0.008992 power_mw=12.229
+
+The die is 66.816 x 122.688 um. The floorplan sizes it from the synthesized
+cell area at 62% utilization, so the RTL changes after the freeze, which
+added about 190 cells, moved the outline by one grid step each way from the
+66.240 x 122.112 um of runs R04 to R08, which the locked goal holds. The top,
+which the floorplan sizes from the partitions, grew with them to 344.448 x
+264.960 um (91,265 um2), inside its goal of 89,508 to 91,316 um2. The floorplan has to take the
+frozen outline as a setting instead of deriving it; that needs a new layout
+of both levels and was not done in this session.

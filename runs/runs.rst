@@ -244,3 +244,7 @@ Bench and sign-off runs:
      - ``b3e7462``
      - project's own checks on the R10 layouts
      - hold buffers partition 7.53%, top 17.53% (limit 7%); flat timing misses; shift drop top 1.665% and 1.556% (1.7%); phase spread up to 108.4 ps; scan, reset and BIST simulations pass; see ``r10_reset_gates_and_park.rst``
+   * - B04
+     - ``977db53``
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on ``pyu_top``, with the ``fills`` run filling every yield queue
+     - all passed; mutants 30 of 30, control mutants 20 of 20 (survivor 97 of B03, ``u_part7.u_ingress.valid[3]`` stuck at 0, now caught)
