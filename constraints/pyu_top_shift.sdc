@@ -70,19 +70,18 @@ source /opt/signoff/sdc.tcl
 # tree, which its view gives as min and max_clock_tree_path. Such a phase's ports therefore count
 # from a virtual clock on the phase's edges whose latency is the mean arrival at the partitions'
 # clock pins plus the mean of that insertion.
-proc phase_reference {clock} {
+proc phase_reference {phase} {
+  set clock shift_clk$phase
   set options [at_mean_arrival $clock]
-  if {[llength $options] > 2 || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  if {[llength $options] > 2 || [llength [at_mean_arrival shift_clk0]] <= 2} {
     return $options
   }
-  set phase_clock [lindex [get_clocks $clock] 0]
-  set waveform [lmap time [$phase_clock waveform] {sta::time_sta_ui $time}]
-  set period [sta::time_sta_ui [$phase_clock period]]
+  set rise [expr {$phase * 833.0}]
   set arrivals {}
   foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pyu_part" *] -filter "name == clk"] {
     with_output_to_variable text {report_arrival $pin}
     if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
-      lappend arrivals [expr {($early + $late) / 2 - [lindex $waveform 0]}]
+      lappend arrivals [expr {($early + $late) / 2 - $rise}]
     }
   }
   if {![llength $arrivals]} {
@@ -106,7 +105,7 @@ proc phase_reference {clock} {
   set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($insertion(min) + $insertion(max)) / 2}]
 
   # Virtual reference of the phase's partition registers
-  create_clock -name ${clock}_registers -period $period -waveform $waveform
+  create_clock -name ${clock}_registers -period [expr {4 * 833.0}] -waveform [list $rise [expr {$rise + 416.5}]]
   set_clock_latency -source $latency [get_clocks ${clock}_registers]
   set_clock_uncertainty -setup 25 [get_clocks ${clock}_registers]
   set_clock_uncertainty -hold 8 [get_clocks ${clock}_registers]
@@ -114,7 +113,7 @@ proc phase_reference {clock} {
 }
 
 for {set phase 0} {$phase < 4} {incr phase} {
-  set outside($phase) [phase_reference shift_clk$phase]
+  set outside($phase) [phase_reference $phase]
 }
 
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]
