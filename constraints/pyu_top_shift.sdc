@@ -79,7 +79,7 @@ proc phase_reference {phase} {
   set rise [expr {$phase * 833.0}]
   set arrivals {}
   foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pyu_part" *] -filter "name == clk"] {
-    with_output_to_variable text {report_arrival $pin}
+    with_output_to_variable text [list report_arrival $pin]
     if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
       lappend arrivals [expr {($early + $late) / 2 - $rise}]
     }
