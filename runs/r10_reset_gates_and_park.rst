@@ -135,3 +135,41 @@ which the floorplan sizes from the partitions, grew with them to 344.448 x
 264.960 um (91,265 um2), inside its goal of 89,508 to 91,316 um2. The floorplan has to take the
 frozen outline as a setting instead of deriving it; that needs a new layout
 of both levels and was not done in this session.
+
+``signoff run signoff/pyu_top.toml --record`` on the R10 top, with the
+constraints of ``70047e8``, passed lvs, routing, placement, crossings,
+equivalence, bench (16 of 16), coverage, power and constrained::
+
+    OPEN  slack        28 of 36 items passed
+          fail hold/shift/SS: -0.32307 ns ... core2_resume_ready to u_part2/core_resume_ready
+    OPEN  ir           drop/VDD 4.9153 %, drop/VSS 4.7293 % (at most 1.7)
+    OPEN  clocks       14 of 19 items passed
+    FAIL  sdc          20 of 23 items passed
+    FAIL  electrical   port_buffers: scan_en meets logic with no buffer
+    FAIL  gatesim      22 of 24 items passed (test=fill_sweep from three starts)
+    FAIL  rebuilt      signoff/pyu_top.sources.toml differs from the built list
+
+The shift hold miss showed that the phase references of R3-6 were never made
+in the sign-off's timer: a ``pin`` of the constraints above was read in place
+of the procedure's own, so no arrival matched. With that fixed (``ede090f``),
+the timing checks alone (``--only sdc,slack,constrained,exceptions,clocks``)
+gave::
+
+    OPEN  slack        33 of 36 items passed
+          fail setup/func/SS: -0.016138 ns, core5_yield_valid to u_part5/core_yield_valid
+          fail setup/shift/SS: -0.25624 ns, scan_en to u_clkgen.scan_en_q
+    FAIL  sdc          scan_in of phases 1 to 3: [-0.031, 1.269] ns against the mean (1.3)
+    figures: setup_slack_ns=-0.25624 hold_slack_ns=0.011349
+
+So shift hold now passes, and the virtual references stand 31 to 41 ps ahead
+of the sign-off's own mean at the partitions' registers, which counts their
+insertion too. ``presetn`` now takes the APB budget (``df78d7f``) and the bump
+list was taken from the new die (``54b7761``); neither has run again. The
+drop ran on the old bump list, whose points no longer sit on the straps'
+crossings of the grown die, so its figure reads high by an amount not
+measured. ``fill_sweep`` fails on the synthesized and final top netlists from
+random start states with 1,029 stray beats after the sweep's 1,024 fourth
+fills, while the RTL run from a random start passes; its cause was not found.
+
+Not run on R10: the hand-off (``make handoff``), and a whole sign-off of the
+top with the last constraints.
