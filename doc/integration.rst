@@ -466,7 +466,7 @@ kept. The check passed on both levels of run R08.
 Open items
 ----------
 
-These stand against the R08 views, each with its figure as
+These stand against the R10 views, each with its figure as
 ``signoff/pending`` gives it.
 
 .. list-table::
@@ -475,35 +475,38 @@ These stand against the R08 views, each with its figure as
 
    * - Item
      - Figure
+   * - Partition outline
+     - 8,197.5 um2 against at most 8,170 for the frozen outline; the top grew
+       with it to 344.448 x 264.960 um
    * - Top slack
-     - Setup -8.5 ps at SS in func mode at ``u_part3/core_ls_valid``. In
-       shift mode, setup -280.7 ps at SS from ``scan_en`` to the shift
-       enable, and hold -303.0 ps at SS at the core inputs of partitions 4 to
-       7, whose port reference leaves out the partitions' insertion delay.
+     - Setup -16.1 ps at SS in func mode at the partitions' ``core_yield``
+       inputs. In shift mode, setup -256.2 ps at SS from ``scan_en`` to the
+       generator's sample register. Hold passes in both modes.
    * - Top clocks
-     - Clock slew 98.6 ps at TT (limit 60) on the tap net of pair 0's gate.
-       In shift mode the two registers that read ``scan_en`` lie 217 ps apart
-       at SS (limit 42).
+     - Clock slew 106 ps at TT (limit 60) on a phase gate's tap net. In
+       shift mode the registers that read ``scan_en`` lie 251 ps apart at SS
+       (limit 42).
+   * - Top constraints
+     - The shift references of phases 1 to 3 stand 31 to 41 ps ahead of the
+       sign-off's mean at the partitions' registers
    * - Top static drop
-     - 3.66% on VDD and 4.11% on VSS in func mode, against 1.7%, without the
-       partitions' current
+     - 4.92% on VDD and 4.73% on VSS in func mode with the partitions'
+       current, against 1.7%, read on a bump list of the earlier die
+   * - Top gate-level bench
+     - ``test=fill_sweep`` fails on the top's netlists from three of four
+       start states; cause not found
    * - Levels
-     - The partition's GDS was written again by the GDS merge fix after the
-       partition's whole sign-off run. No whole partition run has judged the
-       file handed off.
-   * - Partition DRC
-     - One V0.M1.AUX.3 marker at (40.58, 19.30) um, cause not found
+     - The partition's whole sign-off fails its outline goal, so the top's
+       levels check cannot pass
    * - Flat timing
-     - Setup -30.8 ps and hold -41.5 ps at SS in func mode at the top's AXI4
-       and bus ports, and setup -290.1 ps in shift mode (run C02)
-   * - Top hold buffers
-     - 15.73% of the top's cell area, against 7% (run C02)
+     - Setup -32.7 ps and hold -35.6 ps at SS in func mode at the AXI4
+       ports, setup -303.6 ps in shift mode (run C04)
+   * - Hold buffers
+     - 17.53% of the top's cell area and 7.53% of the partition's, against
+       7% (run C04)
    * - Top clock latency
      - About 800 ps from ``clk`` to the top's registers, balanced to the
-       partitions' pins plus their 306 ps insertion
-   * - Reset change
-     - The readies, valids and ``m_axi_arvalid`` behave as above only after
-       the RTL change, which no layout has yet
+       partitions' pins plus their 336 ps insertion
    * - SRAM
      - The kit's abstract model, typical timing only and no layout
 
