@@ -794,7 +794,7 @@ that it was given and set a setup time of 311 ps at its ``rst_n`` pin, which
 the top missed by 184 ps at global route. At the top, the
 path from a reset pin to a gated port gets one period of the port's clock
 less the setup uncertainty and the port's budget: 388 ps from ``rst_n`` to an
-AXI4 port, 478 ps to a core port, and 1,975 ps from ``presetn`` to
+AXI4 port, 478 ps to a core port, and 5,975 ps from ``presetn`` to
 ``apb_pready``. These paths need no hold check, because a rising pin never
 reaches a port while the registers behind it are held in reset.
 
