@@ -176,7 +176,7 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # presetn also gates apb_pready. The specification allows no set_max_delay above 833 ps, less than
-# the port's output budget, so this path is timed as from an APB input with the APB budget. That
-# leaves it 10,000 - 25 - 4,000 - 4,000 = 1,975 ps, and it keeps its hold check.
-set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
+# the port's output budget, so this path is timed as from an APB input with no outside delay. That
+# leaves it 10,000 - 25 - 4,000 = 5,975 ps, and it keeps its hold check.
+set_input_delay {*}$apb_outside -max 0 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]

@@ -13,10 +13,9 @@ behind it in *Davao-PYU specification*. Every figure below names the run that
 made it, as listed in the run table.
 
 The block is not signed off. The views described here come from the routed
-layouts of run R10, whose layout inputs are those of commit ``b3e7462``, and
-the misses that stand against them are listed under `Open items`_. Figures
-that name run R08 are of the earlier layouts and are kept where R10 has not
-measured them again.
+layouts of run R08, the partition built on ``5fd9156`` and the top on
+``3b1d4f0``, and the misses that stand against them are listed under
+`Open items`_.
 
 Views
 -----
@@ -29,7 +28,7 @@ run, the commit of the scripts that wrote it and its SHA-256 checksum, and
 says which figures are estimates. The databases can stand in another build
 folder::
 
-    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R10 \
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R08 \
       HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
 
 The two sign-off folders are those of the whole sign-off runs of each level
