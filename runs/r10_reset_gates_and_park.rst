@@ -163,8 +163,10 @@ gave::
 
 So shift hold now passes, and the virtual references stand 31 to 41 ps ahead
 of the sign-off's own mean at the partitions' registers, which counts their
-insertion too. ``presetn`` now takes the APB budget (``df78d7f``) and the bump
-list was taken from the new die (``54b7761``); neither has run again. The
+insertion too. ``presetn`` keeps its input delay of 0 ps, which sdc refuses:
+the APB budget in its place also counted on the path to the clk side's
+synchronizer and read -3,333 ps in the layout. The bump list was taken from
+the new die (``54b7761``) and has not run again. The
 drop ran on the old bump list, whose points no longer sit on the straps'
 crossings of the grown die, so its figure reads high by an amount not
 measured. ``fill_sweep`` fails on the synthesized and final top netlists from
