@@ -176,7 +176,8 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # presetn also gates apb_pready. The specification allows no set_max_delay above 833 ps, less than
-# the port's output budget, so this path is timed as from an APB input with no outside delay. That
-# leaves it 10,000 - 25 - 4,000 = 5,975 ps, and it keeps its hold check.
-set_input_delay {*}$apb_outside -max 0 [get_ports presetn]
+# the port's output budget, so this path is timed as from an APB input. Its outside delay is 100 ps
+# and not the APB budget, because it counts on the path to the clk side's synchronizer too, which
+# keeps 833 ps. That leaves apb_pready 10,000 - 25 - 100 - 4,000 = 5,875 ps, with its hold check.
+set_input_delay {*}$apb_outside -max 100 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
