@@ -163,9 +163,13 @@ gave::
 
 So shift hold now passes, and the virtual references stand 31 to 41 ps ahead
 of the sign-off's own mean at the partitions' registers, which counts their
-insertion too. ``presetn`` keeps its input delay of 0 ps, which sdc refuses:
-the APB budget in its place also counted on the path to the clk side's
-synchronizer and read -3,333 ps in the layout. The bump list was taken from
+insertion too. ``presetn``'s input delay of 0 ps, which sdc refuses in the
+early check too, became 100 ps (``89419ed``). The APB budget in its place had
+counted on the path to the clk side's synchronizer and read -3,333 ps in the
+layout. The top rebuilt with 100 ps (run R10b) gave a new netlist, routed
+with 0 violations and ended at -5.4 ps at SS and +10.0 ps at FF after the
+ECO. That is the top that the landed commit builds; the sign-off above
+judged the one before it. The bump list was taken from
 the new die (``54b7761``) and has not run again. The
 drop ran on the old bump list, whose points no longer sit on the straps'
 crossings of the grown die, so its figure reads high by an amount not

@@ -190,6 +190,17 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 2,583.3
 
+   * - R10b
+     - ``89419ed``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - -5.4
+     -
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,834.0
+
 Bench and sign-off runs:
 
 .. list-table::
@@ -248,3 +259,7 @@ Bench and sign-off runs:
      - ``977db53``
      - ``signoff run --only lock,design,bench,mutants,coverage`` on ``pyu_top``, with the ``fills`` run filling every yield queue
      - all passed; mutants 30 of 30, control mutants 20 of 20 (survivor 97 of B03, ``u_part7.u_ingress.valid[3]`` stuck at 0, now caught)
+   * - R10 sign-off
+     - ``70047e8``
+     - ``signoff run --record`` on both levels, timing checks again on ``ede090f``
+     - partition SIGNOFF FAIL on its outline goal alone (27 passed); top SIGNOFF FAIL, 22 passed, failed gatesim, electrical, sdc, rebuilt, open ir, slack, clocks, levels; see ``r10_reset_gates_and_park.rst``
