@@ -162,6 +162,10 @@ if {$level eq "pyu_part"} {
   }
   set die_width [snap [expr {$width + 2 * $core_margin}] $outline_grid]
   set die_height [snap [expr {$width * $aspect_ratio + 2 * $core_margin}] $outline_grid]
+  if {[info exists die_size] && [llength $die_size] == 2} {
+    puts [format "Outline %.3f x %.3f um as sized from this netlist, frozen outline used" $die_width $die_height]
+    lassign $die_size die_width die_height
+  }
   set core_width [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
   set core_height [snap_down [expr {$die_height - 2 * $core_margin}] $row_height]
   set core [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -10,6 +10,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
 set utilization 0.62
+# The outline was frozen at RTL freeze (66.240 x 122.112 um at 62% planned). Later netlists are
+# placed in it and not sized again, because the level above is planned around it.
+set die_size {66.240 122.112}
 set aspect_ratio 1.87                  ;# core height over width
 set core_margin 1.08
 set outline_grid 0.576                 ;# common pitch of M3 to M7 tracks
