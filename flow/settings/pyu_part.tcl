@@ -7,6 +7,9 @@ set macro_libs [dict create \
   TT [list $platform/lib/NLDM/fakeram_256x64.lib] \
   FF [list $platform/lib/NLDM/fakeram_256x64.lib]]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The platform's *xp* bar takes the hold delay cells too. Hold repair alone may use them, because
+# HB4xp67 gives about 73 ps at SS for the area of a BUFx4, which gives 40.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # FLOORPLAN
 set utilization 0.62
