@@ -32,8 +32,10 @@ set_load 4 [all_outputs]
 # PORT BUDGETS
 # Core links meet 330 ps at the top's pins. Between those pins and ours stand the top's port
 # buffer (BUFx4, 42 ps at SS into 2 fF) and 4 um of wire, so 380 ps is taken outside. Inputs
-# take 60 ps more, because the top counts them from the late arrival of its registers and the
-# partition captures them on its early arrival, 5% apart on a tree of about 800 ps.
+# take 100 ps more, because the top counts them from the late arrival of its registers, about
+# 730 ps after its clock pin, and the yield queue's entry gates take them about 166 ps ahead of
+# the mean arrival of our registers. Run R10 met 440 ps here with 33.7 ps to spare while the top
+# missed the same path by 16.1 ps.
 # Spine ports are registered at the top within 200 um. Clock to output (76 ps) and two buffered
 # 100 um segments (95 ps each) give 266 ps, and 300 ps is taken outside, with 30 ps more on
 # inputs for the same reason.
@@ -42,7 +44,7 @@ set outside [at_mean_arrival clk]
 
 set core_inputs [get_ports core_* -filter "direction == input"]
 set core_outputs [get_ports core_* -filter "direction == output"]
-set_input_delay {*}$outside -max 440 $core_inputs
+set_input_delay {*}$outside -max 480 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs

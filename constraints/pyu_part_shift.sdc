@@ -28,7 +28,7 @@ set outside [at_mean_arrival shift_clk]
 
 set core_inputs [get_ports core_* -filter "direction == input"]
 set core_outputs [get_ports core_* -filter "direction == output"]
-set_input_delay {*}$outside -max 440 $core_inputs
+set_input_delay {*}$outside -max 480 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 380 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs

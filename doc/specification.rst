@@ -722,10 +722,16 @@ top is placed).
   A BUFx4 takes 39 to 47 ps into 3 fF at SS, for input slews of 20 to 40 ps,
   so we allow 50 ps.
 * The top counts its input budgets from the late clock arrival of its
-  registers, about 800 ps after its clock pin, while a partition captures on
-  its early arrival, 5% less. Inputs therefore take 60 ps more on core links
-  and 30 ps more on the spine (run R06, where the top's global route missed
-  core_yield_valid by 60 ps at the old budgets).
+  registers, about 730 ps after its clock pin, while a partition captures on
+  its early arrival, 5% less. Inputs therefore take 30 ps more on the spine
+  (run R06, where the top's global route missed core_yield_valid by 60 ps at
+  the old budgets).
+* The core link inputs end at the yield queue's entry clock gates, which are
+  clocked about 166 ps ahead of the partition's mean register arrival. In run
+  R10 the partition met 440 ps on core_yield_valid with 33.7 ps to spare while
+  the top missed the same path by 16.1 ps, so the top takes about 490 ps
+  outside. Core link inputs take 100 ps more than the top pin and its buffer,
+  and the partition's repair margin of 10 ps covers the rest.
 * A spine port is registered at the top within about 200 um of the partition
   pin. A DFFHQNx1 takes about 90 ps from clock to output into 3 fF at SS, and
   two buffered 100-um segments take about 95 ps each, which is 280 ps, so we
@@ -742,9 +748,10 @@ top is placed).
      - Input and output delay
      - Left inside (833 - delay - 25)
    * - ``core_*`` inputs
-     - top pin 330 ps + port-strip buffer and wire 50 ps + clock derate 60 ps
-     - 440 ps
-     - 368 ps
+     - top pin 330 ps + port-strip buffer and wire 50 ps + clock derate and
+       early entry gates 100 ps
+     - 480 ps
+     - 328 ps
    * - ``core_*`` outputs
      - top pin 330 ps + port-strip buffer and wire 50 ps
      - 380 ps

@@ -60,7 +60,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "core_*"
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
