@@ -8,6 +8,31 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # PORT BUFFERS
 buffer_ports -buffer_cell $port_buffer
 
+# buffer_ports passes over inputs under case analysis, so scan_en met its first gates straight from
+# the pin in run R10. Every input other than a clock gets its buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name input_$name -net_name input_$name
+  puts "Port buffer: [$bterm getName]"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -132,21 +132,12 @@ set partition_clock_pin clk
 set partition_data_pin core_yield_valid   ;# an input timed against the partition's clock pin
 set partition_clock_buffer BUFx4_ASAP7_75t_R
 set partition_clock_step 10             ;# half the delay of one buffer
-# The clock generator's registers that only feed the gate enables are moved to the phase gates'
-# own clock nets, so that the gating checks compare equal latencies. The shift enable and the
-# top's reset stay on the register tree, because they reach every scan flop and the whole top,
-# and from a gate's input they were clocked 400 ps early, which took 17 hold buffers on each
-# path and then missed setup by 90 ps at global route.
-set clock_taps {
-  u_clkgen.count* g_pair\[0\].u_gate.u_icg
-  u_clkgen.scan_en_q* g_pair\[0\].u_gate.u_icg
-  u_clkgen.shift_q* g_pair\[0\].u_gate.u_icg
-  u_clkgen.capture_q* g_pair\[0\].u_gate.u_icg
-  u_clkgen.enable_q*0* g_pair\[0\].u_gate.u_icg
-  u_clkgen.enable_q*1* g_pair\[1\].u_gate.u_icg
-  u_clkgen.enable_q*2* g_pair\[2\].u_gate.u_icg
-  u_clkgen.enable_q*3* g_pair\[3\].u_gate.u_icg
-}
+# Every register of the shift clock generator stays on the register tree. In run R10 those that feed
+# the gate enables stood on the gates' own clock nets, about 430 ps ahead of it: the two readers of
+# scan_en then lay 251 ps apart, scan_en missed setup by 256 ps into the early one, the phase count
+# took eight hold buffers on its way to the shift enable, and one gate's clock net reached 106 ps of
+# slew. From the register tree a gate enable still has about 400 ps to the gate's next edge.
+set clock_taps {}
 
 # ROUTING
 set min_routing_layer M2
