@@ -801,9 +801,11 @@ module pyu_top_tb;
     do begin
       @(negedge clk);
       waited++;
+      // Fills of taken yields count as well as reads at the memory, because a fetch held behind a
+      // fourth fill stays in the partition's queue after the memory has returned every read.
       idle = memory_outstanding == 0;
       for (int c = 0; c < PARTITIONS; c++) begin
-        if (parked[c] != 0 || ls_pending[c] != 0 || core_yield_valid[c]) idle = 1'b0;
+        if (parked[c] != 0 || fills_in_flight[c] != 0 || ls_pending[c] != 0 || core_yield_valid[c]) idle = 1'b0;
       end
     end while (!idle && waited < limit);
     if (!idle) begin
@@ -811,7 +813,8 @@ module pyu_top_tb;
         $display("core %0d: parked %0d fills %0d accesses %0d yield offered %0d", c, parked[c], fills_in_flight[c],
                  ls_pending[c], core_yield_valid[c]);
       end
-      fail($sformatf("traffic did not drain in %0d cycles, %0d reads outstanding", limit, memory_outstanding));
+      fail($sformatf("traffic did not drain in %0d cycles, %0d reads outstanding, %0d fills in flight", limit,
+                     memory_outstanding, sum(fills_in_flight)));
     end
     clk_cycles(20);
   endtask
