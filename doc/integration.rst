@@ -493,7 +493,9 @@ These stand against the R10 views, each with its figure as
        current, against 1.7%, read on a bump list of the earlier die
    * - Top gate-level bench
      - ``test=fill_sweep`` fails on the top's netlists from three of four
-       start states; cause not found
+       start states, because the bench ended its drain before fetches held
+       behind a fourth fill had landed. The bench now waits for them, and
+       the gatesim check has not run again.
    * - Levels
      - The partition's whole sign-off fails its outline goal, so the top's
        levels check cannot pass
