@@ -66,43 +66,19 @@ source /opt/signoff/sdc.tcl
 # PHASE REFERENCES
 # Phases 1 to 3 clock no register of the top's own, only partitions, so the mean arrival finds no
 # register to count from and would leave the ports on the ideal edge, about 700 ps ahead of the
-# registers. A partition's registers are clocked after its clock pin by the insertion of its own
-# tree, which its view gives as min and max_clock_tree_path. Such a phase's ports therefore count
-# from a virtual clock on the phase's edges whose latency is the mean arrival at the partitions'
-# clock pins plus the mean of that insertion.
+# registers. The partitions' registers are balanced with the top's own (their clock pins are
+# delayed until pin and insertion meet the top's mean arrival), so such a phase's ports count from
+# a virtual clock on the phase's edges with the mean arrival of phase 0's registers as its latency.
+# Run R11 showed that the sign-off measures these ports against that same mean; a reference built
+# from the partitions' pins and the view's insertion lay 50 to 64 ps earlier.
 proc phase_reference {phase} {
   set clock shift_clk$phase
   set options [at_mean_arrival $clock]
   if {[llength $options] > 2 || [llength [at_mean_arrival shift_clk0]] <= 2} {
     return $options
   }
+  set latency [mean_clock_arrival shift_clk0]
   set rise [expr {$phase * 833.0}]
-  set arrivals {}
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pyu_part" *] -filter "name == clk"] {
-    with_output_to_variable text [list report_arrival $pin]
-    if {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
-      lappend arrivals [expr {($early + $late) / 2 - $rise}]
-    }
-  }
-  if {![llength $arrivals]} {
-    return $options
-  }
-  set view ""
-  foreach library [get_libs *] {
-    if {[string match pyu_part* [get_name $library]]} {
-      set view [get_property $library filename]
-    }
-  }
-  set file [open $view]
-  set text [read $file]
-  close $file
-  foreach type {min max} {
-    set start [string first ${type}_clock_tree_path $text]
-    if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $text $start end] -> insertion($type)]} {
-      error "the partition view $view gives no $type clock insertion"
-    }
-  }
-  set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + ($insertion(min) + $insertion(max)) / 2}]
 
   # Virtual reference of the phase's partition registers
   create_clock -name ${clock}_registers -period [expr {4 * 833.0}] -waveform [list $rise [expr {$rise + 416.5}]]
