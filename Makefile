@@ -213,11 +213,15 @@ ci: $(CI_STEPS)
 OWN_CHECKS := check-cells-part check-cells-top shift-ir-part shift-ir-top flat-timing \
   scan-sim-part scan-sim-top reset-x-part reset-x-top bist-sim-top
 
+# A release run renews the recorded figures with SIGNOFF_OPTIONS=--record, and runs/signoff.csv is
+# committed with its record.
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff
 signoff: final-part final-top views
 	@failed=""; \
-	$(SIGNOFF) run signoff/pyu_part.toml || failed="$$failed pyu_part"; \
-	$(SIGNOFF) run signoff/pyu_top.toml || failed="$$failed pyu_top"; \
+	$(SIGNOFF) run $(SIGNOFF_OPTIONS) signoff/pyu_part.toml || failed="$$failed pyu_part"; \
+	$(SIGNOFF) run $(SIGNOFF_OPTIONS) signoff/pyu_top.toml || failed="$$failed pyu_top"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }; \
 	echo "signoff: both levels and $(words $(OWN_CHECKS)) own checks passed"
