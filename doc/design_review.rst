@@ -359,3 +359,62 @@ no result. Results are in the run records.
        latency at the top and less spread in the partition's tree (run
        C03).
      - ``make check-cells-top``, which counts the hold buffers by class
+   * - R3-11
+     - The floorplan sized the partition again from each netlist's cell
+       area, so the RTL changes after the freeze grew it to 66.816 x
+       122.688 um (8,197.5 um2), over the frozen outline's goal of 8,170 at
+       most, and the top grew with it.
+     - medium
+     - The frozen outline of 66.240 x 122.112 um is a setting of the
+       floorplan. The derived size is still printed.
+     - Run R11's partition sign-off (``goals``)
+   * - R3-12
+     - The platform's bar on every ``*xp*`` cell also took the hold delay
+       cells, so hold was padded with BUFx2 and BUFx4 at about 40 ps a
+       cell. The partition's hold buffers took 7.53% of its cell area and
+       the top's 17.53% (run C04).
+     - medium
+     - Hold repair alone may use HB1xp67 to HB4xp67 (about 73 ps at SS for
+       HB4xp67, in the area of a BUFx4). The partition falls to 4.92%; the
+       top falls to 13.91% and stays open with R3-10.
+     - ``make check-cells-part`` and ``make check-cells-top`` on run R11
+   * - R3-13
+     - The generator's registers that feed the phase gates were moved to
+       the gates' own clock nets, about 430 ps ahead of the register tree.
+       The two readers of ``scan_en`` then lay 251 ps apart (limit 42),
+       ``scan_en`` missed shift setup by 256 ps, the phase count took eight
+       hold buffers to the shift enable, and a gate's clock net reached
+       106 ps of slew (limit 60), all in run R10.
+     - high
+     - Every generator register stays on the register tree, which leaves a
+       gate enable about 400 ps to the gate's next edge.
+     - Run R11's top sign-off (``clocks``, ``slack``)
+   * - R3-14
+     - ``scan_en`` reached the generator's gates from the pin with no port
+       buffer, because ``buffer_ports`` passes over inputs under case
+       analysis (run R10, ``electrical``).
+     - low
+     - Placement buffers every input other than a clock after
+       ``buffer_ports``.
+     - Run R11's top sign-off (``electrical``)
+   * - R3-15
+     - The partition met 440 ps on ``core_yield_valid`` with 33.7 ps to
+       spare while the top missed the same path by 16.1 ps (run R10). The
+       inputs end at the yield queue's entry clock gates, clocked about
+       166 ps ahead of the partition's mean register, and the top counts
+       from the late arrival of its own registers.
+     - medium
+     - The core link inputs take 480 ps outside the partition
+       (specification, partition budgets).
+     - Run R11's top sign-off (``slack``)
+   * - R3-16
+     - In shift mode the ports of phases 1 to 3 counted from the partitions'
+       clock pins plus the view's mean insertion, 50 to 64 ps ahead of the
+       mean arrival that the sign-off measures them against, which is phase
+       0's (run R11). The scan inputs of those chains read a budget of
+       1.236 ns and ``core2_ls_rvalid`` missed shift setup by 33.7 ps.
+     - medium
+     - Such a phase's virtual reference takes the mean arrival of phase 0's
+       registers as its latency, since the partitions' registers are
+       balanced with the top's own.
+     - Run R11's top sign-off in shift mode (``sdc``, ``slack``)
