@@ -64,7 +64,8 @@ CI_TOP_NETLIST := build/pyu_top/final.v
 
 # FINAL SLACK
 # The finish stage's report must show no negative slack at either corner unless signoff/pending
-# lists the level's slack. A report without its eight slack lines fails.
+# lists the level's flow slack (LEVEL_flow_slack). The flow's extraction can read a few ps below the
+# sign-off's, whose slack item has its own row. A report without its eight slack lines fails.
 SLACK_PENDING ?= signoff/pending
 
 define check_slack
@@ -72,7 +73,7 @@ define check_slack
 	lines=$$(grep -c -E '^(setup|hold)_(wns|tns)_ps_(SS|FF) -?[0-9.]+$$' $$report); \
 	test "$$lines" -eq 8 || { echo "FAIL $(1): $$lines of 8 slack lines read in $$report"; exit 1; }; \
 	misses=$$(awk '$$1 ~ /_wns_ps_/ && $$2 < 0 {printf "%s %s ps ", $$1, $$2}' $$report); \
-	if [ -n "$$misses" ] && ! grep -q '^$(1):slack ' $(SLACK_PENDING); then \
+	if [ -n "$$misses" ] && ! grep -q '^$(1)_flow_slack ' $(SLACK_PENDING); then \
 	  echo "FAIL $(1): $$misses not listed in $(SLACK_PENDING)"; exit 1; fi; \
 	echo "PASS $(1): $${misses:-no negative slack} in $$report"
 endef
