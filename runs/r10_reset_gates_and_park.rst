@@ -175,7 +175,8 @@ drop ran on the old bump list, whose points no longer sit on the straps'
 crossings of the grown die, so its figure reads high by an amount not
 measured. ``fill_sweep`` fails on the synthesized and final top netlists from
 random start states with 1,029 stray beats after the sweep's 1,024 fourth
-fills, while the RTL run from a random start passes; its cause was not found.
+fills, while the RTL run from a random start passes; its cause was not found. The
+cause, found after this run, was the bench's drain (run R11).
 
 Not run on R10: the hand-off (``make handoff``), and a whole sign-off of the
 top with the last constraints.

@@ -200,6 +200,26 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,834.0
+   * - R11
+     - ``1d66ba2``
+     - ``pyu_part``
+     - routed, ECO, GDS
+     - +10.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 3,375.0
+   * - R11
+     - ``1d66ba2``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - -10.3 (flow)
+     - -289.5
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 2,497.8
 
 Bench and sign-off runs:
 
@@ -263,3 +283,7 @@ Bench and sign-off runs:
      - ``70047e8``
      - ``signoff run --record`` on both levels, timing checks again on ``ede090f``
      - partition SIGNOFF FAIL on its outline goal alone (27 passed); top SIGNOFF FAIL, 22 passed, failed gatesim, electrical, sdc, rebuilt, open ir, slack, clocks, levels; see ``r10_reset_gates_and_park.rst``
+   * - R11 checks
+     - ``1d66ba2``, ``dc9a1ac``, ``4d8edde``
+     - whole ``signoff run`` on ``pyu_part``; ``--only slack,clocks,electrical,sdc``, ``--only slack,sdc`` and ``--only gatesim`` on ``pyu_top``; project's own cell and flat timing checks
+     - partition: only the stale outline row and the recorded figures failed; top: slack, sdc, clocks and electrical pass with the phase references of R3-16; hold buffers partition 4.92%, top 13.91%; flat timing misses; see ``r11_frozen_outline_and_generator_tree.rst``
