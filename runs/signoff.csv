@@ -8,18 +8,18 @@ pyu_part,bench_stream_longest_run,1492
 pyu_part,bench_stream_wake_to_resume_max,5
 pyu_part,bench_wake_to_resume_held_max,5
 pyu_part,bench_wake_to_resume_max,5
-pyu_part,cell_area_um2,3485.52
-pyu_part,core_area_um2,7783.71
-pyu_part,die_area_um2,8197.52
+pyu_part,cell_area_um2,3375.02
+pyu_part,core_area_um2,7677.59
+pyu_part,die_area_um2,8088.7
 pyu_part,excepted_endpoints,0
 pyu_part,exceptions,1
-pyu_part,hold_slack_ns,0.008992
+pyu_part,hold_slack_ns,0.010364
 pyu_part,period_ns,0.833
-pyu_part,power_mw,12.2294
-pyu_part,setup_slack_ns,0.033672
-pyu_part,synth_cells,18790
+pyu_part,power_mw,11.5714
+pyu_part,setup_slack_ns,0.015405
+pyu_part,synth_cells,18799
 pyu_part,timed_endpoints,21651
-pyu_part,wire_length_um,179103
+pyu_part,wire_length_um,171196
 pyu_top,bench_bus_latency_cycles,2
 pyu_top,bench_fill_beats_per_kcycle,1000
 pyu_top,bench_r_to_resume_max,7
@@ -28,17 +28,17 @@ pyu_top,bench_reset_to_yield_cycles,32
 pyu_top,bench_resume_burst_cycles,31
 pyu_top,bench_steady_end_ns,3582
 pyu_top,bench_steady_start_ns,1083
-pyu_top,cell_area_um2,2583.34
-pyu_top,core_area_um2,89913
-pyu_top,die_area_um2,91264.9
+pyu_top,cell_area_um2,2497.79
+pyu_top,core_area_um2,89091.3
+pyu_top,die_area_um2,90412.3
 pyu_top,excepted_endpoints,478
 pyu_top,exceptions,21
-pyu_top,hold_slack_ns,-0.323067
+pyu_top,hold_slack_ns,0.011075
 pyu_top,max_delays_ns,1.641
 pyu_top,multicycles,3
 pyu_top,period_ns,0.833
-pyu_top,power_mw,123.312
-pyu_top,setup_slack_ns,-0.338693
-pyu_top,synth_cells,7198
+pyu_top,power_mw,116.975
+pyu_top,setup_slack_ns,0.001353
+pyu_top,synth_cells,7159
 pyu_top,timed_endpoints,21257
-pyu_top,wire_length_um,529244
+pyu_top,wire_length_um,535381
