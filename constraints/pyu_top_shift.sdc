@@ -142,6 +142,16 @@ set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to $scan_en_readers
 set_output_delay {*}$outside(0) -max 1300 [get_ports scan_phase]
 set_output_delay {*}$outside(0) -min 0 [get_ports scan_phase]
 
+# SHIFT ENABLE
+# The generator changes its shift enable only at edges after which every phase gate stays closed
+# for one more clk edge (make formal, clkgen_wrap_read), so a path from it to a register on a phase
+# clock has two clk periods. The partitions' views leave the paths inside them out, because the
+# views are written with scan_en held at 0, and flat timing counts them.
+set_multicycle_path -setup -start 2 -from [get_pins u_clkgen.shift_enable*/CLK] \
+  -to [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+set_multicycle_path -hold -start 1 -from [get_pins u_clkgen.shift_enable*/CLK] \
+  -to [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+
 # APB
 set apb_outside [at_mean_arrival pclk]
 set apb_inputs [get_ports apb_* -filter "direction == input"]

@@ -18,6 +18,8 @@ module clkgen_wrap_read (
   logic       shift_b;
   logic [1:0] count;
   logic       reset_seen = 1'b0;
+  logic       shift_last;
+  logic       running = 1'b0;
 
   pyu_top_clkgen u_a (
     .clk         (clk),
@@ -45,6 +47,17 @@ module clkgen_wrap_read (
     end else begin
       count <= count + 2'd1;
     end
+    shift_last <= shift_a;
+    running <= reset_seen && rst_n;
+  end
+
+  // SHIFT ENABLE TO GATES
+  // The shift constraints give every path from the shift enable two clk periods, because after
+  // each edge that changes it every gate stays closed for the next edge.
+  always_comb begin
+    if (running && rst_n && shift_a != shift_last) begin
+      assert (enable_a == 4'b0000);
+    end
   end
 
   // SHARED SAMPLE
@@ -57,6 +70,7 @@ module clkgen_wrap_read (
   // PROPERTIES
   // A single open gate is the one of the current count, so a shift frame's phase 0 pulse ends
   // count 0, two edges before the sample that the wrap reads.
+`ifndef GATE_CHECK_ONLY
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       assert (enable_a == enable_b);
@@ -68,5 +82,6 @@ module clkgen_wrap_read (
       end
     end
   end
+`endif
 
 endmodule
