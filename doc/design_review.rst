@@ -418,3 +418,17 @@ no result. Results are in the run records.
        registers as its latency, since the partitions' registers are
        balanced with the top's own.
      - Run R11's top sign-off in shift mode (``sdc``, ``slack``)
+   * - R3-17
+     - Flat timing missed shift setup by 283.9 ps at SS from
+       ``u_clkgen.shift_enable`` into the partitions' SRAM enables (run
+       R11). The partition's views leave these paths out, because they are
+       written with ``scan_en`` held at 0, and the constraints gave a path
+       from the shift enable to a phase clock one clk period, although the
+       generator changes it only where every gate stays closed for the next
+       edge.
+     - medium
+     - The shift constraints give these paths two clk periods, proved by
+       ``make formal`` (``clkgen_wrap_read``, task ``proof``), which fails on
+       a generator whose shift enable rises one edge early (task
+       ``early_shift``).
+     - ``make formal``; flat timing on the release layouts
