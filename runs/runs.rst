@@ -287,3 +287,7 @@ Bench and sign-off runs:
      - ``1d66ba2``, ``dc9a1ac``, ``4d8edde``
      - whole ``signoff run`` on ``pyu_part``; ``--only slack,clocks,electrical,sdc``, ``--only slack,sdc`` and ``--only gatesim`` on ``pyu_top``; project's own cell and flat timing checks
      - partition: only the stale outline row and the recorded figures failed; top: slack, sdc, clocks and electrical pass with the phase references of R3-16; hold buffers partition 4.92%, top 13.91%; flat timing misses; see ``r11_frozen_outline_and_generator_tree.rst``
+   * - R12 (release 1.0)
+     - ``e8259ba``, ``e84e9c6``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` and ``make handoff HANDOFF_RUN=R12`` from a clean checkout
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF OPEN, 29 passed, ir open (4.82% and 4.41% against 1.7%); own checks fail hold buffers at the top (13.91%), shift drop at the top (1.749%) and flat timing; 62 hand-off views; see ``r12_release_1_0.rst``
