@@ -10,11 +10,16 @@ its west edge, and the neighbour's bus on its west and east edges. These
 notes give what integration needs in order to place, connect, time and test
 it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
 behind it in *Davao-PYU specification*. Every figure below names the run that
-made it, as listed in the run table.
+made it. Runs before R12 are listed in the run table.
 
-The block is not signed off. The views described here come from the routed
-layouts of run R08, the partition built on ``5fd9156`` and the top on
-``3b1d4f0``, and the misses that stand against them are listed under
+These notes describe release 1.0 (tag ``release-1.0``, commit ``e84e9c6``).
+Its views come from run R12, which ran ``make signoff`` with
+``SIGNOFF_OPTIONS=--record`` and then ``make handoff HANDOFF_RUN=R12`` on a
+clean checkout of ``e8259ba``. The release commit adds only the figures that
+R12 recorded. The partition is signed off (SIGNOFF PASS, 28 checks passed).
+The top is not. Its sign-off is open on the static drop (SIGNOFF OPEN, 29
+checks passed), and three of the project's own checks fail at the top: hold
+buffer area, shift-mode drop and flat timing. These misses are listed under
 `Open items`_.
 
 Views
@@ -25,10 +30,14 @@ each level, which is the database whose DEF (``build/LEVEL/final.def``) the
 sign-off command judges. Every view is a build output in ``build/handoff/``,
 together with ``manifest.csv``, which gives each file's level, mode, corner,
 run, the commit of the scripts that wrote it and its SHA-256 checksum, and
-says which figures are estimates. The databases can stand in another build
+says which figures are estimates. It also gives the checksums of the eight
+inputs that the views were written from: each level's finish database, judged
+DEF, sign-off report and shift-mode drop log. The hand-off of run R12 wrote 62
+views, 38 of them marked as estimates, and the manifest gives every view run
+R12 and commit ``e84e9c6``. The databases can stand in another build
 folder::
 
-    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R08 \
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R12 \
       HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
 
 The two sign-off folders are those of the whole sign-off runs of each level
@@ -79,11 +88,12 @@ optimistic. The SDC and SDF keep the drivers, as sign-off reads them.
 
 The kit has one set of extraction rules, so a single SPEF serves all three
 corners. Sign-off extracts again with its own via resistances, and its
-figures are the project's. The hand-off sessions read slack within a few ps
-of sign-off's in functional mode (top setup at SS -6.5 ps against sign-off's
--8.5 ps) but 46 ps apart at the top's worst shift path (-326.4 ps against
--280.7 ps), so a timing figure read on these views can differ from the
-sign-off figures below by that much.
+figures are the project's. In run R12 the hand-off sessions read the top's
+setup at SS as -10.8 ps in functional mode and -32.9 ps in shift mode, where
+sign-off reads +1.4 ps and +6.4 ps. The partition's functional setup at SS
+reads +13.1 ps against sign-off's +15.4 ps. A timing figure read on these
+views can therefore differ from the sign-off figures by about 40 ps, and the
+top's views show setup misses at SS that sign-off does not.
 
 SRAM model
 ~~~~~~~~~~
@@ -119,16 +129,17 @@ Clocks
      - Shift mode only, made from ``clk`` by the phase gates
 
 The block's tree is balanced across the top's flops and the partitions, so
-its registers are clocked well after the ``clk`` pin. Sign-off of run R08
-reads the mean clock arrival at the top's registers as 729 ps at SS, 513 ps
-at TT and 391 ps at FF, and at the register block on ``pclk`` as 120, 84 and
-64 ps. Inside each partition the tree takes a further 306 ps at SS from its
-``clk`` pin (the partition's slow view, run R08), and the top's tree is
-balanced to the partitions' pins plus that insertion. Integration must
-balance the chip's clock to ``clk`` against this latency, which each Liberty
-model gives at its corner. The top's functional model at SS gives 741 ps as
-its longest ``clk`` tree path and 236 ps as its shortest (hand-off of run
-R08).
+its registers are clocked well after the ``clk`` pin. Sign-off of run R12
+reads the mean clock arrival at the top's registers as 698.3 ps at SS,
+493.9 ps at TT and 377.9 ps at FF, and at the register block on ``pclk`` as
+118.6, 83.0 and 63.2 ps. Inside each partition the tree takes a further
+326 ps at SS from its ``clk`` pin, and 191 ps along its shortest branch (the
+partition's slow view of run R12, for a sharp rising edge at the pin). The
+top's tree is balanced to the partitions' pins plus that insertion.
+Integration must balance the chip's clock to ``clk`` against this latency,
+which each Liberty model gives at its corner. For a sharp rising edge the
+top's functional model at SS gives 707 ps as its longest ``clk`` tree path
+and 535 ps as its shortest (hand-off of run R12).
 
 Port budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The budgets, as the specification gives them, are
@@ -222,7 +233,15 @@ and a payload can keep its last value in the cycles in which its valid is
 held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives
 every cycle and the first transfer after each reset. The gates were added
 after the RTL freeze (findings R3-1 to R3-5 of *Design review of the
-architecture plan*) and are in the layouts of run R10.
+architecture plan*) and are in the layouts of run R12.
+
+In run R12 the four-state reset simulations passed on the RTL and the final
+netlists of both levels. At the top they ran with ``rst_n`` released while
+``presetn`` was still low, before the register block had been reset, and
+after ``presetn`` had risen. They judge only that each control output is
+known, at the top from ``clk`` cycle 5 and ``pclk`` cycle 3 of the reset on,
+so the first cycles of reset and the cycle counts of the table were not
+checked by these runs.
 
 A reset of ``rst_n`` alone clears every partition, the request tree, the
 spine and the clk copies of the settings. The banks keep their contents, and
@@ -242,7 +261,7 @@ no enable, and are scanned. ``bus_out`` is unknown until ``bus_in`` has been
 known for two cycles. Both ends have 375 ps outside the block. On the west
 edge ``bus_in[575:288]`` lies above ``clk`` and ``rst_n`` and
 ``bus_in[287:0]`` below, and ``bus_out`` spans 76.7 to 187.1 um on the east
-edge (run R08's floorplan).
+edge (run R12's floorplan).
 
 AXI4 and APB
 ------------
@@ -287,7 +306,7 @@ IDs. A slot has at most three reads in flight, so a partition's thread and
 slot can repeat an ID before the first read returns. ``m_axi_rresp`` and
 ``m_axi_rlast`` pass to the partition that RID names, and a response other
 than 0 marks the line in error. The port takes one beat a cycle, sustained
-(1,000 beats in 1,000 cycles in the top bench, run R08).
+(1,000 beats in 1,000 cycles in the top bench of run R12's sign-off).
 
 The APB3 slave runs on ``pclk`` with a 12-bit byte address, decoded in full.
 Every transfer completes in its first access cycle, except a CMD write that
@@ -311,7 +330,8 @@ Software runs the March C- test of all 32 SRAMs over APB:
 
 The partitions stop accepting yields and accesses from the command until
 their ``bist_done`` rises, and the SRAM contents are lost. The BIST has run
-only in simulation, against the SRAM's simulation model.
+only in simulation, against the SRAM's simulation model. In run R12 it
+marched all 32 banks over APB on the final netlists of both levels.
 
 Scan
 ----
@@ -328,19 +348,21 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
    * - Pins
      - Chain
      - Phase
-     - Length (run R08)
+     - Length (run R12)
    * - ``scan_in[6p + i]``, ``scan_out[6p + i]``
      - chain i of partition p
      - p / 2, rounded down
-     - 683 or 684
+     - 684 or 685
    * - ``scan_in[48 + j]``, ``scan_out[48 + j]``
      - top chain j
      - 0
      - 592
 
-That is 35,184 scan cells. Every chain shifts, captures and loads in the
-gate-level scan simulations of run S02. The reset synchronizers, the phase
-counter, ``scan_phase`` and the register block's flops are in no chain. The
+That is 35,216 scan cells. Every chain shifts, captures and loads in the
+gate-level scan simulations of run R12, and each phase gate pulses once in a
+shift window and twice in the capture window. The reset synchronizers, the
+phase counter, ``scan_phase`` and the register block's flops are in no chain.
+In run R12, 165 of the top's 2,533 registers were left out of the chains. The
 ASAP7 scan flop has only an inverted output, so a chain inverts along its
 length. ATPG patterns were not made.
 
@@ -370,41 +392,42 @@ mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
      - Run
    * - partition
      - func
-     - 0.512%
-     - 0.519%
-     - R08 sign-off
+     - 0.496%
+     - 0.484%
+     - R12 sign-off
    * - top
      - func
-     - 3.662%
-     - 4.106%
-     - R08 sign-off
+     - 4.817%
+     - 4.408%
+     - R12 sign-off
    * - partition
      - shift
-     - 0.454%
-     - 0.445%
-     - C02
+     - 0.476%
+     - 0.471%
+     - R12 own check
    * - top
      - shift
-     - 1.483%
-     - 1.474%
-     - C02
+     - 1.749%
+     - 1.548%
+     - R12 own check
 
 The functional figures are the sign-off ir check at the power of its power
-check, the testbench's sustained workload: 11.87 mW for one partition and
-26.00 mW for the top. The top's run counted the partitions at 0 mW
-(``macro_power_mw`` 0 and each ``u_part`` instance at 0 W in its drop
-analysis), so its figure leaves out the partitions' current through the
-top's grid and reads low. The shift figures are the project's shift-mode
-drop check, with every clock gate open and half the scan cells toggling in
-each shift period: 8.16 mW for one partition and 74.21 mW for the top with
-the partitions at their own shift peak (hand-off of run R08, which repeats
-the figures of run C02).
+check, the testbench's sustained workload: 11.57 mW for one partition
+(``test=stream_pair``) and 116.97 mW for the top (``test=workload`` from
+1,083 to 3,582 ns). The top's run counts each partition with the 11.57 mW of
+its own run, 92.57 mW for the eight. The shift figures are the project's
+shift-mode drop check, with every clock gate open and half the scan cells
+toggling in each shift period: 7.97 mW for one partition and 72.55 mW for
+the top with the partitions at their own shift peak (run R12's own checks,
+which its hand-off repeated with the same figures).
 
-Both are drops at the peak, with ideal supplies at the bump points, so the
-package and the bumps themselves are not counted. The hand-off tables also
-scale them by 1.25. The top's functional drop gathers in the spine channel
-and the columns beside it, as its map shows. Dynamic drop and current
-density were not analysed.
+The partition's drops pass its 0.7% share in both modes. The top's
+functional drops and its shift drop on VDD exceed its 1.7% share, as listed
+under `Open items`_. Both are drops at the peak, with ideal supplies at the
+bump points, so the package and the bumps themselves are not counted. The
+hand-off tables also scale them by 1.25. The top's drop gathers in the spine
+channel and the columns beside it in both modes, worst near (94, 136) um, as
+its maps show. Dynamic drop and current density were not analysed.
 
 Layers and keep-outs
 --------------------
@@ -435,7 +458,7 @@ straight out from its partition's pin.
 
    * - Edge
      - Layer
-     - Pins (run R08)
+     - Pins (run R12)
      - Order
    * - west
      - M4
@@ -460,13 +483,15 @@ straight out from its partition's pin.
 
 ``make handoff`` writes each pin's place into ``pyu_top_pins.csv`` and checks
 the order of every edge against the floorplan settings, where the orders are
-kept. The check passed on both levels of run R08.
+kept. The check passed on every edge of both levels in run R12.
 
 Open items
 ----------
 
-These stand against the R10 views, each with its figure as
-``signoff/pending`` gives it.
+These stand against the views of run R12, each with its figure from that run
+and its cause as ``signoff/pending`` gives it. Run R12 passes the items that
+stood against the R10 views on the partition's outline, the top's slack,
+clocks, constraints and levels, and the top's gate-level bench.
 
 .. list-table::
    :header-rows: 1
@@ -474,40 +499,48 @@ These stand against the R10 views, each with its figure as
 
    * - Item
      - Figure
-   * - Partition outline
-     - 8,197.5 um2 against at most 8,170 for the frozen outline; the top grew
-       with it to 344.448 x 264.960 um
-   * - Top slack
-     - Setup -16.1 ps at SS in func mode at the partitions' ``core_yield``
-       inputs. In shift mode, setup -256.2 ps at SS from ``scan_en`` to the
-       generator's sample register. Hold passes in both modes.
-   * - Top clocks
-     - Clock slew 106 ps at TT (limit 60) on a phase gate's tap net. In
-       shift mode the registers that read ``scan_en`` lie 251 ps apart at SS
-       (limit 42).
-   * - Top constraints
-     - The shift references of phases 1 to 3 stand 31 to 41 ps ahead of the
-       sign-off's mean at the partitions' registers
    * - Top static drop
-     - 4.92% on VDD and 4.73% on VSS in func mode with the partitions'
-       current, against 1.7%, read on a bump list of the earlier die
-   * - Top gate-level bench
-     - ``test=fill_sweep`` fails on the top's netlists from three of four
-       start states, because the bench ended its drain before fetches held
-       behind a fourth fill had landed. The bench now waits for them, and
-       the gatesim check has not run again.
-   * - Levels
-     - The partition's whole sign-off fails its outline goal, so the top's
-       levels check cannot pass
-   * - Flat timing
-     - Setup -32.7 ps and hold -35.6 ps at SS in func mode at the AXI4
-       ports, setup -303.6 ps in shift mode (run C04)
+     - 4.817% on VDD and 4.408% on VSS in func mode with the partitions'
+       current, against 1.7%, gathered in the spine channel (sign-off ``ir``,
+       open). The grid is that of run R08, because the denser grid of run
+       P01, which met the share in the layout tool's analysis with the
+       partitions' current, did not route in the spine.
+   * - Top shift drop
+     - 1.749% on VDD against 1.7%, at the same place in the spine channel as
+       the functional drop. VSS passes at 1.548%. ``signoff/pending`` has no
+       row for this miss and gives no cause.
    * - Hold buffers
-     - 17.53% of the top's cell area and 7.53% of the partition's, against
-       7% (run C04)
+     - 13.91% of the top's cell area (347.4 um2 in 4,542 hold buffers of
+       2,497.8 um2) against 7%, with the kit's hold delay cells in use. Of
+       these, 785 serve partition outputs, 581 the first bus stage and 330
+       the ``bus_in`` ports, which are counted from about 700 ps of top
+       latency derated 5% each way against one reference. The partition
+       passes at 4.92%.
+   * - Flat timing
+     - At SS in func mode, setup -92.1 ps from
+       ``g_column[0].u_column.part_rst_n[0]`` through partition 0's reset
+       gate to ``core0_ls_rvalid``, and hold -69.5 ps (-25.4 ps at FF) at
+       the AXI4 inputs. In shift mode, setup -283.9 ps at SS from
+       ``u_clkgen.shift_enable`` to partition 3's SRAM enables, and hold
+       -64.7 ps at SS (-25.1 ps at FF) at the AXI4 inputs. Phase 0's
+       arrivals spread 127.8 ps at SS (limit 120). Flat timing counts every
+       port from one mean over both levels, where each level's sign-off
+       counts from its own. The partition's views leave the shift enable's
+       paths out, because they are written with ``scan_en`` held at 0.
+       After release 1.0, main gives these paths two ``clk`` periods, proved
+       by ``make formal`` (finding R3-17 of *Design review of the
+       architecture plan*). Release 1.0 does not carry that constraint.
    * - Top clock latency
-     - About 800 ps from ``clk`` to the top's registers, balanced to the
-       partitions' pins plus their 336 ps insertion
+     - Mean arrival 698.3 ps after ``clk`` at SS at the top's registers,
+       balanced to the partitions' pins plus their 326 ps insertion. The
+       trunk of run T01 did not lower it, because the spine gate's own tree
+       is 340 ps deep.
+   * - Flow's own slack
+     - The flow's own timing of the finished top reads -10.3 ps at SS (TNS
+       -289.5 ps) at the partitions' ``core_yield_lines`` inputs, from the
+       top's reference 752 ps after ``clk`` with the late derate to the
+       partitions' clock pins at 345 ps with the early one. The sign-off's
+       slack check passes on the same layout.
    * - SRAM
      - The kit's abstract model, typical timing only and no layout
 
