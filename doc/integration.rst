@@ -507,8 +507,8 @@ clocks, constraints and levels, and the top's gate-level bench.
        partitions' current, did not route in the spine.
    * - Top shift drop
      - 1.749% on VDD against 1.7%, at the same place in the spine channel as
-       the functional drop. VSS passes at 1.548%. ``signoff/pending`` has no
-       row for this miss and gives no cause.
+       the functional drop, where the channel's grid is thinnest. VSS passes
+       at 1.548% (``shift_ir_top`` in ``signoff/pending``).
    * - Hold buffers
      - 13.91% of the top's cell area (347.4 um2 in 4,542 hold buffers of
        2,497.8 um2) against 7%, with the kit's hold delay cells in use. Of
