@@ -31,8 +31,8 @@ pyu_top,bench_steady_start_ns,1083
 pyu_top,cell_area_um2,2497.79
 pyu_top,core_area_um2,89091.3
 pyu_top,die_area_um2,90412.3
-pyu_top,excepted_endpoints,478
-pyu_top,exceptions,21
+pyu_top,excepted_endpoints,5214
+pyu_top,exceptions,23
 pyu_top,hold_slack_ns,0.011075
 pyu_top,max_delays_ns,1.641
 pyu_top,multicycles,3
