@@ -123,7 +123,8 @@ Every item below stands in ``signoff/pending`` with its figure and cause.
 - The top's static drop, functional (4.82% and 4.41% against 1.7%) and
   shift (1.749% on VDD against 1.7%). Three grids were tried: the grid of
   R08 (this release), the denser grid of run P01, which met the share in
-  analysis but did not route in the spine, and the grids of run P02.
+  analysis but did not route in the spine, and the grids and bump array of run P02, the best of which
+  read 2.45% and 2.40%.
 - The top's hold buffers (13.91% against 7%), which need a lower top clock
   latency than the 698 ps that the partitions' insertion and the spine's
   reach set today.

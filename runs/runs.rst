@@ -291,3 +291,7 @@ Bench and sign-off runs:
      - ``e8259ba``, ``e84e9c6``
      - ``make signoff SIGNOFF_OPTIONS=--record`` and ``make handoff HANDOFF_RUN=R12`` from a clean checkout
      - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF OPEN, 29 passed, ir open (4.82% and 4.41% against 1.7%); own checks fail hold buffers at the top (13.91%), shift drop at the top (1.749%) and flat timing; 62 hand-off views; see ``r12_release_1_0.rst``
+   * - P02
+     - ``bdc27e4``
+     - three top grids on the release's netlists, ``signoff run --only ir,slack`` on the one that routed
+     - denser grid stopped at -148.2 ps after global route; M5 5.4 um and M7 8.64 um routed clean, drop 2.722% and 2.223%, sign-off setup -10.4 ps; seven bump columns 2.450% and 2.396%; the release keeps R08's grid; see ``p02_top_grid_and_bumps.rst``
