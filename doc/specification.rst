@@ -707,12 +707,12 @@ of the registers behind it, because the cores and the tester keep driving
 the links while the chains shift, and the partitions' port registers are
 scan flops whose outputs move on every shift pulse. Phase 0 counts from the
 mean arrival at the top's own registers. Phases 1 to 3 clock partitions only,
-so their ports count from the mean arrival at the partitions' clock pins
-plus the mean insertion of the partition's own tree, which its timing view
-gives as the min and max clock tree path (199 and 306 ps in the view of run
-R08). The shift constraints set that sum as the latency of a virtual clock on
-the phase's edges. Counted from the pins alone, the core inputs of partitions
-4 to 7 missed hold by 303 ps in the top's sign-off of run R08.
+and the partitions' registers are balanced with the top's own, so their
+ports count from the same mean arrival, taken on the phase's edges as the
+latency of a virtual clock. Counted from the partitions' clock pins alone,
+the core inputs of partitions 4 to 7 missed hold by 303 ps in the top's
+sign-off of run R08, and counted from the pins plus the view's mean insertion
+the references lay 50 to 64 ps ahead of the sign-off's mean (run R11).
 
 The partition's budgets follow from the top's wire and buffer delays, with
 cell delays read from the kit's SS Liberty (the plan's estimate until the
