@@ -1,8 +1,8 @@
 # CLOCK TREE, ROUTING, ECO AND FINISH
 # Each stage reads the database of the stage before, as in flow/flow.mk. The finish stage
 # writes the level's final database, DEF, netlist and GDS beside its synthesis netlist.
-BACKEND_INPUTS := flow/backend.tcl $(LAYOUT_HOOKS)
-export LAYOUT_HOOKS ECO_HOOK ROUTE_HOOK
+BACKEND_INPUTS := flow/backend.tcl $(LAYOUT_HOOKS) $(HOLD_HOOK)
+export LAYOUT_HOOKS ECO_HOOK ROUTE_HOOK HOLD_HOOK
 
 pyu_part_GDS_INPUTS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 pyu_top_GDS_INPUTS := $(pyu_part_GDS_INPUTS) build/pyu_part/final.gds

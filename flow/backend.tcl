@@ -32,6 +32,20 @@ proc apply_layout_hooks {} {
   }
 }
 
+# HOLD REPAIR
+# Where a level pads only the ends that miss the margin (hold_missed_only), the tools name
+# their form of that repair in HOLD_HOOK. The delay cells are free for the repair alone.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  if {$::hold_missed_only && [info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+    set ::hold_repair_margin $margin
+    source $::env(HOLD_HOOK)
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+  set_dont_use $::hold_cells
+}
+
 # STATIC INPUTS
 # The layout leaves test_mode free so that clocks pass the phase gates, but it is held by case
 # analysis in both modes that sign-off times. Its own paths are therefore not repaired here.

@@ -79,9 +79,7 @@ report_clock_latency
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -41,9 +41,7 @@ proc plain_repair {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::eco_setup_margin
-  unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::eco_hold_margin
-  set_dont_use $::hold_cells
+  repair_hold $::eco_hold_margin
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -57,9 +57,7 @@ if {[info exists partition_master]} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold $hold_margin
 detailed_placement
 
 # A repair that overfills the routing is saved before the stage stops, so that it can be read.

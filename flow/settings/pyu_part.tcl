@@ -100,6 +100,10 @@ set setup_margin 10
 # Flat timing read hold inside the partition equal to the partition alone, so the margin
 # covers only the views and the router.
 set hold_margin 5
+# With only missed ends padded, the partition's req_valid came out 95 ps later within its own
+# budget, which the top's request nodes could not take (run R13), so the partition keeps the
+# repair that release 1.0 was signed off with.
+set hold_missed_only 0
 set clock_taps {}
 
 # ROUTING

@@ -128,6 +128,9 @@ set clock_max_skew 30
 set clock_tree_options {-distance_between_buffers 50}
 set setup_margin 10
 set hold_margin 10
+# Padding every end up to the margin and beyond put 2,955 delay cells in at global route in
+# release 1.0, where sign-off later read the core load data outputs 100 ps past the margin.
+set hold_missed_only 1
 set partition_clock_pin clk
 set partition_data_pin core_yield_valid   ;# an input timed against the partition's clock pin
 set partition_clock_buffer BUFx4_ASAP7_75t_R
