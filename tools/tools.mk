@@ -34,3 +34,5 @@ LAYOUT_HOOKS := tools/hooks/layout.tcl
 ROUTE_HOOK := tools/hooks/route.tcl
 # The ECO stage's repair of routed timing, with routing and extraction after each round.
 ECO_HOOK := tools/hooks/eco.tcl
+# Hold repair that pads only the ends that miss the margin, sourced by every repair of hold.
+HOLD_HOOK := tools/hooks/hold.tcl
