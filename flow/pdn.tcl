@@ -101,14 +101,6 @@ if {$level eq "pyu_part"} {
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_step -offset $m6_offset
-  # The spine's cells draw the most current of the top, and with one pair down the middle the
-  # channel's edges lay 5 um of thin M5 away from M6. A pair beside each partition row feeds
-  # them. A pitch of twice the core's height leaves one stripe of each.
-  set core_height [expr {[um [$core yMax]] - $core_bottom}]
-  foreach centre [list [expr {$south_high + $spine_edge_offset}] [expr {$north_low - $spine_edge_offset}]] {
-    add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch [expr {2 * $core_height}] \
-      -offset [expr {$centre - $core_bottom - $pair / 2}]
-  }
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
@@ -134,15 +126,13 @@ if {$level eq "pyu_part"} {
 
   # BUMPS
   # Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating in both directions.
-  # A column or row is added wherever more than half a pitch is left over, so that no edge of
-  # the die lies over 25 um beyond the outer bumps.
   # A bump feeds the grid at every crossing of its net's M9 and M8 straps under its pad,
   # and these points are written as the sign-off's power sources.
   set die [$block getDieArea]
   set die_width [um [$die xMax]]
   set die_height [um [$die yMax]]
-  set columns [expr {int(round($die_width / $bump_pitch))}]
-  set bump_rows [expr {int(round($die_height / $bump_pitch))}]
+  set columns [expr {int(floor($die_width / $bump_pitch))}]
+  set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
   set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
   set y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
   proc strap_centres {net layer} {
