@@ -432,3 +432,15 @@ no result. Results are in the run records.
        a generator whose shift enable rises one edge early (task
        ``early_shift``).
      - ``make formal``; flat timing on the release layouts
+   * - R3-18
+     - The top's hold repair at global route went on padding ends that
+       already met its margin: 2,955 delay cells in one call after the worst
+       end stood at +12.2 ps (run R12). Sign-off read the core load data
+       outputs up to 108.6 ps past the margin at FF, and the top held 13.91%
+       hold buffers against 7%.
+     - medium
+     - The top pads only the ends that miss the margin
+       (``hold_missed_only``). The partition keeps its repair, because the
+       change moved its ``req_valid`` 95 ps later within its own budget,
+       more than the top's request nodes could take.
+     - Run R13: ``make check-cells-top`` 6.52%, sign-off slack at the top

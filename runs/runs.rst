@@ -221,6 +221,27 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 2,497.8
 
+   * - R13
+     - ``fc98411``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - -14.0 (flow)
+     - -714.7
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,247.3
+   * - P03
+     - ``92e9ac6``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - -17.7 (flow)
+     - -1,386.7
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 2,393.0
+
 Bench and sign-off runs:
 
 .. list-table::
@@ -295,3 +316,7 @@ Bench and sign-off runs:
      - ``bdc27e4``
      - three top grids on the release's netlists, ``signoff run --only ir,slack`` on the one that routed
      - denser grid stopped at -148.2 ps after global route; M5 5.4 um and M7 8.64 um routed clean, drop 2.722% and 2.223%, sign-off setup -10.4 ps; seven bump columns 2.450% and 2.396%; the release keeps R08's grid; see ``p02_top_grid_and_bumps.rst``
+   * - P03
+     - ``92e9ac6``
+     - a thicker top grid where the top has cells, on the release partition with R13's hold repair; ``signoff run --only slack,ir``
+     - drop 1.418% and 1.085%, under the 1.7% share; setup -22.5 ps (func) and -13.2 ps (shift), hold buffers 10.39%; taken back in ``33c7bba``; see ``p03_local_grid.rst``
