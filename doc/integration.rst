@@ -508,7 +508,7 @@ clocks, constraints and levels, and the top's gate-level bench.
    * - Top shift drop
      - 1.749% on VDD against 1.7%, at the same place in the spine channel as
        the functional drop, where the channel's grid is thinnest. VSS passes
-       at 1.548% (``shift_ir_top`` in ``signoff/pending``).
+       at 1.548% (``shift_ir_top`` in release 1.0's ``signoff/pending``).
    * - Hold buffers
      - 13.91% of the top's cell area (347.4 um2 in 4,542 hold buffers of
        2,497.8 um2) against 7%, with the kit's hold delay cells in use. Of
@@ -543,6 +543,17 @@ clocks, constraints and levels, and the top's gate-level bench.
        slack check passes on the same layout.
    * - SRAM
      - The kit's abstract model, typical timing only and no layout
+
+Main after release 1.0 was signed off again in run R13 (commit ``77240a2``),
+with no hand-off made from it. The partition is the release's, cell for
+cell. The top pads hold only where an end misses the margin (finding R3-18
+of *Design review of the architecture plan*), which takes its hold buffers to
+6.52% of its cell area (146.5 um2 in 1,709 of 2,247.3 um2) and its shift-mode
+drop to 1.686% on VDD and 1.495% on VSS, both passing. Its sign-off slack is
++0.1 ps in func mode and +5.1 ps in shift, its functional drop 4.72% and
+4.52%, and flat timing still misses (setup -95.8 ps at SS at
+``m_axi_arvalid``, hold -76.2 ps at SS at the AXI4 inputs, phase 0's spread
+132.8 ps). The flow's own timing of that top reads -14.0 ps.
 
 Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
 coverage, and the block inside a chip's clock tree.

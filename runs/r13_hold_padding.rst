@@ -76,4 +76,29 @@ The largest class left is the bus input ports and the west bus stage (about
 inputs of the partitions, and the ECO closes most of it. The drop changes
 only through the cells that are gone.
 
-The whole sign-off of this commit is run R13 in ``runs.rst``.
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout of
+``77240a2`` (which holds these commits and the taken-back grid of run P03)
+rebuilt both levels, with the same cell counts as above::
+
+    SIGNOFF PASS pyu_part: 28 passed
+    OPEN  ir  fail drop/VDD: 4.7153 % (at most 1.7), 33 mV at rebuffer6720 (93.366, 136.35)
+              fail drop/VSS: 4.5181 % (at most 1.7), 31.6 mV at rebuffer6931 (168.561, 136.62)
+    SIGNOFF OPEN pyu_top (not signed off): 29 passed; open: ir
+    PASS hold_buffer_area   6.52% of cell area (146.5 um2 in 1709 hold buffers, of 2247.3 um2), under 7%
+    PASS drop_VDD   1.686% of 0.7 V (11.80 mV at rebuffer6720, 93.3660 136.3500 um), ... at most 1.7%
+    FAIL setup_func             SS WNS -95.8 ps TNS -1757.5 ps, u_axi_ar.head_valid$_DFF_P_ to m_axi_arvalid
+    FAIL hold_func              SS WNS -76.2 ps TNS -20426.8 ps, m_axi_arready to u_axi_ar.head_data[39]$_DFFE_PP_
+    signoff: failed: flat-timing
+
+Top sign-off setup is +0.1 ps in func and +5.1 ps in shift, hold +10.1 ps.
+The whole run reads the drop 0.26 points above the ``--only ir`` run of the
+same layout; the cause was not traced. With fewer delay cells the shift drop at the top passes
+(1.686% and 1.495%, 1.749% in R12), so ``shift_ir_top`` leaves
+``signoff/pending``. Flat timing misses by more at the AXI4 ports and the bus
+inputs than in R12, because their paths carry fewer delay cells and flat
+timing counts them from a mean over both levels; setup in shift mode improved
+from -96.7 ps to -54.7 ps. Phase 0's flat spread is 132.8 ps (127.8 ps in
+R12).

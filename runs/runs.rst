@@ -320,3 +320,7 @@ Bench and sign-off runs:
      - ``92e9ac6``
      - a thicker top grid where the top has cells, on the release partition with R13's hold repair; ``signoff run --only slack,ir``
      - drop 1.418% and 1.085%, under the 1.7% share; setup -22.5 ps (func) and -13.2 ps (shift), hold buffers 10.39%; taken back in ``33c7bba``; see ``p03_local_grid.rst``
+   * - R13 sign-off
+     - ``77240a2``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF OPEN, 29 passed, ir open (4.72% and 4.52% against 1.7%), setup +0.1 ps func and +5.1 ps shift, hold +10.1 ps; own checks pass but flat timing: hold buffers partition 4.92%, top 6.52%, shift drop top 1.686% and 1.495%; see ``r13_hold_padding.rst``
