@@ -91,10 +91,22 @@ repair of run R13, so the two layouts below differ only in their grid.
     drop/VDD pass 1.418 % (at most 1.7), 9.93 mV at hold21651 (341.388, 116.37)
     drop/VSS pass 1.0846 % (at most 1.7), 7.59 mV at rebuffer5018 (19.764, 148.5)
 
-The grid meets the share, but its placement gave a different clock tree, and
-the 1,400 extra hold buffers sit on partition outputs (696) and the bus
-outputs (258). We did not trace why the tree came out later at the
-partitions with this grid. Since the signed-off slack and the hold buffer
+The grid meets the share, but the 1,400 extra hold buffers sit on partition
+outputs (696) and the bus outputs (258). The stage reports show where the
+clock went::
+
+    latest register      clock tree   global route   finished
+    R13 grid             736.6 ps     898.6 ps       767.5 ps  (u_fill)
+    P03 grid             749.3 ps     972.8 ps       819.5 ps  (spine nodes)
+
+With the new grid the latest registers are the spine nodes in the channel,
+52 ps later when finished and 74 ps later in the global route's estimate, on
+which hold is repaired. The two M6 pairs and the dense M5 in the channel
+take the room that the spine's clock wires had, so these wires go round.
+Partition outputs into the spine nodes then need more padding, and the core
+link inputs, counted from a later mean, lose setup. This was read from the
+reports and not tried: the next grid has to leave the spine's clock its
+tracks in the channel. Since the signed-off slack and the hold buffer
 limit matter as much as the drop, the grid was taken back (commit
 ``33c7bba``) and the release keeps R08's.
 
