@@ -102,7 +102,8 @@ clock went::
 With the new grid the latest registers are the spine nodes in the channel,
 52 ps later when finished and 74 ps later in the global route's estimate, on
 which hold is repaired. The two M6 pairs and the dense M5 in the channel
-take the room that the spine's clock wires had, so these wires go round.
+probably take the room that the spine's clock wires had, so that these wires
+go round (not traced net by net).
 Partition outputs into the spine nodes then need more padding, and the core
 link inputs, counted from a later mean, lose setup. This was read from the
 reports and not tried: the next grid has to leave the spine's clock its
