@@ -126,13 +126,15 @@ if {$level eq "pyu_part"} {
 
   # BUMPS
   # Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating in both directions.
+  # A column or row is added wherever more than half a pitch is left over, so that no edge of
+  # the die lies over 25 um beyond the outer bumps.
   # A bump feeds the grid at every crossing of its net's M9 and M8 straps under its pad,
   # and these points are written as the sign-off's power sources.
   set die [$block getDieArea]
   set die_width [um [$die xMax]]
   set die_height [um [$die yMax]]
-  set columns [expr {int(floor($die_width / $bump_pitch))}]
-  set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
+  set columns [expr {int(round($die_width / $bump_pitch))}]
+  set bump_rows [expr {int(round($die_height / $bump_pitch))}]
   set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
   set y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
   proc strap_centres {net layer} {

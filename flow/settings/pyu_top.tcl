@@ -76,9 +76,12 @@ set east_edge_order {bus_out}
 
 # POWER GRID
 set rail_width 0.018
-set m5_width 0.12
+# The drop gathered on the thin rails of the spine channel between M5 straps 10.8 um apart
+# (run P03). Wide M5 at half that pitch feeds them, and the channel keeps one M6 pair in its
+# middle, because pairs along its edges changed the spine's clock tree (run P04).
+set m5_width 0.312
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
@@ -86,13 +89,14 @@ set m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.192
 set m7_pitch 17.28                     ;# at most 20 um between landings on partition M6
-set m8_width 1.6
-set m8_spacing 2.4
-set m8_pitch 8.0
+# Wider M8 and M9 put about seven strap crossings under each 16-um bump pad.
+set m8_width 2.0
+set m8_spacing 1.0
+set m8_pitch 6.0
 set m8_offset 2.0
-set m9_width 1.6
-set m9_spacing 2.4
-set m9_pitch 8.0
+set m9_width 2.0
+set m9_spacing 1.0
+set m9_pitch 6.0
 set m9_offset 2.0
 set bump_pitch 50.0
 set bump_pad 16.0
