@@ -78,7 +78,8 @@ set east_edge_order {bus_out}
 set rail_width 0.018
 # The drop gathered on the thin rails of the spine channel between M5 straps 10.8 um apart
 # (run P03). Wide M5 at half that pitch feeds them, and the channel keeps one M6 pair in its
-# middle, because pairs along its edges changed the spine's clock tree (run P04).
+# middle, because with pairs along its edges as well the spine's registers were clocked 52 ps later
+# and the top took 1,400 more hold buffers (run P03).
 set m5_width 0.312
 set m5_spacing 0.072
 set m5_pitch 5.4
