@@ -55,6 +55,17 @@ proc release_static_inputs {} {
   }
 }
 
+# PORT REFERENCES
+# The SDC takes each port's reference at the register nearest the mean clock arrival, on the
+# parasitics present when it is read. The stages on extracted wires read it again after each
+# extraction, so that repairs count the port budgets from the register that the sign-off takes
+# on the same wires. In run P04 the reference of the wire estimates made the ECO read the AXI4
+# and scan inputs 18 to 20 ps better than the sign-off did.
+proc read_constraints_again {} {
+  read_sdc $::env(SDC)
+  release_static_inputs
+}
+
 # STAGE REPORT
 proc write_stage_report {name} {
   set block [layout_block]

@@ -75,6 +75,7 @@ file delete $layout_dir/eco_drc.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/eco_before.spef
 read_spef $layout_dir/eco_before.spef
+read_constraints_again
 puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF before repair" \
   [worst_slack -max -scene SS] [worst_slack -min -scene SS] [worst_slack -min -scene FF]]
 
@@ -92,6 +93,7 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/eco_after.spef
 read_spef $layout_dir/eco_after.spef
+read_constraints_again
 write_stage_report eco
 save_stage eco
 

@@ -36,4 +36,5 @@ exec python3 $flow_dir/stream.py lyt=$platform/KLayout/asap7.lyt def=$layout_dir
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/final.spef
 read_spef $layout_dir/final.spef
+read_constraints_again
 write_stage_report finish
