@@ -444,3 +444,34 @@ no result. Results are in the run records.
        change moved its ``req_valid`` 95 ps later within its own budget,
        more than the top's request nodes could take.
      - Run R13: ``make check-cells-top`` 6.52%, sign-off slack at the top
+   * - R3-19
+     - The top's static drop was 4.72% on VDD against its 1.7% share (run
+       R13), in the spine channel, where cells draw from thin rails between
+       M5 straps 10.8 um apart. A thicker grid with M6 pairs along the
+       channel's edges met the share but was followed by a spine clock
+       52 ps later, 22.5 ps of setup lost and 10.39% hold buffers (run P03).
+     - high
+     - M5 of 0.312 um every 5.4 um, 2.0-um M8 and M9 every 6 um, seven bump
+       columns, and one M6 pair in the channel as before.
+     - Run P04: sign-off drop 1.555% and 1.635%
+   * - R3-20
+     - The ECO took its port references before extraction, from the
+       register nearest the mean on the wire estimates. It read the AXI4
+       and scan inputs 18 to 20 ps better than the sign-off, which takes
+       its reference on the extracted wires, and left them 9.5 to 10.9 ps
+       short (run P04).
+     - medium
+     - The ECO and finish stages read the SDC again after each extraction.
+     - Run P04: flow and sign-off agree within 0.5 ps on the same path
+   * - R3-21
+     - The core link inputs pass only the top's port buffer before the
+       partition's pin, so no repair reaches them, and they missed setup by
+       up to 22.5 ps in one layout and 8.8 ps in another while the
+       partitions' outputs kept 43 ps or more (runs P03, P04). The
+       partition's own input paths carry hold delay cells that extraction
+       reads about 50 ps past the margin.
+     - medium
+     - The ECO sets a partition's clock pin one buffer later where that
+       raises the least of its input setup, output setup and input hold
+       slack. The partition's padding is listed as a weakness.
+     - Run P04: sign-off setup +3.6 ps at the top

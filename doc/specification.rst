@@ -290,6 +290,12 @@ balanced across the top and the partitions.
      - ``shift_clk3``
      - Partitions 6 and 7
 
+The core link inputs of a partition pass only the top's port buffer on
+their way to the partition's pin, so no logic repair reaches them. Where
+they miss setup on the extracted wires, the ECO sets the partition's clock
+pin one buffer later, provided that this raises the least of the
+partition's input setup, output setup and input hold slack (run P04).
+
 Each phase's clock arrivals lie within 120 ps across its flops, at every
 corner, which the project's own script holds. A partition's ``clk`` port gets
 the gated clock of its phase at the boundary, and its shift-mode clock on that
@@ -689,6 +695,14 @@ fed by bumps on a 50 um pitch over the whole block, VDD and VSS alternating
 the top reaches the partitions' M6 straps through vertical M7 straps, which
 land on them at most 20 um apart. The drop along a partition's M6 strap
 between two M7 landings counts in the top's share (see `IR drop`_).
+
+At the top the cells of the spine channel and the columns draw from thin
+rails, so M5 straps of 0.312 um every 5.4 um feed them. The channel keeps a
+single M6 pair in its middle and leaves the rest of its M6 to the spine's
+wires and clock. M8 and M9 straps are 2.0 um wide every 6 um, so each 16-um
+bump pad covers about seven strap crossings, and a bump column or row is
+added wherever more than half a pitch is left over (7 by 5 bumps on the
+frozen die). Runs P01 to P04 led to this grid.
 
 Budgets
 -------
