@@ -104,6 +104,9 @@ With the new grid the latest registers are the spine nodes in the channel,
 which hold is repaired. The two M6 pairs and the dense M5 in the channel
 probably take the room that the spine's clock wires had, so that these wires
 go round (not traced net by net).
+Run P04 traced it: the spine gate's tree had one level more, from the tree
+builder on a slightly different placement, and its wires were not detoured
+much more than in R13.
 Partition outputs into the spine nodes then need more padding, and the core
 link inputs, counted from a later mean, lose setup. This was read from the
 reports and not tried: the next grid has to leave the spine's clock its

@@ -241,6 +241,26 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,393.0
+   * - P04 A
+     - ``74080bf``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +6.8 (flow)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 2,263.9
+   * - P04 G
+     - ``5d9c94d``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +0.6 (flow)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,251.7
 
 Bench and sign-off runs:
 
@@ -324,3 +344,7 @@ Bench and sign-off runs:
      - ``77240a2``
      - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout
      - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF OPEN, 29 passed, ir open (4.72% and 4.52% against 1.7%), setup +0.1 ps func and +5.1 ps shift, hold +10.1 ps; own checks pass but flat timing: hold buffers partition 4.92%, top 6.52%, shift drop top 1.686% and 1.495%; see ``r13_hold_padding.rst``
+   * - P04
+     - ``74080bf`` to ``5d9c94d``
+     - seven top layouts on the release partition: the channel grid without edge pairs, the partitions' clock balance, port references read again after extraction, and the partition clock skew in the ECO; ``signoff run --only`` slack, ir, drc and grid on the ones named
+     - grid A: drop 1.554% and 1.634%, drc and grid pass, setup -8.8 ps at the core links; G: setup +3.6 ps func and +37.7 ps shift, hold +10.5 ps, drop 1.555% and 1.635%, hold buffers 6.25%; see ``p04_channel_grid_and_port_timing.rst``
