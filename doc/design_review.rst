@@ -453,7 +453,8 @@ no result. Results are in the run records.
      - high
      - M5 of 0.312 um every 5.4 um, 2.0-um M8 and M9 every 6 um, seven bump
        columns, and one M6 pair in the channel as before.
-     - Run P04: sign-off drop 1.555% and 1.635%
+     - Runs P04 and R14: 1.674% and 1.719% in R14's whole sign-off, VSS
+       still 0.019% over the share (open)
    * - R3-20
      - The ECO took its port references before extraction, from the
        register nearest the mean on the wire estimates. It read the AXI4
@@ -474,4 +475,4 @@ no result. Results are in the run records.
      - The ECO sets a partition's clock pin one buffer later where that
        raises the least of its input setup, output setup and input hold
        slack. The partition's padding is listed as a weakness.
-     - Run P04: sign-off setup +3.6 ps at the top
+     - Runs P04 and R14: sign-off setup +3.6 ps at the top

@@ -544,16 +544,19 @@ clocks, constraints and levels, and the top's gate-level bench.
    * - SRAM
      - The kit's abstract model, typical timing only and no layout
 
-Main after release 1.0 was signed off again in run R13 (commit ``77240a2``),
-with no hand-off made from it. The partition is the release's, cell for
-cell. The top pads hold only where an end misses the margin (finding R3-18
-of *Design review of the architecture plan*), which takes its hold buffers to
-6.52% of its cell area (146.5 um2 in 1,709 of 2,247.3 um2) and its shift-mode
-drop to 1.686% on VDD and 1.495% on VSS, both passing. Its sign-off slack is
-+0.1 ps in func mode and +5.1 ps in shift, its functional drop 4.72% and
-4.52%, and flat timing still misses (setup -95.8 ps at SS at
-``m_axi_arvalid``, hold -76.2 ps at SS at the AXI4 inputs, phase 0's spread
-132.8 ps). The flow's own timing of that top reads -14.0 ps.
+Main after release 1.0 was last signed off in run R14 (commit ``9430999``),
+with no hand-off made from it. The partition has the release's cell count,
+area and slacks. The top has a thicker grid (wide M5 every 5.4 um, 2.0-um M8
+and M9 every 6 um, seven bump columns), and the ECO takes its port
+references on the extracted wires and sets each partition's clock pin one
+buffer later where the core link inputs missed (findings R3-19 to R3-21 of
+*Design review of the architecture plan*). Its functional drop is 1.674% on
+VDD and 1.719% on VSS against 1.7%, its shift-mode drop 0.556% and 0.627%,
+its sign-off slack +3.6 ps in func mode and +37.7 ps in shift, and its hold
+buffers 6.25% of its cell area. Flat timing still misses (setup -19.4 ps at
+SS at ``scan_out[13]``, hold -17.9 ps at SS at the AXI4 inputs, phases 2
+and 3 spread 120.1 ps). The partitions' clock pins of the hand-off views of
+release 1.0 carry no such buffer.
 
 Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
 coverage, and the block inside a chip's clock tree.

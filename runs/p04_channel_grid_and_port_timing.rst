@@ -126,7 +126,9 @@ All eight partitions got one buffer, and the router's repair took the rest.
 Layout G's sign-off (``--only slack,ir``) passed slack in both modes
 (func setup +3.6 ps at ``m_axi_rdata[99]``, shift +37.7 ps, hold +10.5 ps
 at FF) and the drop, so ``pyu_top:ir`` and ``pyu_top_flow_slack`` left the
-pending list and run R14 signs off from a clean checkout.
+pending list for run R14, the whole sign-off from a clean checkout. With the
+bench's activity R14 read 1.719% on VSS, 0.019% over the share (see its
+record), and the row went back.
 
 Found and not changed
 ---------------------

@@ -261,6 +261,26 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,251.7
+   * - R14
+     - ``9430999``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +0.6 (flow)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,251.7
+   * - P05
+     - ``0af0384`` with M7 every 8.64 um
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - -17.0 (flow)
+     - -526.6
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 2,270.8
 
 Bench and sign-off runs:
 
@@ -348,3 +368,11 @@ Bench and sign-off runs:
      - ``74080bf`` to ``5d9c94d``
      - seven top layouts on the release partition: the channel grid without edge pairs, the partitions' clock balance, port references read again after extraction, and the partition clock skew in the ECO; ``signoff run --only`` slack, ir, drc and grid on the ones named
      - grid A: drop 1.554% and 1.634%, drc and grid pass, setup -8.8 ps at the core links; G: setup +3.6 ps func and +37.7 ps shift, hold +10.5 ps, drop 1.555% and 1.635%, hold buffers 6.25%; see ``p04_channel_grid_and_port_timing.rst``
+   * - R14 sign-off
+     - ``9430999``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF FAIL, 29 passed, ir failed on VSS alone (1.719% against 1.7%, VDD 1.674%), setup +3.6 ps func and +37.7 ps shift, hold +10.5 ps; own checks pass but flat timing (setup -19.4 ps, hold -17.9 ps, phases 2 and 3 120.1 ps): hold buffers partition 4.92%, top 6.25%, shift drop top 0.556% and 0.627%; see ``r14_channel_grid_signoff.rst``
+   * - P05
+     - ``0af0384`` with M7 every 8.64 um
+     - top layout and ``signoff run --only slack,ir``
+     - drop 1.298% and 1.213%; setup -12.3 ps func and -5.6 ps shift, hold buffers 7.27%; not taken; see ``p05_m7_pitch.rst``
