@@ -476,3 +476,14 @@ no result. Results are in the run records.
        raises the least of its input setup, output setup and input hold
        slack. The partition's padding is listed as a weakness.
      - Runs P04 and R14: sign-off setup +3.6 ps at the top
+   * - R3-22
+     - The top missed its 1.7% share on VSS by 0.019% in the whole run of
+       R14. On that layout the channel's single M6 pair carried the spine
+       cells' current up to 8.6 um sideways from the M7 straps, and one
+       4-um piece of it took 3.8 mV of the 11.4 mV at the worst point.
+     - high
+     - The top's M6 straps are 0.416 um wide. M7 straps over the channel
+       alone were tried first and left the fill bits without vertical
+       tracks (global route -132.4 ps).
+     - Run P06, layout F: drop 1.488% on VSS and 1.408% on VDD in a
+       sign-off run without the partitions' own power

@@ -699,10 +699,17 @@ between two M7 landings counts in the top's share (see `IR drop`_).
 At the top the cells of the spine channel and the columns draw from thin
 rails, so M5 straps of 0.312 um every 5.4 um feed them. The channel keeps a
 single M6 pair in its middle and leaves the rest of its M6 to the spine's
-wires and clock. M8 and M9 straps are 2.0 um wide every 6 um, so each 16-um
-bump pad covers about seven strap crossings, and a bump column or row is
-added wherever more than half a pitch is left over (7 by 5 bumps on the
-frozen die). Runs P01 to P04 led to this grid.
+wires and clock. That pair carries the channel's current sideways from the
+M7 straps, up to 8.6 um, and on run R14's layout one 4-um piece of it took
+3.8 mV of the 11.4 mV at the worst point, so the top's M6 straps are 0.416
+um wide, against the partitions' 0.288 um (run P06). M7 straps added over
+the channel alone, halfway between the others, would halve that distance,
+but they took the vertical tracks by which the fill bits leave the channel,
+and global route then read -132.4 ps against -68.1 ps. M8 and M9 straps are
+2.0 um wide every 6 um, so each 16-um bump pad covers about seven strap
+crossings, and a bump column or row is added wherever more than half a pitch
+is left over (7 by 5 bumps on the frozen die). Runs P01 to P06 led to this
+grid.
 
 Budgets
 -------

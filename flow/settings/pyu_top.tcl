@@ -84,7 +84,10 @@ set m5_width 0.312
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
-set m6_width 0.288
+# The channel's M6 pair carries the current of the spine's cells sideways from the M7 straps, and
+# on run R14's layout it took the largest part of the drop at the worst point (3.8 mV of 11.4 in
+# one 4-um segment), so the top's M6 straps are wider than the partitions'.
+set m6_width 0.416
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m7_width 0.544
