@@ -487,3 +487,14 @@ no result. Results are in the run records.
        tracks (global route -132.4 ps).
      - Run P06, layout F: drop 1.488% on VSS and 1.408% on VDD in a
        sign-off run without the partitions' own power
+   * - R3-23
+     - Hold repair at the clock tree and global-route stages pads on wire
+       estimates that read clocks later than extraction. On R14's layout
+       the AXI4 read inputs kept 42.5 ps of hold slack at FF behind 197 ps
+       of hold delay at SS, with 0.6 ps of setup left.
+     - medium
+     - The top's ECO trims hold cells on paths under 30 ps of setup slack
+       to the hold margin and 5 ps, removing or downsizing them, before its
+       repair. The estimates themselves are not calibrated yet.
+     - Run P06, layout F: ECO -41.9 ps before the trim, -20.4 ps after
+       it, +8.3 ps after the repair

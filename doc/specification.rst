@@ -296,6 +296,16 @@ they miss setup on the extracted wires, the ECO sets the partition's clock
 pin one buffer later, provided that this raises the least of the
 partition's input setup, output setup and input hold slack (run P04).
 
+Hold repair before routing works on estimated wires, which put the clocks
+later than extraction does, so some paths keep more hold delay than they
+need. The top's ECO therefore trims hold cells on paths with under 30 ps of
+setup slack. A cell is taken out where the hold slack through it, less its
+own delay, still keeps the hold margin and 5 ps more, and otherwise gets the
+next smaller hold cell while the slack keeps that. The partition keeps its
+hold cells, because its hold margin is the thinner one. In run P06 the trim
+took the top's ECO from -41.9 to -20.4 ps before the repair, mostly at the
+AXI4 read inputs.
+
 Each phase's clock arrivals lie within 120 ps across its flops, at every
 corner, which the project's own script holds. A partition's ``clk`` port gets
 the gated clock of its phase at the boundary, and its shift-mode clock on that

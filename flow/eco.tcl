@@ -156,6 +156,126 @@ if {[info exists partition_master]} {
   }
 }
 
+# HOLD CELL TRIM
+# Hold cells were placed before routing, on estimated wires that put the clocks later than the
+# extraction does, and on some paths they now hold more delay than hold needs while setup is
+# short. Such a cell is taken out where the hold slack through it, less its own delay, keeps the
+# margin and a guard, or else given the next smaller hold cell while the hold slack keeps them.
+# Slacks are read again after each change, and the candidates in up to three passes, because a
+# cell taken out puts its loads on the net before it and slows the paths that share that net.
+# In run R14's layout the AXI4 read inputs carried 42.5 ps of hold slack at FF behind 197 ps of
+# hold delay at SS, with setup met by 0.6 ps.
+proc hold_cell_delay {name} {
+  set delay 0
+  foreach edge {rise fall} {
+    set in [get_property [get_pins $name/A] arrival_min_$edge]
+    set out [get_property [get_pins $name/Y] arrival_min_$edge]
+    set delay [expr {max($delay, $out - $in)}]
+  }
+  return $delay
+}
+
+proc smaller_hold_cell {master} {
+  if {![regexp {^HB([2-4])(xp67_ASAP7_75t_.*)$} $master -> size rest]} {
+    return ""
+  }
+  return "HB[expr {$size - 1}]$rest"
+}
+
+set removed 0
+set smaller 0
+set trim_pins {}
+set trim_started 0
+set trim_passes [expr {[info exists eco_trim_setup] ? 3 : 0}]
+for {set pass 1} {$pass <= $trim_passes} {incr pass} {
+  set trim_floor [expr {$eco_hold_margin + $eco_trim_guard}]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match hold* $name] && ([string match HB* $master] || [string match BUF* $master])} {
+      set setup [get_property [get_pins $name/Y] slack_max]
+      if {$setup < $eco_trim_setup} {
+        lappend candidates [list $setup $name]
+      }
+    }
+  }
+  if {!$trim_started && [llength $candidates] > 0} {
+    global_route -start_incremental
+    set trim_started 1
+  }
+  set changes [expr {$removed + $smaller}]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [$block findInst $name]
+    if {[get_property [get_pins $name/Y] slack_max] >= $eco_trim_setup} {
+      continue
+    }
+    set hold [get_property [get_pins $name/Y] slack_min]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$hold - [hold_cell_delay $name] >= $trim_floor && [$output_net getBTerms] eq ""} {
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend trim_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+      remove_buffers $name
+      incr removed
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set master $original
+    while {[set next [smaller_hold_cell $master]] ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      if {[get_property [get_pins $name/Y] slack_min] < $trim_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      set master $next
+    }
+    if {$master ne $original} {
+      lappend trim_pins [list $name A] [list $name Y]
+      incr smaller
+    }
+  }
+  puts [format "Hold cell trim, pass %d: %d cells under %.1f ps of setup slack, %d changed" \
+    $pass [llength $candidates] $eco_trim_setup [expr {$removed + $smaller - $changes}]]
+  if {$removed + $smaller == $changes} {
+    break
+  }
+}
+if {$trim_started} {
+  set trim_nets [dict create]
+  foreach pin $trim_pins {
+    set inst [$block findInst [lindex $pin 0]]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [lindex $pin 1]] getNet]
+      dict set trim_nets [$net getName] $net
+    }
+  }
+  dict for {net_name net} $trim_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $layout_dir/congestion_trim.rpt
+  if {[dict size $trim_nets] > 0} {
+    detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+    connect_supplies
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $layout_dir/eco_before.spef
+    read_spef $layout_dir/eco_before.spef
+    read_constraints_again
+  }
+}
+if {$trim_passes > 0} {
+  puts "Hold cell trim: $removed cells taken out, $smaller made smaller"
+  puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF after the hold cell trim" \
+    [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
+}
+
 # REPAIR
 # The router's own repair of routed timing is named by ECO_HOOK where the tools have one. It
 # repairs on extracted parasitics, routes and extracts again after each round, and undoes a

@@ -170,6 +170,10 @@ set max_supply_layer M9
 # sign-off's extraction read within a few ps of the flow's.
 set eco_setup_margin 5
 set eco_hold_margin 10
+# Hold cells on paths under this setup slack are trimmed to the hold margin and a guard. The
+# partition keeps its hold cells, because its hold margin is the thinner one.
+set eco_trim_setup 30
+set eco_trim_guard 5
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
