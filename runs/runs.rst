@@ -281,6 +281,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,270.8
+   * - P06 F
+     - ``7949aac``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +8.3 (flow)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 2,287.8
 
 Bench and sign-off runs:
 
@@ -376,3 +386,7 @@ Bench and sign-off runs:
      - ``0af0384`` with M7 every 8.64 um
      - top layout and ``signoff run --only slack,ir``
      - drop 1.298% and 1.213%; setup -12.3 ps func and -5.6 ps shift, hold buffers 7.27%; not taken; see ``p05_m7_pitch.rst``
+   * - P06
+     - ``96c3e5a`` to ``7949aac``
+     - R14 rebuilt, then eight top layouts: M7 over the channel, M8 and M9 variants, the top's M6 at 0.416 and 0.544 um, and the ECO's hold cell trim at one or both levels; ``signoff run --only power,ir`` and ``--only power,ir,slack`` on the ones named
+     - R14 rebuilt cell for cell, drop 1.555% and 1.635% without the partitions' power; layout F (M6 0.416 um, trim at the top): drop 1.408% and 1.488%, setup +7.8 ps func and +11.0 ps shift, hold +10.4 ps, hold buffers 6.82%; see ``p06_channel_m6_and_hold_trim.rst``
