@@ -544,19 +544,20 @@ clocks, constraints and levels, and the top's gate-level bench.
    * - SRAM
      - The kit's abstract model, typical timing only and no layout
 
-Main after release 1.0 was last signed off in run R14 (commit ``9430999``),
-with no hand-off made from it. The partition has the release's cell count,
-area and slacks. The top has a thicker grid (wide M5 every 5.4 um, 2.0-um M8
-and M9 every 6 um, seven bump columns), and the ECO takes its port
-references on the extracted wires and sets each partition's clock pin one
-buffer later where the core link inputs missed (findings R3-19 to R3-21 of
-*Design review of the architecture plan*). Its functional drop is 1.674% on
-VDD and 1.719% on VSS against 1.7%, its shift-mode drop 0.556% and 0.627%,
-its sign-off slack +3.6 ps in func mode and +37.7 ps in shift, and its hold
-buffers 6.25% of its cell area. Flat timing still misses (setup -19.4 ps at
-SS at ``scan_out[13]``, hold -17.9 ps at SS at the AXI4 inputs, phases 2
-and 3 spread 120.1 ps). The partitions' clock pins of the hand-off views of
-release 1.0 carry no such buffer.
+Main after release 1.0 was last signed off in run R15 (commit ``eaded5b``),
+with no hand-off made from it. Both levels give SIGNOFF PASS there. The
+partition has the release's cell count, area and slacks. The top has a
+thicker grid (wide M5 every 5.4 um, 0.416-um M6, 2.0-um M8 and M9 every
+6 um, seven bump columns), and the ECO takes its port references on the
+extracted wires, sets each partition's clock pin one buffer later where the
+core link inputs missed, and trims hold cells on paths with little setup
+slack (findings R3-19 to R3-23 of *Design review of the architecture
+plan*). Its functional drop is 1.462% on VDD and 1.574% on VSS against 1.7%,
+its shift-mode drop 0.665% and 0.617%, its sign-off slack +7.8 ps in func
+mode and +11.0 ps in shift, and its hold buffers 6.82% of its cell area.
+Flat timing still misses (setup -34.9 ps at SS at ``m_axi_arvalid``, hold
+-31.0 ps at SS and -15.5 ps at FF at the AXI4 inputs). The partitions' clock
+pins of the hand-off views of release 1.0 carry no such buffer.
 
 Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
 coverage, and the block inside a chip's clock tree.

@@ -291,6 +291,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,287.8
+   * - R15
+     - ``eaded5b``
+     - ``pyu_top``
+     - routed, ECO, GDS, sign-off
+     - +7.8 (sign-off)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 2,287.8
 
 Bench and sign-off runs:
 
@@ -390,3 +400,7 @@ Bench and sign-off runs:
      - ``96c3e5a`` to ``7949aac``
      - R14 rebuilt, then eight top layouts: M7 over the channel, M8 and M9 variants, the top's M6 at 0.416 and 0.544 um, and the ECO's hold cell trim at one or both levels; ``signoff run --only power,ir`` and ``--only power,ir,slack`` on the ones named
      - R14 rebuilt cell for cell, drop 1.555% and 1.635% without the partitions' power; layout F (M6 0.416 um, trim at the top): drop 1.408% and 1.488%, setup +7.8 ps func and +11.0 ps shift, hold +10.4 ps, hold buffers 6.82%; see ``p06_channel_m6_and_hold_trim.rst``
+   * - R15 sign-off
+     - ``eaded5b``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout
+     - ``pyu_part`` SIGNOFF PASS (27 passed); ``pyu_top`` SIGNOFF PASS (29 passed), drop 1.462% and 1.574%, setup +7.8 ps func and +11.0 ps shift, hold +10.4 ps; ``lock`` not applicable in the checkout's folder, LOCK PASS from the main checkout; own checks pass but flat timing (setup -34.9 ps, hold -31.0 ps at SS): hold buffers partition 4.92%, top 6.82%, shift drop top 0.665% and 0.617%, phase spreads 118.4 to 119.9 ps; see ``r15_both_levels_pass.rst``
