@@ -12,15 +12,15 @@ it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
 behind it in *Davao-PYU specification*. Every figure below names the run that
 made it. Runs before R12 are listed in the run table.
 
-These notes describe release 1.0 (tag ``release-1.0``, commit ``e84e9c6``).
-Its views come from run R12, which ran ``make signoff`` with
-``SIGNOFF_OPTIONS=--record`` and then ``make handoff HANDOFF_RUN=R12`` on a
-clean checkout of ``e8259ba``. The release commit adds only the figures that
-R12 recorded. The partition is signed off (SIGNOFF PASS, 28 checks passed).
-The top is not. Its sign-off is open on the static drop (SIGNOFF OPEN, 29
-checks passed), and three of the project's own checks fail at the top: hold
-buffer area, shift-mode drop and flat timing. These misses are listed under
-`Open items`_.
+These notes describe release 1.1 (tag ``release-1.1``, commit ``4240492``).
+Its views come from run R15, which ran ``make signoff`` with
+``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``eaded5b``, and then
+``make handoff HANDOFF_RUN=R15`` on a checkout of ``4240492``, which adds only
+R15's records to the same scripts. Both levels give SIGNOFF PASS (the
+partition with 27 checks, the top with 29). One of the project's own checks
+fails: flat timing across the levels. It is listed under `Open items`_.
+Release 1.0 (tag ``release-1.0``, run R12) is described in this file as it
+stood at that tag.
 
 Views
 -----
@@ -32,12 +32,12 @@ together with ``manifest.csv``, which gives each file's level, mode, corner,
 run, the commit of the scripts that wrote it and its SHA-256 checksum, and
 says which figures are estimates. It also gives the checksums of the eight
 inputs that the views were written from: each level's finish database, judged
-DEF, sign-off report and shift-mode drop log. The hand-off of run R12 wrote 62
+DEF, sign-off report and shift-mode drop log. The hand-off of run R15 wrote 62
 views, 38 of them marked as estimates, and the manifest gives every view run
-R12 and commit ``e84e9c6``. The databases can stand in another build
+R15 and commit ``4240492``. The databases can stand in another build
 folder::
 
-    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R12 \
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R15 \
       HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
 
 The two sign-off folders are those of the whole sign-off runs of each level
@@ -88,12 +88,12 @@ optimistic. The SDC and SDF keep the drivers, as sign-off reads them.
 
 The kit has one set of extraction rules, so a single SPEF serves all three
 corners. Sign-off extracts again with its own via resistances, and its
-figures are the project's. In run R12 the hand-off sessions read the top's
-setup at SS as -10.8 ps in functional mode and -32.9 ps in shift mode, where
-sign-off reads +1.4 ps and +6.4 ps. The partition's functional setup at SS
+figures are the project's. In run R15 the hand-off sessions read the top's
+setup at SS as +8.3 ps in functional mode and -1.1 ps in shift mode, where
+sign-off reads +7.8 ps and +11.0 ps. The partition's functional setup at SS
 reads +13.1 ps against sign-off's +15.4 ps. A timing figure read on these
-views can therefore differ from the sign-off figures by about 40 ps, and the
-top's views show setup misses at SS that sign-off does not.
+views can therefore differ from the sign-off figures by about 12 ps, and the
+top's shift view shows a setup miss at SS that sign-off does not.
 
 SRAM model
 ~~~~~~~~~~
@@ -129,17 +129,18 @@ Clocks
      - Shift mode only, made from ``clk`` by the phase gates
 
 The block's tree is balanced across the top's flops and the partitions, so
-its registers are clocked well after the ``clk`` pin. Sign-off of run R12
-reads the mean clock arrival at the top's registers as 698.3 ps at SS,
-493.9 ps at TT and 377.9 ps at FF, and at the register block on ``pclk`` as
-118.6, 83.0 and 63.2 ps. Inside each partition the tree takes a further
+its registers are clocked well after the ``clk`` pin. Sign-off of run R15
+reads the mean clock arrival at the top's port registers as 709.4 ps at SS,
+499.1 ps at TT and 380.3 ps at FF, and at the register block on ``pclk`` as
+113.9, 80.0 and 61.4 ps. Inside each partition the tree takes a further
 326 ps at SS from its ``clk`` pin, and 191 ps along its shortest branch (the
-partition's slow view of run R12, for a sharp rising edge at the pin). The
-top's tree is balanced to the partitions' pins plus that insertion.
+partition's slow view, the same in runs R12 and R15, for a sharp rising edge
+at the pin). The top's tree is balanced to the partitions' pins plus that
+insertion, and the ECO adds one buffer at each partition's clock pin.
 Integration must balance the chip's clock to ``clk`` against this latency,
 which each Liberty model gives at its corner. For a sharp rising edge the
-top's functional model at SS gives 707 ps as its longest ``clk`` tree path
-and 535 ps as its shortest (hand-off of run R12).
+top's functional model at SS gives 756 ps as its longest ``clk`` tree path
+and 585 ps as its shortest (hand-off of run R15).
 
 Port budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The budgets, as the specification gives them, are
@@ -233,15 +234,15 @@ and a payload can keep its last value in the cycles in which its valid is
 held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives
 every cycle and the first transfer after each reset. The gates were added
 after the RTL freeze (findings R3-1 to R3-5 of *Design review of the
-architecture plan*) and are in the layouts of run R12.
+architecture plan*) and are in the layouts of runs R12 and R15.
 
-In run R12 the four-state reset simulations passed on the RTL and the final
-netlists of both levels. At the top they ran with ``rst_n`` released while
-``presetn`` was still low, before the register block had been reset, and
-after ``presetn`` had risen. They judge only that each control output is
-known, at the top from ``clk`` cycle 5 and ``pclk`` cycle 3 of the reset on,
-so the first cycles of reset and the cycle counts of the table were not
-checked by these runs.
+In runs R12 and R15 the four-state reset simulations passed on the RTL and
+the final netlists of both levels. At the top they ran with ``rst_n``
+released while ``presetn`` was still low, before the register block had been
+reset, and after ``presetn`` had risen. They judge only that each control
+output is known, at the top from ``clk`` cycle 5 and ``pclk`` cycle 3 of the
+reset on, so the first cycles of reset and the cycle counts of the table
+were not checked by these runs.
 
 A reset of ``rst_n`` alone clears every partition, the request tree, the
 spine and the clk copies of the settings. The banks keep their contents, and
@@ -261,7 +262,7 @@ no enable, and are scanned. ``bus_out`` is unknown until ``bus_in`` has been
 known for two cycles. Both ends have 375 ps outside the block. On the west
 edge ``bus_in[575:288]`` lies above ``clk`` and ``rst_n`` and
 ``bus_in[287:0]`` below, and ``bus_out`` spans 76.7 to 187.1 um on the east
-edge (run R12's floorplan).
+edge (the floorplan of runs R12 and R15).
 
 AXI4 and APB
 ------------
@@ -306,7 +307,8 @@ IDs. A slot has at most three reads in flight, so a partition's thread and
 slot can repeat an ID before the first read returns. ``m_axi_rresp`` and
 ``m_axi_rlast`` pass to the partition that RID names, and a response other
 than 0 marks the line in error. The port takes one beat a cycle, sustained
-(1,000 beats in 1,000 cycles in the top bench of run R12's sign-off).
+(1,000 beats in 1,000 cycles in the top bench of the sign-off of runs R12
+and R15).
 
 The APB3 slave runs on ``pclk`` with a 12-bit byte address, decoded in full.
 Every transfer completes in its first access cycle, except a CMD write that
@@ -330,8 +332,8 @@ Software runs the March C- test of all 32 SRAMs over APB:
 
 The partitions stop accepting yields and accesses from the command until
 their ``bist_done`` rises, and the SRAM contents are lost. The BIST has run
-only in simulation, against the SRAM's simulation model. In run R12 it
-marched all 32 banks over APB on the final netlists of both levels.
+only in simulation, against the SRAM's simulation model. In runs R12 and
+R15 it marched all 32 banks over APB on the final netlists of both levels.
 
 Scan
 ----
@@ -348,7 +350,7 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
    * - Pins
      - Chain
      - Phase
-     - Length (run R12)
+     - Length (run R15)
    * - ``scan_in[6p + i]``, ``scan_out[6p + i]``
      - chain i of partition p
      - p / 2, rounded down
@@ -359,10 +361,11 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
      - 592
 
 That is 35,216 scan cells. Every chain shifts, captures and loads in the
-gate-level scan simulations of run R12, and each phase gate pulses once in a
-shift window and twice in the capture window. The reset synchronizers, the
-phase counter, ``scan_phase`` and the register block's flops are in no chain.
-In run R12, 165 of the top's 2,533 registers were left out of the chains. The
+gate-level scan simulations of runs R12 and R15, and each phase gate pulses
+once in a shift window and twice in the capture window. The reset
+synchronizers, the phase counter, ``scan_phase`` and the register block's
+flops are in no chain. In run R15, 165 of the top's 2,533 registers were
+left out of the chains. The
 ASAP7 scan flop has only an inverted output, so a chain inverts along its
 length. ATPG patterns were not made.
 
@@ -370,12 +373,14 @@ Supplies and IR drop
 --------------------
 
 The block has one supply, ``VDD`` (0.7 V at TT and 0.63 V at SS), and
-``VSS``. It is fed from 30 bumps of 16-um pads on a 50-um grid of six columns
-by five rows, centred on the die, with VDD and VSS alternating in both
-directions (15 each). The bumps land on the top's M9 and M8 straps (1.6 um
-every 8 um), which reach M7 straps (0.544 um every 17.28 um) and through them
-the partitions' M6 straps at most 20 um apart. ``signoff/pyu_top.sources.toml``
-lists the 60 feed points of each net under the bump pads.
+``VSS``. It is fed from 35 bumps of 16-um pads on a 50-um grid of seven
+columns by five rows, centred on the die, with VDD and VSS alternating in
+both directions (18 VDD, 17 VSS). The bumps land on the top's M9 and M8
+straps (2.0 um every 6 um), which reach M7 straps (0.544 um every 17.28 um)
+and through them the partitions' M6 straps at most 20 um apart. Under the
+top's own cells, M6 (0.416 um) and M5 (0.312 um every 5.4 um) carry the
+current down to the rails. ``signoff/pyu_top.sources.toml`` lists the
+feed points under the bump pads, 120 for VDD and 130 for VSS.
 
 The specification holds the static drop to 3% a rail at 1.25 times each
 mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
@@ -394,40 +399,39 @@ mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
      - func
      - 0.496%
      - 0.484%
-     - R12 sign-off
+     - R15 sign-off
    * - top
      - func
-     - 4.817%
-     - 4.408%
-     - R12 sign-off
+     - 1.462%
+     - 1.574%
+     - R15 sign-off
    * - partition
      - shift
      - 0.476%
      - 0.471%
-     - R12 own check
+     - R15 own check
    * - top
      - shift
-     - 1.749%
-     - 1.548%
-     - R12 own check
+     - 0.665%
+     - 0.617%
+     - R15 own check
 
 The functional figures are the sign-off ir check at the power of its power
 check, the testbench's sustained workload: 11.57 mW for one partition
-(``test=stream_pair``) and 116.97 mW for the top (``test=workload`` from
+(``test=stream_pair``) and 116.96 mW for the top (``test=workload`` from
 1,083 to 3,582 ns). The top's run counts each partition with the 11.57 mW of
 its own run, 92.57 mW for the eight. The shift figures are the project's
 shift-mode drop check, with every clock gate open and half the scan cells
-toggling in each shift period: 7.97 mW for one partition and 72.55 mW for
-the top with the partitions at their own shift peak (run R12's own checks,
+toggling in each shift period: 7.97 mW for one partition and 72.34 mW for
+the top with the partitions at their own shift peak (run R15's own checks,
 which its hand-off repeated with the same figures).
 
-The partition's drops pass its 0.7% share in both modes. The top's
-functional drops and its shift drop on VDD exceed its 1.7% share, as listed
-under `Open items`_. Both are drops at the peak, with ideal supplies at the
-bump points, so the package and the bumps themselves are not counted. The
-hand-off tables also scale them by 1.25. The top's drop gathers in the spine
-channel and the columns beside it in both modes, worst near (94, 136) um, as
-its maps show. Dynamic drop and current density were not analysed.
+Both levels' drops pass their shares in both modes. They are drops at the
+peak, with ideal supplies at the bump points, so the package and the bumps
+themselves are not counted. The hand-off tables also scale them by 1.25. The
+top's functional drop gathers at the edges of the spine channel, worst at
+(101.4, 136.6) um on VSS and (183.2, 135.3) um on VDD, as its maps show.
+Dynamic drop and current density were not analysed.
 
 Layers and keep-outs
 --------------------
@@ -458,7 +462,7 @@ straight out from its partition's pin.
 
    * - Edge
      - Layer
-     - Pins (run R12)
+     - Pins (run R15)
      - Order
    * - west
      - M4
@@ -483,15 +487,15 @@ straight out from its partition's pin.
 
 ``make handoff`` writes each pin's place into ``pyu_top_pins.csv`` and checks
 the order of every edge against the floorplan settings, where the orders are
-kept. The check passed on every edge of both levels in run R12.
+kept. The check passed on every edge of both levels in runs R12 and R15.
 
 Open items
 ----------
 
-These stand against the views of run R12, each with its figure from that run
-and its cause as ``signoff/pending`` gives it. Run R12 passes the items that
-stood against the R10 views on the partition's outline, the top's slack,
-clocks, constraints and levels, and the top's gate-level bench.
+These stand against the views of run R15, each with its figure from that run
+and its cause as ``signoff/pending`` gives it. Run R15 passes the items that
+stood against the views of release 1.0: the top's static drop in both modes
+and its hold buffer area.
 
 .. list-table::
    :header-rows: 1
@@ -499,65 +503,33 @@ clocks, constraints and levels, and the top's gate-level bench.
 
    * - Item
      - Figure
-   * - Top static drop
-     - 4.817% on VDD and 4.408% on VSS in func mode with the partitions'
-       current, against 1.7%, gathered in the spine channel (sign-off ``ir``,
-       open). The grid is that of run R08, because the denser grid of run
-       P01, which met the share in the layout tool's analysis with the
-       partitions' current, did not route in the spine.
-   * - Top shift drop
-     - 1.749% on VDD against 1.7%, at the same place in the spine channel as
-       the functional drop, where the channel's grid is thinnest. VSS passes
-       at 1.548% (``shift_ir_top`` in release 1.0's ``signoff/pending``).
-   * - Hold buffers
-     - 13.91% of the top's cell area (347.4 um2 in 4,542 hold buffers of
-       2,497.8 um2) against 7%, with the kit's hold delay cells in use. Of
-       these, 785 serve partition outputs, 581 the first bus stage and 330
-       the ``bus_in`` ports, which are counted from about 700 ps of top
-       latency derated 5% each way against one reference. The partition
-       passes at 4.92%.
    * - Flat timing
-     - At SS in func mode, setup -92.1 ps from
-       ``g_column[0].u_column.part_rst_n[0]`` through partition 0's reset
-       gate to ``core0_ls_rvalid``, and hold -69.5 ps (-25.4 ps at FF) at
-       the AXI4 inputs. In shift mode, setup -283.9 ps at SS from
-       ``u_clkgen.shift_enable`` to partition 3's SRAM enables, and hold
-       -64.7 ps at SS (-25.1 ps at FF) at the AXI4 inputs. Phase 0's
-       arrivals spread 127.8 ps at SS (limit 120). Flat timing counts every
-       port from one mean over both levels, where each level's sign-off
-       counts from its own. The partition's views leave the shift enable's
-       paths out, because they are written with ``scan_en`` held at 0.
-       After release 1.0, main gives these paths two ``clk`` periods, proved
-       by ``make formal`` (finding R3-17 of *Design review of the
-       architecture plan*). Release 1.0 does not carry that constraint.
+     - At SS in func mode, setup -34.9 ps from ``u_axi_ar.head_valid`` to
+       ``m_axi_arvalid``, and hold -31.0 ps (-15.5 ps at FF) from
+       ``m_axi_arready`` to ``u_axi_ar.head_data[39]``. In shift mode, hold
+       -28.3 ps at SS (-16.4 ps at FF) at the same port. The four phase
+       spreads pass (118.4 to 119.9 ps at SS). Flat timing counts every port
+       from one mean over both levels, where each level's sign-off counts
+       from its own, and the ECO's hold cell trim leaves the AXI4 inputs 10
+       to 25 ps of hold in the top's own view.
    * - Top clock latency
-     - Mean arrival 698.3 ps after ``clk`` at SS at the top's registers,
+     - Mean arrival 709.4 ps after ``clk`` at SS at the top's port registers,
        balanced to the partitions' pins plus their 326 ps insertion. The
        trunk of run T01 did not lower it, because the spine gate's own tree
        is 340 ps deep.
-   * - Flow's own slack
-     - The flow's own timing of the finished top reads -10.3 ps at SS (TNS
-       -289.5 ps) at the partitions' ``core_yield_lines`` inputs, from the
-       top's reference 752 ps after ``clk`` with the late derate to the
-       partitions' clock pins at 345 ps with the early one. The sign-off's
-       slack check passes on the same layout.
    * - SRAM
      - The kit's abstract model, typical timing only and no layout
 
-Main after release 1.0 was last signed off in run R15 (commit ``eaded5b``),
-with no hand-off made from it. Both levels give SIGNOFF PASS there. The
-partition has the release's cell count, area and slacks. The top has a
-thicker grid (wide M5 every 5.4 um, 0.416-um M6, 2.0-um M8 and M9 every
-6 um, seven bump columns), and the ECO takes its port references on the
+Release 1.1 differs from release 1.0 in the top's layout and constraints.
+Paths from the shift enable to the phase clocks get two ``clk`` periods, the
+hold repair after global route pads only the ends that miss, and the top has
+a thicker grid (wide M5 every 5.4 um, 0.416-um M6, 2.0-um M8 and M9 every
+6 um, seven bump columns). Its ECO takes its port references on the
 extracted wires, sets each partition's clock pin one buffer later where the
 core link inputs missed, and trims hold cells on paths with little setup
-slack (findings R3-19 to R3-23 of *Design review of the architecture
-plan*). Its functional drop is 1.462% on VDD and 1.574% on VSS against 1.7%,
-its shift-mode drop 0.665% and 0.617%, its sign-off slack +7.8 ps in func
-mode and +11.0 ps in shift, and its hold buffers 6.82% of its cell area.
-Flat timing still misses (setup -34.9 ps at SS at ``m_axi_arvalid``, hold
--31.0 ps at SS and -15.5 ps at FF at the AXI4 inputs). The partitions' clock
-pins of the hand-off views of release 1.0 carry no such buffer.
+slack (findings R3-17 to R3-23 of *Design review of the architecture plan*).
+The partition's layout and views have the same cells, area and slacks in
+both releases.
 
 Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
 coverage, and the block inside a chip's clock tree.

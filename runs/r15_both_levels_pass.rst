@@ -96,4 +96,23 @@ Shift-mode drop passes at both levels (partition 0.476% and 0.471%).
      - 18,146, 2,287.8 um2, 117.0 mW
 
 The partition's figures are R14's: setup +15.4 ps, hold +10.4 ps, drop
-0.496%, hold buffers 4.92%. The hand-off views were not built from this run.
+0.496%, hold buffers 4.92%.
+
+Hand-off and release 1.1
+------------------------
+
+Commit ``4240492`` adds R15's records, pictures and recorded figures to the
+scripts of ``eaded5b``. On a checkout of it, with R15's build folder, ``make
+handoff HANDOFF_RUN=R15`` rebuilt nothing and wrote the 62 views and their
+manifest in 184 s, every view naming run R15 and commit ``4240492``. That
+commit is release 1.1 (tag ``release-1.1``)::
+
+    Manifest: 62 views and 8 inputs, commit 42404926f7ca81162163071814cfccab00e192f8, run R15
+    PASS west  988 pins in the settings' order on M4
+    PASS north 1316 pins in the settings' order on M5
+    PASS south 1316 pins in the settings' order on M5
+    PASS east  576 pins in the settings' order on M4
+
+The hand-off sessions read the top's setup at SS as +8.3 ps in func mode and
+-1.1 ps in shift mode, where the sign-off reads +7.8 ps and +11.0 ps, and
+the partition's as +13.1 ps against +15.4 ps.

@@ -404,3 +404,7 @@ Bench and sign-off runs:
      - ``eaded5b``
      - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout
      - ``pyu_part`` SIGNOFF PASS (27 passed); ``pyu_top`` SIGNOFF PASS (29 passed), drop 1.462% and 1.574%, setup +7.8 ps func and +11.0 ps shift, hold +10.4 ps; ``lock`` not applicable in the checkout's folder, LOCK PASS from the main checkout; own checks pass but flat timing (setup -34.9 ps, hold -31.0 ps at SS): hold buffers partition 4.92%, top 6.82%, shift drop top 0.665% and 0.617%, phase spreads 118.4 to 119.9 ps; see ``r15_both_levels_pass.rst``
+   * - H02 (release 1.1)
+     - ``4240492``
+     - ``make handoff HANDOFF_RUN=R15`` on R15's build folder
+     - 62 views and their manifest in 184 s; pin orders match the floorplan settings on every edge; tag ``release-1.1``; see ``r15_both_levels_pass.rst``
