@@ -485,8 +485,9 @@ no result. Results are in the run records.
      - The top's M6 straps are 0.416 um wide. M7 straps over the channel
        alone were tried first and left the fill bits without vertical
        tracks (global route -132.4 ps).
-     - Run P06, layout F: drop 1.488% on VSS and 1.408% on VDD in a
-       sign-off run without the partitions' own power
+     - Run R15: drop 1.574% on VSS and 1.462% on VDD in the whole
+       sign-off (run P06, layout F: 1.488% and 1.408% without the
+       partitions' own power)
    * - R3-23
      - Hold repair at the clock tree and global-route stages pads on wire
        estimates that read clocks later than extraction. On R14's layout
