@@ -408,3 +408,7 @@ Bench and sign-off runs:
      - ``4240492``
      - ``make handoff HANDOFF_RUN=R15`` on R15's build folder
      - 62 views and their manifest in 184 s; pin orders match the floorplan settings on every edge; tag ``release-1.1``; see ``r15_both_levels_pass.rst``
+   * - C05
+     - ``4240492``
+     - hold buffers of R15's top by class (``make check-cells-top``) and one traced path of each port class at FF
+     - 1,102 of 1,789 on ``bus_in``, 280 on AXI4; a port input needs about 41 ps at FF from the 5% derates on 375 ps of shared latency, and the bus paths carry about twice that; see ``c05_hold_buffer_requirements.rst``
