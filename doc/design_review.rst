@@ -494,8 +494,9 @@ no result. Results are in the run records.
        the AXI4 read inputs kept 42.5 ps of hold slack at FF behind 197 ps
        of hold delay at SS, with 0.6 ps of setup left.
      - medium
-     - The top's ECO trims hold cells on paths under 30 ps of setup slack
-       to the hold margin and 5 ps, removing or downsizing them, before its
-       repair. The estimates themselves are not calibrated yet.
+     - The top's ECO trims hold cells on paths under 100 ps of setup slack
+       (30 ps in run P06) to the hold margin and 5 ps, removing or
+       downsizing them, before its repair. The estimates themselves are not
+       calibrated yet.
      - Run P06, layout F: ECO -41.9 ps before the trim, -20.4 ps after
-       it, +8.3 ps after the repair
+       it, +8.3 ps after the repair; run P07: hold buffers 6.82% to 6.06%

@@ -298,13 +298,14 @@ partition's input setup, output setup and input hold slack (run P04).
 
 Hold repair before routing works on estimated wires, which put the clocks
 later than extraction does, so some paths keep more hold delay than they
-need. The top's ECO therefore trims hold cells on paths with under 30 ps of
-setup slack. A cell is taken out where the hold slack through it, less its
-own delay, still keeps the hold margin and 5 ps more, and otherwise gets the
-next smaller hold cell while the slack keeps that. The partition keeps its
-hold cells, because its hold margin is the thinner one. In run P06 the trim
-took the top's ECO from -41.9 to -20.4 ps before the repair, mostly at the
-AXI4 read inputs.
+need. The top's ECO therefore trims hold cells on paths with under 100 ps of
+setup slack, which takes in the AXI4 and bus inputs. A cell is taken out
+where the hold slack through it, less its own delay, still keeps the hold
+margin and 5 ps more, and otherwise gets the next smaller hold cell while the
+slack keeps that. The partition keeps its hold cells, because its hold
+margin is the thinner one. In run P06 the trim took the top's ECO from
+-41.9 to -20.4 ps before the repair, mostly at the AXI4 read inputs, and in
+run P07 it took the top's hold buffers from 6.82% to 6.06% of its cell area.
 
 Each phase's clock arrivals lie within 120 ps across its flops, at every
 corner, which the project's own script holds. A partition's ``clk`` port gets
