@@ -301,6 +301,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,287.8
+   * - P07
+     - ``e44df28``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +8.1 (flow)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 2,269.1
 
 Bench and sign-off runs:
 
@@ -412,3 +422,7 @@ Bench and sign-off runs:
      - ``4240492``
      - hold buffers of R15's top by class (``make check-cells-top``) and one traced path of each port class at FF
      - 1,102 of 1,789 on ``bus_in``, 280 on AXI4; a port input needs about 41 ps at FF from the 5% derates on 375 ps of shared latency, and the bus paths carry about twice that; see ``c05_hold_buffer_requirements.rst``
+   * - P07
+     - ``e44df28``
+     - the top's hold cell trim bound raised from 30 to 100 ps of setup slack; ``signoff run --only slack,power,ir`` and ``make check-cells-top``
+     - hold buffers 6.82% to 6.06%, setup +7.8 ps func and +10.7 ps shift, hold +10.4 ps, drop 1.406% and 1.487% without the partitions' power; see ``p07_bus_hold_trim.rst``
