@@ -531,5 +531,12 @@ slack (findings R3-17 to R3-23 of *Design review of the architecture plan*).
 The partition's layout and views have the same cells, area and slacks in
 both releases.
 
+Main after release 1.1 was signed off again in run R16 (commit ``e44df28``,
+both levels SIGNOFF PASS), with no hand-off made from it. It differs from
+release 1.1 only in the top's hold cells: the ECO's trim also reaches the bus
+inputs, and the top's hold buffers fall from 6.82% to 6.06% of its cell area
+(run P07). Its sign-off timing and drop are those of release 1.1 within
+0.3 ps and 0.001%, and it has the same floorplan scripts and settings.
+
 Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
 coverage, and the block inside a chip's clock tree.

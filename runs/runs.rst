@@ -311,6 +311,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,269.1
+   * - R16
+     - ``e44df28``
+     - ``pyu_top``
+     - routed, ECO, GDS, sign-off
+     - +7.8 (sign-off)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 2,269.1
 
 Bench and sign-off runs:
 
@@ -426,3 +436,7 @@ Bench and sign-off runs:
      - ``e44df28``
      - the top's hold cell trim bound raised from 30 to 100 ps of setup slack; ``signoff run --only slack,power,ir`` and ``make check-cells-top``
      - hold buffers 6.82% to 6.06%, setup +7.8 ps func and +10.7 ps shift, hold +10.4 ps, drop 1.406% and 1.487% without the partitions' power; see ``p07_bus_hold_trim.rst``
+   * - R16 sign-off
+     - ``e44df28``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed, lock among them); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.462% and 1.573%, setup +7.8 ps func and +10.7 ps shift, hold +10.4 ps; own checks pass but flat timing (setup -33.5 ps, hold -28.8 ps at SS, hold TNS -4,468.7 ps at FF): hold buffers top 6.06%; see ``r16_bus_hold_trim_signoff.rst``
