@@ -23,6 +23,49 @@ if {$source_stage in {route finish}} {
 set name ${level}_[dict get $corner_names $corner]
 write_timing_model -library_name $name -cell_name $level $views/$name.lib
 
+# BALANCE VIEW
+# The view's clock tree path is the latency of the partition's latest registers, its SRAMs
+# behind their access gates, and the top's tree builder balances a partition's clock pin by it.
+# The top must align its own flops with the partition's flops, which are clocked about 90 ps
+# earlier. Its layout therefore reads a copy of the slow view whose clock tree path is the mean
+# latency of the partition's flops. Timing arcs are the same, and sign-off and the hand-off use
+# the view as written.
+if {$corner eq "SS"} {
+  set flop_latency [mean_clock_arrival clk]
+  set file [open $views/$name.lib]
+  set text [read $file]
+  close $file
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {$start < 0} {
+    error "no max_clock_tree_path in $views/$name.lib"
+  }
+  set end [string length $text]
+  foreach next {"timing()" "pin("} {
+    set at [string first $next $text $start]
+    if {$at > 0 && $at < $end} {
+      set end $at
+    }
+  }
+  set arc [string range $text $start [expr {$end - 1}]]
+  set tables [regexp -all -inline -indices {values\("([^"]+)"\)} $arc]
+  if {[llength $tables] != 4} {
+    error "the max_clock_tree_path in $views/$name.lib does not hold a rise and a fall table"
+  }
+  set latest 0.0
+  # The fall table is replaced first, so that the rise table's place in the text stays valid.
+  foreach {numbers whole} [lreverse $tables] {
+    set values [split [string range $arc {*}$numbers] ,]
+    set shift [expr {[lindex $values 0] - $flop_latency}]
+    set latest [expr {max($latest, [lindex $values 0])}]
+    set shifted [lmap value $values {format %.2f [expr {$value - $shift}]}]
+    set arc [string replace $arc {*}$numbers [join $shifted ,]]
+  }
+  set file [open $views/${level}_balance.lib w]
+  puts -nonewline $file [string range $text 0 [expr {$start - 1}]]$arc[string range $text $end end]
+  close $file
+  puts [format "Balance view: flops %.1f ps, latest register %.1f ps after the clock pin at SS" $flop_latency $latest]
+}
+
 # ABSTRACT
 # Every layer that the partition uses is blocked whole, except the spine corridor on its top
 # routing layer, which stays open for the top's wires. The corridor obstruction itself is

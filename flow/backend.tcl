@@ -104,26 +104,3 @@ proc write_stage_report {name} {
     [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
 }
 
-# CLOCK LATENCY
-# The latency of the clock that captures at a pin, read from the worst setup path to it. It
-# counts a hardened block's own insertion delay, which its view gives.
-proc capture_latency {pin} {
-  with_output_to_variable text {report_checks -to $pin -path_delay max -scenes SS -digits 3}
-  set latencies [regexp -all -inline {([-0-9.]+) +[-0-9.]+ +clock network delay} $text]
-  if {[llength $latencies] < 4} {
-    error "no clock latency in the path to [get_full_name $pin]"
-  }
-  return [lindex $latencies end]
-}
-
-# The partition's clock insertion delay at SS, as its slow view gives it.
-proc partition_insertion {} {
-  set file [open [lindex [dict get $::macro_libs SS] 0]]
-  set view [read $file]
-  close $file
-  set start [string first max_clock_tree_path $view]
-  if {$start < 0 || ![regexp {values\("([0-9.]+)} [string range $view $start end] -> insertion]} {
-    error "the partition's slow view gives no clock insertion delay"
-  }
-  return $insertion
-}

@@ -10,7 +10,7 @@ pyu_part_SDC := constraints/pyu_part_func.sdc
 pyu_part_INPUTS :=
 pyu_top_NETLIST := build/pyu_top/synth.v
 pyu_top_SDC := constraints/pyu_top_func.sdc
-pyu_top_INPUTS := $(PART_VIEWS)/pyu_part.lef $(PART_VIEWS)/pyu_part_slow.lib
+pyu_top_INPUTS := $(PART_VIEWS)/pyu_part.lef $(PART_VIEWS)/pyu_part_balance.lib
 
 layout_env = LEVEL=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=build/$(1)/layout \
   NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(TOOL_THREADS)
@@ -52,7 +52,7 @@ $(PART_VIEWS)/abstract.stamp: flow/abstract.tcl flow/common.tcl flow/settings/py
 	$(call stamp,pyu_part abstract $(ABSTRACT_SOURCE) $(PNR_VERSION))
 
 $(PART_VIEWS)/pyu_part.lef $(PART_VIEWS)/pyu_part_slow.lib $(PART_VIEWS)/pyu_part_typical.lib \
-    $(PART_VIEWS)/pyu_part_fast.lib &: $(PART_VIEWS)/abstract.stamp
+    $(PART_VIEWS)/pyu_part_fast.lib $(PART_VIEWS)/pyu_part_balance.lib &: $(PART_VIEWS)/abstract.stamp
 	@mkdir -p $(PART_VIEWS)
 	set -e; for corner in SS TT FF; do \
 	  $(call layout_env,pyu_part) CORNER=$$corner VIEWS_DIR=$(PART_VIEWS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \

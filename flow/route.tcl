@@ -19,40 +19,6 @@ estimate_parasitics -global_routing
 puts [format "Global route: setup %.1f ps at SS, hold %.1f ps at FF before repair" \
   [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
 
-# PARTITION CLOCK BALANCE
-# The tree builder balances each partition by the insertion delay of its view, but on global
-# routes the top's register branches came out slower than its estimate while the partitions'
-# short branches did not, so the partitions' registers were clocked ahead of the top's. Each
-# partition's clock pin is delayed until its arrival plus that insertion delay meets the mean
-# arrival of the top's registers, which the port budgets also count from.
-if {[info exists partition_master]} {
-  set insertion [partition_insertion]
-  set reference [[lindex [at_mean_arrival clk] 3] instance]
-  set reference_pin [get_pins -of_objects $reference -filter "lib_pin_name == D"]
-  set target [expr {[capture_latency $reference_pin] - $insertion}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/$partition_clock_pin]
-    set data_pin [get_pins [$inst getName]/$partition_data_pin]
-    lassign [[$inst findITerm $partition_clock_pin] getAvgXY] found x y
-    set buffers 0
-    while {[capture_latency $data_pin] < $target - $partition_clock_step && $buffers < 12} {
-      insert_buffer -buffer_cell $partition_clock_buffer -load_pins [list [get_full_name $pin]] \
-        -location [list [um $x] [um $y]] -buffer_name partition_clock -net_name partition_clock
-      estimate_parasitics -global_routing
-      incr buffers
-    }
-    puts [format "Partition clock: %s %d buffers, latency %.1f ps against %.1f (insertion %.1f)" [$inst getName] \
-      $buffers [capture_latency $data_pin] $target $insertion]
-  }
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-
 # TIMING REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design

@@ -2,8 +2,9 @@
 set part_views [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/pyu_part/views"}]
 set cell_vts {R L SL}
 set macro_lefs [list $part_views/pyu_part.lef]
+# The slow view's copy for balancing gives the partition's flops as its clock tree path
 set macro_libs [dict create \
-  SS [list $part_views/pyu_part_slow.lib] \
+  SS [list $part_views/pyu_part_balance.lib] \
   TT [list $part_views/pyu_part_typical.lib] \
   FF [list $part_views/pyu_part_fast.lib]]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -140,7 +141,6 @@ set hold_margin 10
 # release 1.0, where sign-off later read the core load data outputs 100 ps past the margin.
 set hold_missed_only 1
 set partition_clock_pin clk
-set partition_data_pin core_yield_valid   ;# an input timed against the partition's clock pin
 set partition_clock_buffer BUFx4_ASAP7_75t_R
 set partition_clock_step 10             ;# half the delay of one buffer
 # Every register of the shift clock generator stays on the register tree. In run R10 those that feed
