@@ -66,13 +66,16 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan pins carry no data in this mode. They stand on the spine edge and keep the spine ports'
-# budgets so that their paths stay timed, and shift mode holds them to 1.3 ns.
+# Scan pins carry no data in this mode, and shift mode holds them to 1.3 ns. They stand on the
+# spine edge, and the inputs keep the spine ports' budget so that their paths stay timed. The
+# outputs run along the spine to the top's scan pins on the west edge, which keep a nominal 100 ps
+# outside. From the east partitions that takes about 235 ps of buffered wire (run L01), so 400 ps
+# is taken outside here.
 set scan_inputs [get_ports scan_in*]
 if {$test_pins_free} {
   set scan_inputs [get_ports {scan_en scan_in*}]
 }
 set_input_delay {*}$outside -max 330 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
