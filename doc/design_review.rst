@@ -500,3 +500,23 @@ no result. Results are in the run records.
        calibrated yet.
      - Run P06, layout F: ECO -41.9 ps before the trim, -20.4 ps after
        it, +8.3 ps after the repair; run P07: hold buffers 6.82% to 6.06%
+   * - R3-24
+     - The tree builder balanced each partition's clock pin by the view's
+       clock tree path, which is the SRAMs' latency behind their access
+       gates (326 ps at SS), while the partition's flops average 220 ps.
+       After routing the partitions' flops were clocked about 50 ps ahead
+       of the top's registers, so flat timing, which counts every port from
+       one mean over both levels, missed hold by 28.8 ps at the AXI4 inputs
+       and setup by 33.5 ps at ``m_axi_arvalid`` (run R16). The global-route
+       balance of partition pins used the same figure on the route's clock
+       estimates.
+     - high
+     - The partition's layout writes a balance copy of its slow view with
+       the flops' mean latency as clock tree path, which the top's layout
+       reads, and the global-route balance is removed. Aligned, the
+       partitions' scan outputs missed the top's nominal func budget by up
+       to 60 ps, because one chain end was tapped from a functional net of
+       fanout 20, so the partition gives them 400 ps outside instead of
+       300 (specification, partition budgets).
+     - Runs L01 and L02: flat hold met at SS and FF, top registers at a
+       mean of 633 ps instead of 710, phase spreads 110.3 to 115.6 ps

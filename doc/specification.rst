@@ -270,6 +270,19 @@ each partition pair and one for each region of top flops (the west column,
 the spine channel and the east strip). In functional mode the whole tree is
 balanced across the top and the partitions.
 
+The tree builder balances a hardened block's clock pin by the clock tree path
+of its view, which is the latency of the block's latest registers. In the
+partition those are the SRAMs, whose clocks pass their access gates after the
+flops' tree (319 ps at SS against a mean of 221 ps for the flops). Balanced by
+that figure, the partitions' flops were clocked about 50 ps ahead of the
+top's registers after routing. The top's own sign-off cannot see that, since
+it reads the partitions through their views, but flat timing counts every
+port from one mean over both levels and read it as hold misses at the AXI4
+and bus inputs. The partition's layout therefore also writes a balance copy of
+its slow view, whose clock tree path is the mean latency of its flops, and the
+top's layout reads that copy. Its timing arcs are those of the slow view, which
+sign-off and the hand-off use (runs L01 and L02).
+
 .. list-table::
    :header-rows: 1
    :widths: 16 20 64
@@ -806,6 +819,11 @@ top is placed).
      - to top registers one cycle away along the spine
      - 300 ps
      - 508 ps
+   * - ``scan_out`` (func mode, no data)
+     - the top pin's nominal 100 ps + up to 330 um of buffered wire to the
+       west edge, 235 ps at SS in run L01, + clock derate
+     - 400 ps
+     - 408 ps
    * - ``scan_in``, ``scan_out`` (shift mode)
      - top pin 1.3 ns + up to 330 um of buffered wire from the west edge,
        about 300 ps

@@ -321,6 +321,26 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,269.1
+   * - L01
+     - ``4b468d6`` without the route-stage change
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - -60.0 (flow)
+     - -385.6
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 2,310.5
+   * - L02
+     - ``e0a998c``
+     - both
+     - routed, ECO, GDS
+     - +6.5 / +5.9 (flow)
+     - 0
+     - +9.9 / +10.0 (FF)
+     - 0
+     - 0
+     - 2,413.3 (top)
 
 Bench and sign-off runs:
 
