@@ -68,9 +68,12 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 330 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
+# The layout's ECO can ask the bus outputs for a margin beyond their budget
+# (sdc_bus_output_margin), for the reason given there. Sign-off leaves it unset.
+set bus_output_margin [expr {[info exists ::sdc_bus_output_margin] ? $::sdc_bus_output_margin : 0}]
 set_input_delay {*}$outside -max 375 [get_ports bus_in*]
 set_input_delay {*}$outside -min 0 [get_ports bus_in*]
-set_output_delay {*}$outside -max 375 [get_ports bus_out*]
+set_output_delay {*}$outside -max [expr {375 + $bus_output_margin}] [get_ports bus_out*]
 set_output_delay {*}$outside -min 0 [get_ports bus_out*]
 
 # Scan pins carry no data in this mode. They keep a nominal 100 ps outside so that their paths stay

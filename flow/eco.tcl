@@ -276,6 +276,19 @@ if {$trim_passes > 0} {
     [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
 }
 
+# BUS OUTPUT MARGIN
+# Port budgets count from the register nearest the mean clock arrival. At the top that is one of
+# the east bus stage's flops, and the bus outputs, launched from the same branch, get up to 81 ps
+# of reconvergence credit against it. Flat timing takes its reference in a partition and gives
+# them 28 ps, so run L02 met bus_out[407] by 43.7 ps at the top and missed it by 18.1 ps flat.
+# The repair therefore sees the bus outputs with the difference added to their budget.
+if {[info exists eco_bus_output_margin]} {
+  set ::sdc_bus_output_margin $eco_bus_output_margin
+  read_constraints_again
+  puts [format "ECO: setup %.1f ps at SS with %.1f ps more on the bus outputs" \
+    [worst_slack -max -scene SS] $eco_bus_output_margin]
+}
+
 # REPAIR
 # The router's own repair of routed timing is named by ECO_HOOK where the tools have one. It
 # repairs on extracted parasitics, routes and extracts again after each round, and undoes a
@@ -287,6 +300,7 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 }
 
 # EXTRACTED TIMING AFTER
+unset -nocomplain ::sdc_bus_output_margin
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/eco_after.spef
 read_spef $layout_dir/eco_after.spef

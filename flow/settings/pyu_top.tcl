@@ -170,6 +170,7 @@ set max_supply_layer M9
 # sign-off's extraction read within a few ps of the flow's.
 set eco_setup_margin 5
 set eco_hold_margin 10
+set eco_bus_output_margin 65            ;# the flat reference's lower reconvergence credit, run L02
 # Hold cells on paths under this setup slack are trimmed to the hold margin and a guard. The bound
 # takes in the bus inputs, which keep about 57 ps of setup and carried twice the hold delay that
 # they need (check C05). The partition keeps its hold cells, because its hold margin is the
