@@ -140,9 +140,6 @@ set hold_margin 10
 # Padding every end up to the margin and beyond put 2,955 delay cells in at global route in
 # release 1.0, where sign-off later read the core load data outputs 100 ps past the margin.
 set hold_missed_only 1
-set partition_clock_pin clk
-set partition_clock_buffer BUFx4_ASAP7_75t_R
-set partition_clock_step 10             ;# half the delay of one buffer
 # Every register of the shift clock generator stays on the register tree. In run R10 those that feed
 # the gate enables stood on the gates' own clock nets, about 430 ps ahead of it: the two readers of
 # scan_en then lay 251 ps apart, scan_en missed setup by 256 ps into the early one, the phase count
