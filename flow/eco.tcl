@@ -86,6 +86,9 @@ puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF bef
 # margin and a guard, or else given the next smaller hold cell while the hold slack keeps them.
 # Slacks are read again after each change, and the candidates in up to three passes, because a
 # cell taken out puts its loads on the net before it and slows the paths that share that net.
+# The smallest cells go first. Hold cells in a chain share one hold slack, and a cell taken out
+# saves its whole area where a smaller one saves a site. Taken largest first in run L05, the large
+# cells were made smaller and used up the slack, and 100 fewer cells came out.
 # In run R14's layout the AXI4 read inputs carried 42.5 ps of hold slack at FF behind 197 ps of
 # hold delay at SS, with setup met by 0.6 ps.
 proc hold_cell_delay {name} {
@@ -119,7 +122,7 @@ for {set pass 1} {$pass <= $trim_passes} {incr pass} {
     if {[string match hold* $name] && ([string match HB* $master] || [string match BUF* $master])} {
       set setup [get_property [get_pins $name/Y] slack_max]
       if {$setup < $eco_trim_setup} {
-        lappend candidates [list $setup $name]
+        lappend candidates [list [master_area [$inst getMaster]] $name]
       }
     }
   }
