@@ -520,3 +520,27 @@ no result. Results are in the run records.
        300 (specification, partition budgets).
      - Runs L01 and L02: flat hold met at SS and FF, top registers at a
        mean of 633 ps instead of 710, phase spreads 110.3 to 115.6 ps
+   * - R3-25
+     - A port path gets the reconvergence credit of the clock path that it
+       shares with the port reference. At the top the reference was a flop
+       of the east bus stage, so the bus outputs were credited 81 ps where
+       flat timing, with a partition's flop as reference, credits 28 ps:
+       ``bus_out[407]`` met by 43.7 ps at the top and missed by 18.1 ps
+       flat (run L02).
+     - medium
+     - The ECO repairs with the bus outputs' budget raised by 65 ps; the
+       SDC takes the raise from a variable that sign-off leaves unset.
+     - Run L03: flat setup +11.1 ps at ``bus_out[456]``
+   * - R3-26
+     - The ECO's partition skew (R3-21) delayed the clock pins of
+       partitions 2 to 7 by one buffer where their core inputs missed setup,
+       which undid the alignment of R3-24: flat timing missed setup by
+       33.1 ps at the AXI4 inputs, and the core inputs' hold cells, which
+       the skew made necessary, took the top's hold buffers to 10.28% (run
+       R17, which sign-off passed at both levels).
+     - high
+     - The skew step is taken out, and the hold cell trim takes the
+       smallest cells first, since cells of a chain share one slack and
+       taking a cell out saves more than making one smaller.
+     - Runs L04 and L06: flat timing passes, hold buffers 7.00% by setup
+       order, 7.16% largest first and 6.94% smallest first

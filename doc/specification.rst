@@ -303,22 +303,35 @@ sign-off and the hand-off use (runs L01 and L02).
      - ``shift_clk3``
      - Partitions 6 and 7
 
-The core link inputs of a partition pass only the top's port buffer on
-their way to the partition's pin, so no logic repair reaches them. Where
-they miss setup on the extracted wires, the ECO sets the partition's clock
-pin one buffer later, provided that this raises the least of the
-partition's input setup, output setup and input hold slack (run P04).
+The partitions' clock pins are not skewed. With the levels aligned, the
+core link inputs need hold delay at the top, because the partitions'
+registers are no longer clocked 50 ps ahead of the port reference, and they
+take 45% of the top's hold cell area (run L06). An ECO step that set a
+partition's clock pin one buffer later where its core inputs missed setup
+(run P04) left partitions 2 to 7 about 50 ps behind the rest in run R17 and
+was taken out (run L04).
 
 Hold repair before routing works on estimated wires, which put the clocks
 later than extraction does, so some paths keep more hold delay than they
 need. The top's ECO therefore trims hold cells on paths with under 100 ps of
-setup slack, which takes in the AXI4 and bus inputs. A cell is taken out
-where the hold slack through it, less its own delay, still keeps the hold
-margin and 5 ps more, and otherwise gets the next smaller hold cell while the
-slack keeps that. The partition keeps its hold cells, because its hold
+setup slack, which takes in the AXI4, bus and core link inputs. A cell is
+taken out where the hold slack through it, less its own delay, still keeps
+the hold margin and 5 ps more, and otherwise gets the next smaller hold cell
+while the slack keeps that. The smallest cells are taken first, because the
+cells of a chain share one slack and taking a cell out saves more area than
+making one smaller. The partition keeps its hold cells, because its hold
 margin is the thinner one. In run P06 the trim took the top's ECO from
--41.9 to -20.4 ps before the repair, mostly at the AXI4 read inputs, and in
-run P07 it took the top's hold buffers from 6.82% to 6.06% of its cell area.
+-41.9 to -20.4 ps before the repair, and in run L06 it took out 1,159 cells
+and left the top's hold buffers at 6.94% of its cell area.
+
+Port budgets count from the register nearest the mean clock arrival, and a
+port path gets the reconvergence credit of the clock path that it shares with
+that register. The bus stages hold half of the top's registers, so the
+reference is often one of their flops. In run L02 it was a flop of the east
+stage, whose branch the bus outputs share, so the top credited them up to
+81 ps that flat timing, whose reference is a partition's flop, does not. The
+ECO repairs with the bus outputs' budget raised by 65 ps for that, and
+sign-off times them at 375 ps.
 
 Each phase's clock arrivals lie within 120 ps across its flops, at every
 corner, which the project's own script holds. A partition's ``clk`` port gets

@@ -341,6 +341,56 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,413.3 (top)
+   * - L03
+     - ``a56e67c``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +22.8 (flow)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,413.7
+   * - R17
+     - ``e0a998c``
+     - both
+     - routed, ECO, GDS, sign-off
+     - +18.0 / +15.1 (sign-off)
+     - 0
+     - +8.9 / +8.4 (FF)
+     - 0
+     - 0
+     - 3,369.2 / 2,438.1
+   * - L04
+     - ``dc5821d``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +11.4 (flow)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 2,352.6
+   * - L05
+     - ``dc5821d``, trim largest first
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +11.4 (flow)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 2,356.4
+   * - L06
+     - ``21fdc86``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +15.1 (flow)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 2,352.7
 
 Bench and sign-off runs:
 
@@ -460,3 +510,19 @@ Bench and sign-off runs:
      - ``e44df28``
      - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder
      - ``pyu_part`` SIGNOFF PASS (28 passed, lock among them); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.462% and 1.573%, setup +7.8 ps func and +10.7 ps shift, hold +10.4 ps; own checks pass but flat timing (setup -33.5 ps, hold -28.8 ps at SS, hold TNS -4,468.7 ps at FF): hold buffers top 6.06%; see ``r16_bus_hold_trim_signoff.rst``
+   * - L01, L02
+     - ``4b468d6``, ``e0a998c``
+     - the top laid out against the balance view, without and with the route-stage balance removed and the partition's scan outputs at 400 ps; ``make flat-timing``, ``make check-cells-top``
+     - top registers at 656.5 and 633.0 ps instead of 710.1; flat hold met at SS and FF; L01 top setup -60.0 ps at the scan outputs; L02 top +5.9 ps, hold buffers 6.74%, flat setup -18.1 ps at ``bus_out[407]``; see ``l01_level_alignment.rst``
+   * - L03
+     - ``a56e67c``
+     - the ECO's repair with 65 ps more on the bus outputs, on L02's build; ``make flat-timing``, ``make check-cells-top``
+     - flat timing passes at SS and FF (setup +11.1 ps), hold buffers 6.74%; see ``l03_flat_closure.rst``
+   * - R17 sign-off
+     - ``e0a998c``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.40% and 1.49%, setup +15.1 ps func and +46.4 ps shift, hold +8.4 ps, clock latency 630 ps; own checks fail on hold buffers (10.28%) and flat timing (setup -33.1 ps at the AXI4 inputs), both from the ECO's partition skew; see ``l03_flat_closure.rst``
+   * - L04 to L06
+     - ``dc5821d``, ``21fdc86``
+     - the top's ECO on R17's layout without the partition skew, and the trim by setup slack, largest first and smallest first; ``make check-cells-top``, ``make flat-timing``
+     - hold buffers 7.00%, 7.16% and 6.94%; flat timing passes on L04 and L06; see ``l03_flat_closure.rst``
