@@ -2,9 +2,12 @@
 set part_views [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/pyu_part/views"}]
 set cell_vts {R L SL}
 set macro_lefs [list $part_views/pyu_part.lef]
-# The slow view's copy for balancing gives the partition's flops as its clock tree path
+# The layout reads the slow view's copy for balancing, whose clock tree path is the partition's
+# flops. The hand-off's models read the view as written, because their own clock tree paths
+# count the partition's.
+set slow_view [expr {[info exists ::env(HANDOFF_STEP)] ? "pyu_part_slow.lib" : "pyu_part_balance.lib"}]
 set macro_libs [dict create \
-  SS [list $part_views/pyu_part_balance.lib] \
+  SS [list $part_views/$slow_view] \
   TT [list $part_views/pyu_part_typical.lib] \
   FF [list $part_views/pyu_part_fast.lib]]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
