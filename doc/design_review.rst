@@ -519,7 +519,8 @@ no result. Results are in the run records.
        fanout 20, so the partition gives them 400 ps outside instead of
        300 (specification, partition budgets).
      - Runs L01 and L02: flat hold met at SS and FF, top registers at a
-       mean of 633 ps instead of 710, phase spreads 110.3 to 115.6 ps
+       mean of 633 ps instead of 710; run R18: flat timing passes, phase
+       spreads 93.5 to 95.8 ps
    * - R3-25
      - A port path gets the reconvergence credit of the clock path that it
        shares with the port reference. At the top the reference was a flop

@@ -45,8 +45,9 @@ tree that was not committed, and its figures will change with routing.
      - 4.53% (847 of 18,712 cells), PASS
      - 10.07% (225.8 of 2,241.6 um², 2,628 buffers), FAIL
 
-The hold buffer area is a real miss at both levels. It stays open as
-``hold_buffer_area`` in the sign-off pending list.
+The hold buffer area was a real miss at both levels. It stood in the
+sign-off pending list as ``hold_buffer_area`` until run R14, which met it at
+both levels.
 
 Each bad input in ``tests/cases`` must fail on its own rule and pass the
 other, or ``make check-cells-cases`` fails:

@@ -391,6 +391,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 2,352.7
+   * - R18
+     - ``21fdc86``
+     - both
+     - routed, ECO, GDS, sign-off
+     - +18.0 / +18.7 (sign-off)
+     - 0
+     - +8.9 / +9.1 (FF)
+     - 0
+     - 0
+     - 3,369.2 / 2,352.7
 
 Bench and sign-off runs:
 
@@ -526,3 +536,11 @@ Bench and sign-off runs:
      - ``dc5821d``, ``21fdc86``
      - the top's ECO on R17's layout without the partition skew, and the trim by setup slack, largest first and smallest first; ``make check-cells-top``, ``make flat-timing``
      - hold buffers 7.00%, 7.16% and 6.94%; flat timing passes on L04 and L06; see ``l03_flat_closure.rst``
+   * - R18 sign-off
+     - ``21fdc86``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder, empty build folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.419% and 1.482%, setup +18.7 ps func and +73.3 ps shift, hold +9.1 ps; all 10 own checks pass: flat timing setup +7.0 ps and hold +18.1 ps at SS, hold buffers partition 4.89% and top 6.94%, phase spreads 93.5 to 95.8 ps; the design is signed off; see ``r18_design_signed_off.rst``
+   * - CI
+     - ``c13f686``
+     - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R18
+     - ``make ci``: 17 passed in 44 minutes
