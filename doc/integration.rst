@@ -12,15 +12,17 @@ it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
 behind it in *Davao-PYU specification*. Every figure below names the run that
 made it. Runs before R12 are listed in the run table.
 
-These notes describe release 1.1 (tag ``release-1.1``, commit ``4240492``).
-Its views come from run R15, which ran ``make signoff`` with
-``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``eaded5b``, and then
-``make handoff HANDOFF_RUN=R15`` on a checkout of ``4240492``, which adds only
-R15's records to the same scripts. Both levels give SIGNOFF PASS (the
-partition with 27 checks, the top with 29). One of the project's own checks
-fails: flat timing across the levels. It is listed under `Open items`_.
-Release 1.0 (tag ``release-1.0``, run R12) is described in this file as it
-stood at that tag.
+These notes describe release 1.2 (tag ``release-1.2``, commit ``6d911df``).
+Its views come from run R18, which ran ``make signoff`` with
+``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``21fdc86``, and then
+``make handoff HANDOFF_RUN=R18`` on a checkout of ``6d911df``. That commit
+adds R18's records and one setting, with which the hand-off's top models read
+the partition's slow view as written and not its balance copy (see
+`Clocks`_). A top laid out from it repeated R18's final DEF byte for byte.
+Both levels give SIGNOFF PASS (the partition with 28 checks, the top with
+30), and every one of the project's own checks passes, flat timing across
+the levels included, so the block is signed off. Releases 1.1 (run R15) and
+1.0 (run R12) are described in this file as it stood at their tags.
 
 Views
 -----
@@ -32,12 +34,12 @@ together with ``manifest.csv``, which gives each file's level, mode, corner,
 run, the commit of the scripts that wrote it and its SHA-256 checksum, and
 says which figures are estimates. It also gives the checksums of the eight
 inputs that the views were written from: each level's finish database, judged
-DEF, sign-off report and shift-mode drop log. The hand-off of run R15 wrote 62
+DEF, sign-off report and shift-mode drop log. The hand-off of run R18 wrote 62
 views, 38 of them marked as estimates, and the manifest gives every view run
-R15 and commit ``4240492``. The databases can stand in another build
+R18 and commit ``6d911df``. The databases can stand in another build
 folder::
 
-    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R15 \
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R18 \
       HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
 
 The two sign-off folders are those of the whole sign-off runs of each level
@@ -88,12 +90,11 @@ optimistic. The SDC and SDF keep the drivers, as sign-off reads them.
 
 The kit has one set of extraction rules, so a single SPEF serves all three
 corners. Sign-off extracts again with its own via resistances, and its
-figures are the project's. In run R15 the hand-off sessions read the top's
-setup at SS as +8.3 ps in functional mode and -1.1 ps in shift mode, where
-sign-off reads +7.8 ps and +11.0 ps. The partition's functional setup at SS
-reads +13.1 ps against sign-off's +15.4 ps. A timing figure read on these
-views can therefore differ from the sign-off figures by about 12 ps, and the
-top's shift view shows a setup miss at SS that sign-off does not.
+figures are the project's. In run R18 the hand-off sessions read the top's
+setup at SS as +16.9 ps in functional mode and +43.8 ps in shift mode, where
+sign-off reads +18.7 ps and +73.3 ps. The partition's functional setup at SS
+reads +12.8 ps against sign-off's +18.0 ps. A timing figure read on these
+views can therefore differ from the sign-off figures by up to about 30 ps.
 
 SRAM model
 ~~~~~~~~~~
@@ -128,19 +129,21 @@ Clocks
      - 3.333 ns
      - Shift mode only, made from ``clk`` by the phase gates
 
-The block's tree is balanced across the top's flops and the partitions, so
-its registers are clocked well after the ``clk`` pin. Sign-off of run R15
-reads the mean clock arrival at the top's port registers as 709.4 ps at SS,
-499.1 ps at TT and 380.3 ps at FF, and at the register block on ``pclk`` as
-113.9, 80.0 and 61.4 ps. Inside each partition the tree takes a further
-326 ps at SS from its ``clk`` pin, and 191 ps along its shortest branch (the
-partition's slow view, the same in runs R12 and R15, for a sharp rising edge
-at the pin). The top's tree is balanced to the partitions' pins plus that
-insertion, and the ECO adds one buffer at each partition's clock pin.
-Integration must balance the chip's clock to ``clk`` against this latency,
-which each Liberty model gives at its corner. For a sharp rising edge the
-top's functional model at SS gives 756 ps as its longest ``clk`` tree path
-and 585 ps as its shortest (hand-off of run R15).
+The block's tree is balanced across the top's flops and the partitions'
+flops, so its registers are clocked well after the ``clk`` pin. Sign-off of
+run R18 reads the mean clock arrival at the top's port registers as
+629.9 ps at SS, 445.6 ps at TT and 341.7 ps at FF, and at the register block
+on ``pclk`` as 114.1, 80.5 and 61.8 ps. Inside each partition the tree takes
+a further 223 ps at SS from its ``clk`` pin to the mean of its flops, 196 ps
+along its shortest branch and 305 ps to its SRAMs, whose clocks pass their
+access gates (the partition's layout of run R18, for a sharp rising edge at
+the pin). The partition's slow view gives the SRAMs' figure as its longest
+clock tree path, so the top's layout balances against a copy of that view
+whose longest path is the flops' mean. Integration must balance the chip's
+clock to ``clk`` against this latency, which each Liberty model gives at its
+corner. For a sharp rising edge the top's functional model at SS gives
+706 ps as its longest ``clk`` tree path and 566 ps as its shortest (hand-off
+of run R18).
 
 Port budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The budgets, as the specification gives them, are
@@ -234,9 +237,9 @@ and a payload can keep its last value in the cycles in which its valid is
 held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives
 every cycle and the first transfer after each reset. The gates were added
 after the RTL freeze (findings R3-1 to R3-5 of *Design review of the
-architecture plan*) and are in the layouts of runs R12 and R15.
+architecture plan*) and are in the layouts of runs R12, R15 and R18.
 
-In runs R12 and R15 the four-state reset simulations passed on the RTL and
+In runs R12, R15 and R18 the four-state reset simulations passed on the RTL and
 the final netlists of both levels. At the top they ran with ``rst_n``
 released while ``presetn`` was still low, before the register block had been
 reset, and after ``presetn`` had risen. They judge only that each control
@@ -262,7 +265,7 @@ no enable, and are scanned. ``bus_out`` is unknown until ``bus_in`` has been
 known for two cycles. Both ends have 375 ps outside the block. On the west
 edge ``bus_in[575:288]`` lies above ``clk`` and ``rst_n`` and
 ``bus_in[287:0]`` below, and ``bus_out`` spans 76.7 to 187.1 um on the east
-edge (the floorplan of runs R12 and R15).
+edge (the floorplan of runs R12, R15 and R18).
 
 AXI4 and APB
 ------------
@@ -307,8 +310,8 @@ IDs. A slot has at most three reads in flight, so a partition's thread and
 slot can repeat an ID before the first read returns. ``m_axi_rresp`` and
 ``m_axi_rlast`` pass to the partition that RID names, and a response other
 than 0 marks the line in error. The port takes one beat a cycle, sustained
-(1,000 beats in 1,000 cycles in the top bench of the sign-off of runs R12
-and R15).
+(1,000 beats in 1,000 cycles in the top bench of the sign-off of runs R12,
+R15 and R18).
 
 The APB3 slave runs on ``pclk`` with a 12-bit byte address, decoded in full.
 Every transfer completes in its first access cycle, except a CMD write that
@@ -332,8 +335,8 @@ Software runs the March C- test of all 32 SRAMs over APB:
 
 The partitions stop accepting yields and accesses from the command until
 their ``bist_done`` rises, and the SRAM contents are lost. The BIST has run
-only in simulation, against the SRAM's simulation model. In runs R12 and
-R15 it marched all 32 banks over APB on the final netlists of both levels.
+only in simulation, against the SRAM's simulation model. In runs R12, R15
+and R18 it marched all 32 banks over APB on the final netlists of both levels.
 
 Scan
 ----
@@ -350,7 +353,7 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
    * - Pins
      - Chain
      - Phase
-     - Length (run R15)
+     - Length (run R18)
    * - ``scan_in[6p + i]``, ``scan_out[6p + i]``
      - chain i of partition p
      - p / 2, rounded down
@@ -361,10 +364,10 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
      - 592
 
 That is 35,216 scan cells. Every chain shifts, captures and loads in the
-gate-level scan simulations of runs R12 and R15, and each phase gate pulses
+gate-level scan simulations of runs R12, R15 and R18, and each phase gate pulses
 once in a shift window and twice in the capture window. The reset
 synchronizers, the phase counter, ``scan_phase`` and the register block's
-flops are in no chain. In run R15, 165 of the top's 2,533 registers were
+flops are in no chain. In run R18, 165 of the top's 2,533 registers were
 left out of the chains. The
 ASAP7 scan flop has only an inverted output, so a chain inverts along its
 length. ATPG patterns were not made.
@@ -397,40 +400,41 @@ mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
      - Run
    * - partition
      - func
-     - 0.496%
-     - 0.484%
-     - R15 sign-off
+     - 0.516%
+     - 0.486%
+     - R18 sign-off
    * - top
      - func
-     - 1.462%
-     - 1.574%
-     - R15 sign-off
+     - 1.419%
+     - 1.482%
+     - R18 sign-off
    * - partition
      - shift
-     - 0.476%
-     - 0.471%
-     - R15 own check
+     - 0.496%
+     - 0.475%
+     - R18 own check
    * - top
      - shift
-     - 0.665%
-     - 0.617%
-     - R15 own check
+     - 0.470%
+     - 0.493%
+     - R18 own check
 
 The functional figures are the sign-off ir check at the power of its power
-check, the testbench's sustained workload: 11.57 mW for one partition
-(``test=stream_pair``) and 116.96 mW for the top (``test=workload`` from
-1,083 to 3,582 ns). The top's run counts each partition with the 11.57 mW of
-its own run, 92.57 mW for the eight. The shift figures are the project's
+check, the testbench's sustained workload: 11.52 mW for one partition
+(``test=stream_pair``) and 117.44 mW for the top (``test=workload`` from
+1,083 to 3,582 ns). The top's run counts each partition with the 11.52 mW of
+its own run, 92.14 mW for the eight. The shift figures are the project's
 shift-mode drop check, with every clock gate open and half the scan cells
-toggling in each shift period: 7.97 mW for one partition and 72.34 mW for
-the top with the partitions at their own shift peak (run R15's own checks,
+toggling in each shift period: 7.93 mW for one partition and 72.32 mW for
+the top with the partitions at their own shift peak (run R18's own checks,
 which its hand-off repeated with the same figures).
 
 Both levels' drops pass their shares in both modes. They are drops at the
 peak, with ideal supplies at the bump points, so the package and the bumps
 themselves are not counted. The hand-off tables also scale them by 1.25. The
-top's functional drop gathers at the edges of the spine channel, worst at
-(101.4, 136.6) um on VSS and (183.2, 135.3) um on VDD, as its maps show.
+top's functional drop is worst at (246.6, 136.6) um on VSS, in the spine
+channel, and at (341.2, 150.4) um on VDD, at the east edge, as its maps
+show.
 Dynamic drop and current density were not analysed.
 
 Layers and keep-outs
@@ -462,7 +466,7 @@ straight out from its partition's pin.
 
    * - Edge
      - Layer
-     - Pins (run R15)
+     - Pins (run R18)
      - Order
    * - west
      - M4
@@ -487,56 +491,29 @@ straight out from its partition's pin.
 
 ``make handoff`` writes each pin's place into ``pyu_top_pins.csv`` and checks
 the order of every edge against the floorplan settings, where the orders are
-kept. The check passed on every edge of both levels in runs R12 and R15.
+kept. The check passed on every edge of both levels in runs R12, R15 and R18.
 
 Open items
 ----------
 
-These stand against the views of run R15, each with its figure from that run
-and its cause as ``signoff/pending`` gives it. Run R15 passes the items that
-stood against the views of release 1.0: the top's static drop in both modes
-and its hold buffer area.
+Nothing stands against the views of run R18 in ``signoff/pending``. What
+integration should know:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
+- The SRAM is the kit's abstract model, typical timing only and no layout
+  (see `SRAM model`_), so 38 of the 62 views are estimates.
+- The thinnest margins are hold at FF (+8.9 ps in the partition, +9.1 ps at
+  the top, against 8 ps of hold uncertainty already taken) and the top's
+  hold buffers (6.94% of its cell area against 7%).
+- Dynamic drop and current density were not analysed, and no ATPG patterns
+  were made.
 
-   * - Item
-     - Figure
-   * - Flat timing
-     - At SS in func mode, setup -34.9 ps from ``u_axi_ar.head_valid`` to
-       ``m_axi_arvalid``, and hold -31.0 ps (-15.5 ps at FF) from
-       ``m_axi_arready`` to ``u_axi_ar.head_data[39]``. In shift mode, hold
-       -28.3 ps at SS (-16.4 ps at FF) at the same port. The four phase
-       spreads pass (118.4 to 119.9 ps at SS). Flat timing counts every port
-       from one mean over both levels, where each level's sign-off counts
-       from its own, and the ECO's hold cell trim leaves the AXI4 inputs 10
-       to 25 ps of hold in the top's own view.
-   * - Top clock latency
-     - Mean arrival 709.4 ps after ``clk`` at SS at the top's port registers,
-       balanced to the partitions' pins plus their 326 ps insertion. The
-       trunk of run T01 did not lower it, because the spine gate's own tree
-       is 340 ps deep.
-   * - SRAM
-     - The kit's abstract model, typical timing only and no layout
-
-Release 1.1 differs from release 1.0 in the top's layout and constraints.
-Paths from the shift enable to the phase clocks get two ``clk`` periods, the
-hold repair after global route pads only the ends that miss, and the top has
-a thicker grid (wide M5 every 5.4 um, 0.416-um M6, 2.0-um M8 and M9 every
-6 um, seven bump columns). Its ECO takes its port references on the
-extracted wires, sets each partition's clock pin one buffer later where the
-core link inputs missed, and trims hold cells on paths with little setup
-slack (findings R3-17 to R3-23 of *Design review of the architecture plan*).
-The partition's layout and views have the same cells, area and slacks in
-both releases.
-
-Main after release 1.1 was signed off again in run R16 (commit ``e44df28``,
-both levels SIGNOFF PASS), with no hand-off made from it. It differs from
-release 1.1 only in the top's hold cells: the ECO's trim also reaches the bus
-inputs, and the top's hold buffers fall from 6.82% to 6.06% of its cell area
-(run P07). Its sign-off timing and drop are those of release 1.1 within
-0.3 ps and 0.001%, and it has the same floorplan scripts and settings.
-
-Not measured: dynamic drop, electromigration, timing with a real SRAM, ATPG
-coverage, and the block inside a chip's clock tree.
+Release 1.2 differs from release 1.1 in the balance of the clock tree
+across the levels (findings R3-24 to R3-26 of *Design review of the
+architecture plan*). The top's tree aligns its registers with the
+partitions' flops instead of their SRAMs, which put the partitions' flops
+about 50 ps ahead of the top's and failed flat timing, and its registers are
+clocked 630 ps after ``clk`` instead of 710 ps. The partition's scan outputs
+take 400 ps outside in func mode, the top's ECO no longer delays partition
+clock pins, repairs the bus outputs with 65 ps of margin, and trims the
+smallest hold cells first. Both levels' layouts are new: the partition has
+23,378 cells (23,408 in release 1.1) and the top 19,504 (18,146).

@@ -544,3 +544,7 @@ Bench and sign-off runs:
      - ``c13f686``
      - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R18
      - ``make ci``: 17 passed in 44 minutes
+   * - H03 (release 1.2)
+     - ``6d911df``
+     - ``make handoff HANDOFF_RUN=R18`` on R18's build folder
+     - 62 views and their manifest in 173 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 706 ps as its longest ``clk`` tree path and 566 ps as its shortest; tag ``release-1.2``; see ``r18_design_signed_off.rst``
