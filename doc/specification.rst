@@ -657,6 +657,39 @@ wire count, at 69% of the corridor's tracks as well, which gives 18.0 um and
 errs on the side of room. The top's global route must show no overflow
 there.
 
+The corridors came out 27.072 um deep in the floorplan, from 1,104 wires.
+``make spine-tracks`` counts the routed horizontal segments that cross the
+west column's edge and each partition column's centre line, in the channel
+and in each corridor. On the routed top of run R18 the spine carries 1,080
+wires across partition 0's column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Region
+     - M2 wires of tracks
+     - M4 wires of tracks
+     - M6 wires of tracks
+   * - channel
+     - 189 of 319
+     - 204 of 239
+     - 132 of 179
+   * - north corridor
+     - none open
+     - none open
+     - 270 of 423
+   * - south corridor
+     - none open
+     - none open
+     - 285 of 423
+
+M4 in the channel is the fullest layer there, at 85% of its tracks, and M6
+in the channel, which also holds the top's M6 strap pair, is at 74%. The
+corridors use 63 to 72% of their tracks over partitions 0 and 1 and 36 to
+40% over partition 3. The bus and fill bits are not assigned to layers or
+corridors. The router placed them.
+
 Die
 ~~~
 

@@ -82,3 +82,10 @@ shift-ir-cases: shift-ir-part $(FAST_DATA_CASE) $(ONE_FEED_CASE)
 	$(call check_case,pyu_part,shift_ir,$(call shift_env,pyu_part,$(PART_CHECK_LAYOUT),$(CHECKS_DIR)/cases/$(basename $(notdir $(FAST_DATA_CASE)))) \
 	  SHIFT_SETTINGS=$(FAST_DATA_CASE),$(FAST_DATA_CASE),drop_VDD drop_VSS)
 	$(call check_case,pyu_part,shift_ir,$(call shift_env,pyu_part,$(PART_CHECK_LAYOUT),$(CHECKS_DIR)/cases/$(basename $(notdir $(ONE_FEED_CASE))),$(ONE_FEED_CASE)),$(ONE_FEED_CASE),drop_VDD drop_VSS)
+
+# SPINE TRACKS
+# A report, not a check: the routed top's wires across the spine, by layer and region.
+.PHONY: spine-tracks
+spine-tracks: build/pyu_top/final.def build/pyu_part/views/pyu_part.lef
+	$(PYTHON) scripts/spine_tracks.py --def build/pyu_top/final.def --lef build/pyu_part/views/pyu_part.lef \
+	  --plan build/pyu_part/layout/plan.tcl
