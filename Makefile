@@ -44,10 +44,10 @@ PART_VIEW ?= $(PART_DIR)/views/pyu_part_slow.lib
 PART_SYNTH_SETTINGS = pyu_part $(PART_RTL) constraints/pyu_part_func.sdc $(call SYNTHESIZE,-) $(TOOL_THREADS) $(SYNTH_VERSION)
 TOP_SYNTH_SETTINGS = pyu_top $(TOP_RTL) constraints/pyu_top_func.sdc $(PART_VIEW) $(call SYNTHESIZE,-) $(TOOL_THREADS) $(SYNTH_VERSION)
 
-$(PART_DIR)/synth.stamp: $(PART_RTL) constraints/pyu_part_func.sdc $(SYNTH_SCRIPT) FORCE
+$(PART_DIR)/synth.stamp: $(PART_RTL) constraints/pyu_part_func.sdc $(SDC_PROCS) $(SYNTH_SCRIPT) FORCE
 	$(call stamp,$(PART_SYNTH_SETTINGS))
 
-$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(PART_VIEW) constraints/pyu_top_func.sdc $(SYNTH_SCRIPT) FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(PART_VIEW) constraints/pyu_top_func.sdc $(SDC_PROCS) $(SYNTH_SCRIPT) FORCE
 	$(call stamp,$(TOP_SYNTH_SETTINGS))
 
 $(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp

@@ -12,6 +12,18 @@ pyu_top_NETLIST := build/pyu_top/synth.v
 pyu_top_SDC := constraints/pyu_top_func.sdc
 pyu_top_INPUTS := $(PART_VIEWS)/pyu_part.lef $(PART_VIEWS)/pyu_part_balance.lib
 
+# INPUTS OF EVERY STAGE
+# Each level's SDC sources the sign-off's procs for its port references.
+SDC_PROCS := /opt/signoff/sdc.tcl
+# Every stage reads the level's constraints again (load_stage), and every stage of the top also
+# reads the partition's views (flow/settings/pyu_top.tcl) and its plan (flow/pdn.tcl and
+# flow/scan_stitch.tcl), so each stamp names them, not the first stage's alone. In run L02 an
+# SDC change redid the partition's floorplan, which came out the same, and the stages after it
+# were kept, placed against the old constraints.
+pyu_part_READS := $(pyu_part_SDC) $(SDC_PROCS)
+pyu_top_READS := $(pyu_top_SDC) $(SDC_PROCS) $(pyu_top_INPUTS) $(PART_VIEWS)/pyu_part_fast.lib \
+  build/pyu_part/layout/plan.tcl
+
 layout_env = LEVEL=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=build/$(1)/layout \
   NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) PART_VIEWS=$(PART_VIEWS) THREADS=$(TOOL_THREADS)
 
@@ -23,10 +35,11 @@ define layout_run
 endef
 
 # STAGES
-# A stage depends on its own script, the shared script, the level's settings and the database
-# of the stage before. The first stage takes the netlist and constraints instead.
+# A stage depends on its own script, the shared script, the level's settings, the inputs that
+# every stage reads and the database of the stage before. The first stage takes the netlist
+# instead of a database.
 define layout_stage
-build/$(1)/layout/$(2).stamp: flow/$(2).tcl flow/common.tcl flow/settings/$(1).tcl $(3) tools/tools.mk FORCE
+build/$(1)/layout/$(2).stamp: flow/$(2).tcl flow/common.tcl flow/settings/$(1).tcl $($(1)_READS) $(3) tools/tools.mk FORCE
 	$$(call stamp,$(1) $(2) $$(PNR_VERSION) $$(TOOL_THREADS))
 
 build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).stamp
@@ -44,10 +57,13 @@ endef
 $(eval $(call layout_level,pyu_part))
 $(eval $(call layout_level,pyu_top))
 
+# The partition's plan is written by its floorplan stage beside the database.
+build/pyu_part/layout/plan.tcl: build/pyu_part/layout/floorplan.odb ;
+
 # VIEWS
 # The timing views are written one corner a session, because a session with several corners
 # loaded gives every view the slow corner's clock to output.
-$(PART_VIEWS)/abstract.stamp: flow/abstract.tcl flow/common.tcl flow/settings/pyu_part.tcl \
+$(PART_VIEWS)/abstract.stamp: flow/abstract.tcl flow/common.tcl flow/settings/pyu_part.tcl $(pyu_part_READS) \
     build/pyu_part/layout/$(ABSTRACT_SOURCE).odb tools/tools.mk FORCE
 	$(call stamp,pyu_part abstract $(ABSTRACT_SOURCE) $(PNR_VERSION))
 
