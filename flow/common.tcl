@@ -29,12 +29,26 @@ foreach lib [dict get $macro_libs $corner] {
 }
 
 # WIRE ESTIMATES
-# Clock wires are estimated on M5 (19 ohm/um) because the platform's figure of 51 ohm/um
-# made the tree look slower than it routes. The platform gives M8 and M9 no resistance, which
-# stops any drop analysis of the top's mesh, so they take the extraction rules' figures.
+# M2 to M7 take the values fitted by make rc-fit on run R18's routed levels, each net's global-route
+# lengths against its extracted totals (run K01). The platform's values, a fit over other designs,
+# gave clock nets 24% more capacitance than extraction at the top and signals 11%, and put the
+# top's registers 92 ps later than routed. Global-route estimates price every net by its layers,
+# whatever set_wire_rc -clock or the tree's double spacing says, so clock and signal nets share
+# one value a layer. The fit weighs the clock nets as much as all signal nets together: the top's
+# clock nets then read 9% over extraction and its signals 4% under, the partition's 4% over and
+# 10% under. Placement estimates take each kind's own fit. Vias keep the platform's values.
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of the top's mesh, so
+# they take the extraction rules' figures.
 proc set_wire_estimates {} {
   source $::platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M2 -resistance 3.03e-2 -capacitance 1.87e-1
+  set_layer_rc -layer M3 -resistance 2.82e-2 -capacitance 1.43e-1
+  set_layer_rc -layer M4 -resistance 2.18e-2 -capacitance 1.75e-1
+  set_layer_rc -layer M5 -resistance 2.04e-2 -capacitance 1.45e-1
+  set_layer_rc -layer M6 -resistance 1.14e-2 -capacitance 1.25e-1
+  set_layer_rc -layer M7 -resistance 1.33e-2 -capacitance 1.54e-1
+  set_wire_rc -signal -resistance 2.09e-2 -capacitance 1.59e-1
+  set_wire_rc -clock -resistance 2.18e-2 -capacitance 1.42e-1
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }

@@ -89,3 +89,34 @@ shift-ir-cases: shift-ir-part $(FAST_DATA_CASE) $(ONE_FEED_CASE)
 spine-tracks: build/pyu_top/final.def build/pyu_part/views/pyu_part.lef
 	$(PYTHON) scripts/spine_tracks.py --def build/pyu_top/final.def --lef build/pyu_part/views/pyu_part.lef \
 	  --plan build/pyu_part/layout/plan.tcl
+
+# WIRE ESTIMATE FIT
+# A report, not a check: the global route's wire estimates of both levels against their
+# extraction, by layer and for clock and signal nets apart, a fit of the layer values over both
+# levels, and each level estimated again with the fit (run K01). RC_FIT_BUILD names a build
+# folder whose levels are routed, such as a run's copy; nothing is written into it.
+RC_FIT_BUILD ?= build
+RC_FIT_DIR ?= build/rc_fit
+rc_fit_env = LEVEL=$(1) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(RC_FIT_BUILD)/$(1)/layout \
+  SDC=$($(1)_SDC) PART_VIEWS=$(RC_FIT_BUILD)/pyu_part/views THREADS=$(TOOL_THREADS) RC_FIT_DIR=$(RC_FIT_DIR)/$(1)
+rc_fit_step = $(call rc_fit_env,$(1)) RC_FIT_STEP=$(2) $(3) $(PNR) scripts/rc_fit.tcl \
+  > $(RC_FIT_DIR)/$(1)/$(2)$(4).log 2>&1 || { tail -n 20 $(RC_FIT_DIR)/$(1)/$(2)$(4).log; exit 1; }
+rc_fit_levels = $(foreach level,pyu_top pyu_part,--level $(level) $(RC_FIT_DIR)/$(level) $(RC_FIT_BUILD)/$(level)/layout/final.spef)
+
+.PHONY: rc-fit
+rc-fit: scripts/rc_fit.tcl scripts/rc_fit.py flow/common.tcl
+	@mkdir -p $(RC_FIT_DIR)/pyu_top $(RC_FIT_DIR)/pyu_part
+	@for level in pyu_top pyu_part; do \
+	  test -f $(RC_FIT_BUILD)/$$level/layout/global_route.odb -a -f $(RC_FIT_BUILD)/$$level/layout/final.spef \
+	    || { echo "$(RC_FIT_BUILD)/$$level is not routed" >&2; exit 1; }; \
+	done
+	$(foreach level,pyu_top pyu_part,$(call rc_fit_step,$(level),extracted) ;)
+	$(foreach level,pyu_top pyu_part,$(call rc_fit_step,$(level),units) ;)
+	$(foreach level,pyu_top pyu_part,$(call rc_fit_step,$(level),estimate,RC_FIT_NAME=flow,_flow) ;)
+	$(PYTHON) scripts/rc_fit.py $(rc_fit_levels) --platform $(LAYOUT_PLATFORM)/setRC.tcl \
+	  --estimates flow --fit $(RC_FIT_DIR)/fit.tcl > $(RC_FIT_DIR)/fit.log
+	$(foreach level,pyu_top pyu_part,$(call rc_fit_step,$(level),estimate,RC_FIT_NAME=fit RC_FIT_VALUES=$(RC_FIT_DIR)/fit.tcl,_fit) ;)
+	$(PYTHON) scripts/rc_fit.py $(rc_fit_levels) --platform $(LAYOUT_PLATFORM)/setRC.tcl \
+	  --estimates flow fit > $(RC_FIT_DIR)/report.txt
+	@grep -E 'fit (clock|signal|shared)|set_wire_rc|estimate|extracted' $(RC_FIT_DIR)/report.txt
+	@cat $(RC_FIT_DIR)/fit.tcl
