@@ -7,7 +7,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # is generated on its gates' outputs from the edges of clk. The top's own regions and partitions
 # 0 and 1 take phase 0, and each later pair of partitions the next phase.
 create_generated_clock -name shift_clk0 -source [get_ports clk] -master_clock clk -edges {1 2 9} \
-  [get_pins {g_pair\[0\].u_gate.u_icg/GCLK u_gate_west.u_icg/GCLK u_gate_spine.u_icg/GCLK u_gate_east.u_icg/GCLK}]
+  [get_pins {g_pair\[0\].u_gate.u_icg/GCLK u_gate_west.u_icg/GCLK u_gate_east.u_icg/GCLK u_gate_root.u_icg/GCLK
+    u_gate_fill.u_icg/GCLK g_spine_column*.u_gate.u_icg/GCLK g_spine_node2*.u_gate.u_icg/GCLK}]
 create_generated_clock -name shift_clk1 -source [get_ports clk] -master_clock clk -edges {3 4 11} \
   [get_pins {g_pair\[1\].u_gate.u_icg/GCLK}]
 create_generated_clock -name shift_clk2 -source [get_ports clk] -master_clock clk -edges {5 6 13} \

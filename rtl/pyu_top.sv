@@ -249,7 +249,10 @@ module pyu_top
   logic                  scan_shift;          // shift enable of every scan flop
   logic [3:0]            clk_pair;            // partitions 2k and 2k+1
   logic                  clk_west;
-  logic                  clk_spine;
+  logic [3:0]            clk_column;          // request node and column registers of spine column k
+  logic [1:0]            clk_node2;           // second request level, west and east half
+  logic                  clk_root;
+  logic                  clk_fill;
   logic                  clk_east;
   logic                  reset_west_n;
   logic                  reset_top_n;
@@ -365,11 +368,38 @@ module pyu_top
     .gclk       (clk_west)
   );
 
-  pyu_clock_gate u_gate_spine (
+  // Every spine region has a gate of its own on the same enable, so that each is clocked from
+  // its own tap of the trunk. One gate for all spine registers was 340 ps deep alone (run T01).
+  for (genvar column = 0; column < 4; column++) begin : g_spine_column
+    pyu_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (phase_enable[0]),
+      .test_enable(1'b0),
+      .gclk       (clk_column[column])
+    );
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_spine_node2
+    pyu_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (phase_enable[0]),
+      .test_enable(1'b0),
+      .gclk       (clk_node2[half])
+    );
+  end
+
+  pyu_clock_gate u_gate_root (
     .clk        (clk),
     .enable     (phase_enable[0]),
     .test_enable(1'b0),
-    .gclk       (clk_spine)
+    .gclk       (clk_root)
+  );
+
+  pyu_clock_gate u_gate_fill (
+    .clk        (clk),
+    .enable     (phase_enable[0]),
+    .test_enable(1'b0),
+    .gclk       (clk_fill)
   );
 
   pyu_clock_gate u_gate_east (
@@ -390,7 +420,7 @@ module pyu_top
   // Column k merges partition k of the north row with partition k+4 of the south row.
   for (genvar column = 0; column < 4; column++) begin : g_node1
     pyu_top_axi_arb #(.WIDTH(41)) u_node (
-      .clk      (clk_spine),
+      .clk      (clk_column[column]),
       .rst_n    (reset_top_n),
       .in_valid ({req_valid[column+4], req_valid[column]}),
       .in_ready ({req_grant[column+4], req_grant[column]}),
@@ -403,7 +433,7 @@ module pyu_top
 
   for (genvar half = 0; half < 2; half++) begin : g_node2
     pyu_top_axi_arb #(.WIDTH(42)) u_node (
-      .clk      (clk_spine),
+      .clk      (clk_node2[half]),
       .rst_n    (reset_top_n),
       .in_valid (node1_valid[2*half +: 2]),
       .in_ready (node1_ready[2*half +: 2]),
@@ -415,7 +445,7 @@ module pyu_top
   end
 
   pyu_top_axi_arb #(.WIDTH(43)) u_node3 (
-    .clk      (clk_spine),
+    .clk      (clk_root),
     .rst_n    (reset_top_n),
     .in_valid (node2_valid),
     .in_ready (node2_ready),
@@ -463,7 +493,7 @@ module pyu_top
   );
 
   pyu_top_fill u_fill (
-    .clk        (clk_spine),
+    .clk        (clk_fill),
     .rst_n      (reset_top_n),
     .beat_valid (beat_valid),
     .beat_id    (beat_id),
@@ -544,7 +574,7 @@ module pyu_top
   // SPINE COLUMNS
   for (genvar column = 0; column < 4; column++) begin : g_column
     pyu_top_column u_column (
-      .clk            (clk_spine),
+      .clk            (clk_column[column]),
       .rst_n          (reset_top_n),
       .reset_west_n   (reset_west_n),
       .cfg_enable     (cfg_enable),

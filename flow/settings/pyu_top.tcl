@@ -38,15 +38,19 @@ set tap_distance 25
 set regions {
   bus_west {west} {u_bus_west.* u_axi_r.* u_axi_ar.*}
   bus_east {east} {u_bus_east.* u_gate_east.*}
-  column_0 {spine 0.0 1.0 0} {g_node1*0*.u_node.* g_column*0*.u_column.* g_pair*0*.u_gate.*}
-  column_1 {spine 1.0 2.0 0} {g_node1*1*.u_node.* g_column*1*.u_column.* g_pair*1*.u_gate.*}
-  column_2 {spine 2.0 3.0 0} {g_node1*2*.u_node.* g_column*2*.u_column.* g_pair*2*.u_gate.*}
-  column_3 {spine 3.0 4.0 0} {g_node1*3*.u_node.* g_column*3*.u_column.* g_pair*3*.u_gate.*}
+  column_0 {spine 0.0 1.0 0} {g_node1*0*.u_node.* g_column*0*.u_column.* g_pair*0*.u_gate.*
+    g_spine_column*0*.u_gate.*}
+  column_1 {spine 1.0 2.0 0} {g_node1*1*.u_node.* g_column*1*.u_column.* g_pair*1*.u_gate.*
+    g_spine_column*1*.u_gate.*}
+  column_2 {spine 2.0 3.0 0} {g_node1*2*.u_node.* g_column*2*.u_column.* g_pair*2*.u_gate.*
+    g_spine_column*2*.u_gate.*}
+  column_3 {spine 3.0 4.0 0} {g_node1*3*.u_node.* g_column*3*.u_column.* g_pair*3*.u_gate.*
+    g_spine_column*3*.u_gate.*}
   clock {west above} {u_clkgen.* u_gate_west.*}
-  root {spine 0.0 1.0 2} {u_node3.* u_gate_spine.*}
-  node2_0 {spine 0.5 1.5 1} {g_node2*0*.u_node.*}
-  fill {spine 1.5 2.5 1} {u_fill.*}
-  node2_1 {spine 2.5 3.5 1} {g_node2*1*.u_node.*}
+  root {spine 0.0 1.0 2} {u_node3.* u_gate_root.*}
+  node2_0 {spine 0.5 1.5 1} {g_node2*0*.u_node.* g_spine_node2*0*.u_gate.*}
+  fill {spine 1.5 2.5 1} {u_fill.* u_gate_fill.*}
+  node2_1 {spine 2.5 3.5 1} {g_node2*1*.u_node.* g_spine_node2*1*.u_gate.*}
 }
 # The west column is sized for these registers and the logic between them.
 set west_column {
@@ -115,7 +119,8 @@ set scan_chain_parameter {TOP_CHAINS {rtl/pyu_top.sv rtl/pyu_pkg.sv}}
 set scan_exclude {*u_sync_* u_clkgen.* u_marker.* u_reset.* u_regs.*}
 set scan_phase_gates {
   g_pair*0*.u_gate.u_icg 0 g_pair*1*.u_gate.u_icg 1 g_pair*2*.u_gate.u_icg 2 g_pair*3*.u_gate.u_icg 3
-  u_gate_west.u_icg 0 u_gate_spine.u_icg 0 u_gate_east.u_icg 0
+  u_gate_west.u_icg 0 u_gate_east.u_icg 0 u_gate_root.u_icg 0 u_gate_fill.u_icg 0
+  g_spine_column*.u_gate.u_icg 0 g_spine_node2*.u_gate.u_icg 0
 }
 set scan_default_phase 0
 set scan_max_length 1000
