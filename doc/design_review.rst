@@ -9,7 +9,11 @@ R2-5 come from the same kind of review of the behaviour that was settled after
 it. The plan was then fixed, and *Davao-PYU specification* and *Davao-PYU
 ports and registers* are the result. Findings R3-1 to R3-5 and RF-1 come
 from a review of the RTL after its freeze, and their fixes are changes after
-the freeze, each for the reason that its row gives.
+the freeze, each for the reason that its row gives. Findings R4-1 to R4-5
+come from a review of the clock distribution plan (the trunk, the regional
+gates, the balance and the partition's tree) by one reviewer who had no part
+in it, given the requirements and the plan. It ran beside the first trial
+layout of the trunk (run T02) and before the clock stage was committed.
 
 The last column names the bench run, script or check that covers each row.
 A cover that does not exist yet is marked "not built yet". The table claims
@@ -545,3 +549,98 @@ no result. Results are in the run records.
        taking a cell out saves more than making one smaller.
      - Runs L04 and L06: flat timing passes, hold buffers 7.00% by setup
        order, 7.16% largest first and 6.94% smallest first
+   * - R3-27
+     - One phase-0 gate clocked every spine register of the top, about 900
+       flops over 300 um. Below a trunk its tree alone was 340 ps deep, as
+       deep as a partition's clock pin and insertion together, so the trunk
+       could not lower the latency (run T01).
+     - medium
+     - Each spine region has its own gate on the same enable (four columns,
+       two second-level nodes, root, fill), an RTL change after freeze,
+       proved equal to the RTL before it.
+     - Run T02: equivalence of the new synthesized top with the old RTL,
+       the locked benches on the new RTL; runs T02 and T03: taps of the
+       spine regions 120 to 250 ps ahead of the latest before balance
+   * - R3-28
+     - The partition's tree of RVT buffers clocked its flops 223 ps after
+       the pin at SS (run R18), and the top, balanced to them, clocked its
+       own registers at 630 ps, 76% of the period.
+     - medium
+     - LVT clock buffers and a slew aim of 60 ps at SS in the partition, and
+       the specification derives about 165 ps.
+     - Runs T02 and T03: flops at about 160 ps after the pin
+   * - R3-29
+     - The trunk's rule of twice the width and spacing was not kept: the
+       router writes a wider rule's wires at the least width and without the
+       rule's spacing on this kit. The trunk ran on minimum tracks beside the
+       bus wires, extracted at 2.4 times the estimated wire capacitance, and
+       its east end came 80 ps later than balanced (run T03).
+     - high
+     - The trunk and the pair gates' nets take twice the spacing at the
+       least width, which the router keeps.
+     - Run T04: 18 um of the rule's wire left at the least spacing near
+       pins; top registers at SS 414 to 468 ps against the partitions'
+       flops at 430 to 441 ps (flat timing)
+   * - R3-30
+     - Given a list of nets, the tree builder builds nothing else, so
+       ``pclk`` had no tree and its registers saw 429 ps of slew against
+       320 (run T03).
+     - medium
+     - The clock stage lists every other clock's port net as well.
+     - Run T04: sign-off's clock slew at most 36.6 ps
+   * - R3-31
+     - The trunk's buffers and their output nets had the same names, which
+       the netlist simulation refuses and which left the trunk without
+       parasitics at sign-off (run T04).
+     - high
+     - The buffers are named apart from their nets.
+     - Release run: sign-off's parasitics and gate-level simulation
+   * - R4-1
+     - The plan put the clock generator's and reset synchronizers'
+       registers on one buffer of the first trunk segment, at about 75 ps
+       against L = 400 ps. ``scan_en`` would then miss setup into the
+       generator's sample register by 48 ps in shift, the registered
+       ``scan_en`` copy would need 262 ps of hold delay, and a padded gate's
+       enable would miss hold by about 95 ps.
+     - high
+     - That buffer is a tap like the gates and is delayed to L (the flow did
+       so in run T02; the plan's text was wrong).
+     - Runs T02 and T03: ``clock_ungated`` balanced to within 15 ps of L;
+       sign-off's slack check in shift mode
+   * - R4-2
+     - The plan took the easternmost pair gate as the latest tap. The west
+       column (958 flops) and the east strip (576 flops) each hang on one
+       gate over the die's height, whose trees a plan like T01's would put
+       at 340 ps, which would make L 430 to 560 ps.
+     - medium
+     - None needed in the event: with LVT buffers their trees were about
+       120 ps below the gate and both came in under the pair gates. The
+       plan now states it, and the latest tap is measured, not assumed.
+     - Runs T02 and T03: tap balance report of the clock stage
+   * - R4-3
+     - The 5% derate counts on the whole clock path that two regions do not
+       share, on both sides: 2 x 5% x (400 - 45) = 36 ps for the bus stages,
+       not 9 ps.
+     - low
+     - The plan states the derate on both sides; the bus path has a cycle
+       across the die, and hold repair at FF covers the paths between
+       regions.
+     - Sign-off's slack check at both corners
+   * - R4-4
+     - The trunk was planned on the channel's middle line, where the top's
+       M6 strap pair runs, and the track count left out the M6 runs of the
+       spine regions' own trees.
+     - low
+     - The trunk's buffers stand on the middle line and its wires take M6
+       tracks beside the straps. The regions' trees take no non-default
+       rule, because with it M6 over partition column 0 overflowed (run
+       T02).
+     - Runs T03 and T04: the top's global route with one overflowing M6
+       edge, detailed routing with no violation
+   * - R4-5
+     - A BUFx2 adds 25 to 35 ps at SS, so a balance step of 8 ps cannot be
+       met: a tap 16 ps short is left 16 ps short or put 11 ps over.
+     - low
+     - The plan states the residual of about 15 ps, which the port skew
+       window of 41.7 ps takes.
+     - Runs T02 and T03: tap balance report; sign-off's clocks check

@@ -265,23 +265,140 @@ Clocking and test
 -----------------
 
 ``clk`` enters at the west edge at the spine and runs as one trunk along the
-12-um spine channel. Phase clock gates sit at the trunk's taps, one beside
-each partition pair and one for each region of top flops (the west column,
-the spine channel and the east strip). In functional mode the whole tree is
-balanced across the top and the partitions.
+middle of the 12-um spine channel. Phase clock gates sit at the trunk's taps,
+one beside each partition pair and one for each region of top flops. In
+functional mode the whole tree is balanced across the top and the partitions
+to one latency, which the port budgets count from.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The regions and the single-cycle paths between them follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Region
+     - Flops (R18)
+     - Paths
+   * - west column
+     - 958
+     - AXI4 R and AR ports, ``bus_in``, the first bus stage, the clk side of
+       the register block, the clock generator and the reset synchronizers
+   * - spine column k (0 to 3)
+     - 109 each
+     - request node of partitions k and k+4, and their column registers
+       (reset, enable, tick, BIST, status)
+   * - spine node2, west and east
+     - 91 each
+     - second request level
+   * - spine root
+     - 93
+     - last request node, into the AR register of the west column
+   * - spine fill
+     - 146
+     - the R beat's second register, which drives every partition's fill
+       inputs
+   * - east strip
+     - 576
+     - second bus stage, ``bus_out``
+   * - partition pair k
+     - 2 x 4,106
+     - core links, fill inputs, request outputs, status
+
+The bus runs west to east, from the first stage across the die to the second
+(about 300 um, one cycle). Fill data runs west to east, from the R register
+through the fill register to every partition. Requests run east to west, from
+a partition through the column node, a node2 and the root to the AR register.
+Each request node also drives ``req_ready`` back into its partitions, where it
+acts in the same cycle, so the column registers and their partitions exchange
+paths in both directions. The core links are port paths at the partitions'
+flops.
+
+Every port register must lie within the sign-off's port skew window around
+the mean, which holds the west column, the east strip and every partition's
+flops. The spine's registers exchange paths in both directions with the
+partitions, and a column register ahead of its partitions loses setup on
+``req_ready`` while one behind them loses hold on the requests. We therefore
+balance every region to the one latency L, within about 15 ps (the balance
+cells come in steps of 25 to 35 ps), and give no region skew on purpose. All
+regions hang on the same trunk, so two regions share the clock path up to
+the trunk segment of the western of the two taps. Below that point each side
+has its own trunk stages, pads, gate and tree, so the 5% derate counts on
+L less the shared part, on both sides: for the bus stages, which share only
+the first segment, 2 x 5% x (400 - 45) ps, about 36 ps at SS and 20 ps at
+FF. The cycle across the die covers it at setup, and hold repair at FF
+covers it on the paths between regions.
+
+**Trunk.** The trunk is a chain of BUFx16f a trunk stage of at most 90 um
+apart, from 4 um inside the port to the easternmost gate, along the channel's
+middle line between the two rows. Its wires run on M6, the one horizontal
+layer of the clock's M5 to M7, at the least width with twice the spacing of
+M6, so each segment takes three M6 tracks of the channel beside the
+channel's M6 strap pair (see `Spine`_). The router keeps no wider width on
+this kit, and writes a wider rule's wires at the least width without its
+spacing either (run T03). The pair gates' nets to the partitions' pins take
+the same rule. At SS a stage takes about
+45 ps, because the wire of 90 um on M6 adds little to the buffer's own delay.
+Each gate takes the trunk segment nearest to it. A partition pair's gate
+(ICGx4) drives the two partitions' ``clk`` pins directly, without a tree, and
+each gate of top flops drives a tree that the tree builder makes below it. The
+registers of the clock generator and the reset synchronizers, which sit on
+``clk`` itself because the gates' enables come from them, take one buffer of
+their own on the first segment, and that buffer is a tap like the gates and
+is delayed to L like them. Clocked ahead of L, the generator would miss
+setup from the ``scan_en`` pin and hold at the gates' enables (run R10).
+
+**Gates.** One gate for all the spine's registers (run T01) needed a tree 340
+ps deep to reach about 900 flops over 300 um, which was as deep as a partition
+pin plus its insertion, so the trunk could not lower the latency. Each spine
+region therefore has its own phase-0 gate, on the same enable: four column
+gates, two node2 gates, the root gate and the fill gate, beside the west and
+east gates and the four pair gates. This is a change of the top's RTL after
+freeze (see the README's changes after freeze).
+
+**Balance.** The latest tap sets L. It is the pair gate farthest east, whose
+partitions' flops are clocked at the trunk's delay to that gate, the gate, and
+the partition's insertion:
+
+.. math::
+
+   L \approx 4 \times 45 + 40 + 15 + 165\ \mathrm{ps} \approx 400\ \mathrm{ps}
+
+at SS, against 630 ps in run R18. The west column and the east strip each
+hang on one gate over the whole die height, with trees of about 120 ps below
+their gates with LVT buffers (run T02), so they come in under L. Every other
+tap is delayed at its clock input by HB4xp67 cells (70 to 95 ps each at SS)
+while it lacks more than 100 ps, and by BUFx2 after that, until its mean
+latency is within 8 ps of L or one more BUFx2 would pass it. A
+partition counts as its clock pin's arrival plus the clock tree path of the
+view that the layout reads, which is the mean latency of its flops.
+
+**Partition tree.** A partition has 4,110 clock sinks. In clusters of about
+20 under a leaf buffer, they need about 205 leaf buffers, and two levels above
+them reach the root, so a flop's clock passes about five cells: the root
+buffer, two levels, its functional clock gate where it has one, and the leaf
+buffer. With LVT clock buffers a stage takes about 30 ps at SS with its load
+and a gate about 45 ps, which gives about 165 ps for the flops, against 223
+ps with RVT buffers (run R18). The SRAMs' clocks pass their own access gates
+after a branch of the flops' tree, so they arrive about 80 ps after the
+flops. We keep that, because it gives the SRAMs' address and write data paths
+from the flops 80 ps more, while the read data reaches the flops in the next
+cycle with the SRAM's own clock-to-output inside the same budget as before.
 
 The tree builder balances a hardened block's clock pin by the clock tree path
-of its view, which is the latency of the block's latest registers. In the
-partition those are the SRAMs, whose clocks pass their access gates after the
-flops' tree (319 ps at SS against a mean of 221 ps for the flops). Balanced by
-that figure, the partitions' flops were clocked about 50 ps ahead of the
-top's registers after routing. The top's own sign-off cannot see that, since
-it reads the partitions through their views, but flat timing counts every
-port from one mean over both levels and read it as hold misses at the AXI4
-and bus inputs. The partition's layout therefore also writes a balance copy of
-its slow view, whose clock tree path is the mean latency of its flops, and the
-top's layout reads that copy. Its timing arcs are those of the slow view, which
-sign-off and the hand-off use (runs L01 and L02).
+of its view, which is the latency of the block's latest registers, the SRAMs.
+Balanced by that figure, the partitions' flops were clocked about 50 ps ahead
+of the top's registers after routing (runs L01 and L02), which the top's own
+sign-off cannot see and flat timing read as hold misses at the AXI4 and bus
+inputs. The partition's layout therefore also writes a balance copy of its
+slow view, whose clock tree path is the mean latency of its flops, and the
+top's layout reads that copy. Its timing arcs are those of the slow view,
+which sign-off and the hand-off use.
+
+Shift phases
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -689,6 +806,11 @@ in the channel, which also holds the top's M6 strap pair, is at 74%. The
 corridors use 63 to 72% of their tracks over partitions 0 and 1 and 36 to
 40% over partition 3. The bus and fill bits are not assigned to layers or
 corridors. The router placed them.
+
+The clock trunk runs along the channel on M6 with twice the spacing of the
+layer, beside the channel's M6 strap pair, so it takes three
+of the channel's 179 M6 tracks over the whole spine. The spine regions' own
+trees add short M6 runs inside their regions.
 
 Die
 ~~~
