@@ -92,10 +92,13 @@ set static_inputs {}
 set clock_tree_macros {fakeram_256x64}
 set macro_clock_pin clk
 set macro_clock_gate ICGx4_ASAP7_75t_R
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# LVT clock cells took the flops' insertion from 223 to 162 ps at SS (run T02). A slew aim of
+# 60 ps at SS, about 45 at typical against sign-off's 60, lets a leaf drive more flops: 205
+# buffers instead of 264 at the clock tree stage, at the same insertion.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
-set clock_tree_options {}
+set clock_tree_options {-max_slew 60}
 set setup_margin 10
 # Flat timing read hold inside the partition equal to the partition alone, so the margin
 # covers only the views and the router.
@@ -121,9 +124,10 @@ set route_time_limit 2400
 set max_supply_layer M6
 
 # ECO
-# The routed database is repaired on its extracted wires, with a small margin because the
-# sign-off's extraction read within a few ps of the flow's.
-set eco_setup_margin 5
+# The routed database is repaired on its extracted wires. The core inputs carry hold cells and
+# end the setup ranking: at a margin of 5 ps they kept 5.7 ps after the ECO, at 15 ps they
+# reached 15.1 ps with no cell added (run T02), so the margin is the sign-off target and more.
+set eco_setup_margin 18
 set eco_hold_margin 5
 
 # FINISH

@@ -38,13 +38,13 @@ set tap_distance 25
 set regions {
   bus_west {west} {u_bus_west.* u_axi_r.* u_axi_ar.*}
   bus_east {east} {u_bus_east.* u_gate_east.*}
-  column_0 {spine 0.0 1.0 0} {g_node1*0*.u_node.* g_column*0*.u_column.* g_pair*0*.u_gate.*
+  column_0 {spine 0.0 1.0 0} {g_node1*0*.u_node.* g_column*0*.u_column.*
     g_spine_column*0*.u_gate.*}
-  column_1 {spine 1.0 2.0 0} {g_node1*1*.u_node.* g_column*1*.u_column.* g_pair*1*.u_gate.*
+  column_1 {spine 1.0 2.0 0} {g_node1*1*.u_node.* g_column*1*.u_column.*
     g_spine_column*1*.u_gate.*}
-  column_2 {spine 2.0 3.0 0} {g_node1*2*.u_node.* g_column*2*.u_column.* g_pair*2*.u_gate.*
+  column_2 {spine 2.0 3.0 0} {g_node1*2*.u_node.* g_column*2*.u_column.*
     g_spine_column*2*.u_gate.*}
-  column_3 {spine 3.0 4.0 0} {g_node1*3*.u_node.* g_column*3*.u_column.* g_pair*3*.u_gate.*
+  column_3 {spine 3.0 4.0 0} {g_node1*3*.u_node.* g_column*3*.u_column.*
     g_spine_column*3*.u_gate.*}
   clock {west above} {u_clkgen.* u_gate_west.*}
   root {spine 0.0 1.0 2} {u_node3.* u_gate_root.*}
@@ -137,12 +137,14 @@ set static_inputs {test_mode}
 # The partitions stay on the tree while it is built, because their views give the latency of
 # their own trees and the builder balances them against the top's flops with it.
 set clock_tree_macros {}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 # The top's trunks are long, so unbuffered their delay stays at FF while the partitions' trees,
 # made of cells, get faster. A buffer every 50 um keeps the top's tree mostly cells too.
-set clock_tree_options {-distance_between_buffers 50}
+# The trees below the trunk's taps are short and take no non-default rule, because with the
+# rule on their upper levels the spine's M6 over partition column 0 overflowed (run T02).
+set clock_tree_options {-distance_between_buffers 50 -apply_ndr none}
 set setup_margin 10
 set hold_margin 10
 # Padding every end up to the margin and beyond put 2,955 delay cells in at global route in
@@ -154,6 +156,27 @@ set hold_missed_only 1
 # took eight hold buffers on its way to the shift enable, and one gate's clock net reached 106 ps of
 # slew. From the register tree a gate enable still has about 400 ps to the gate's next edge.
 set clock_taps {}
+
+# CLOCK TRUNK
+# clk runs along the middle of the spine channel as a chain of large buffers, and each phase
+# gate takes the nearest trunk segment. The stage keeps each buffer's wire short enough that the
+# buffer's own delay dominates (about 45 ps a stage at SS). The trunk and the pair gates' nets
+# keep twice the layer's spacing, which halves their coupling to the bus wires beside them on M6.
+# The router keeps no wider width on this kit and writes such wires at the least width without
+# the spacing either: in run T03 the trunk's extracted wire capacitance was 2.4 times the estimate
+# and its east end 80 ps later than balanced.
+set clock_port clk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_stage 90.0
+set clock_trunk_entry 4.0
+set clock_trunk_spacing *2
+set clock_gate_cell ICGx4_ASAP7_75t_L
+# A tap short of the latest is delayed by HB4xp67 (70 to 95 ps at SS) while it lacks over 100 ps,
+# and by BUFx2 after that.
+set clock_balance_cells {HB4xp67_ASAP7_75t_R 100 BUFx2_ASAP7_75t_R 0}
+set clock_balance_step 8
+set clock_balance_limit 24
+set clock_balance_samples 48
 
 # ROUTING
 set min_routing_layer M2
@@ -176,11 +199,12 @@ set max_supply_layer M9
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_bus_output_margin 65            ;# the flat reference's lower reconvergence credit, run L02
-# Hold cells on paths under this setup slack are trimmed to the hold margin and a guard. The bound
-# takes in the bus inputs, which keep about 57 ps of setup and carried twice the hold delay that
-# they need (check C05). The partition keeps its hold cells, because its hold margin is the
-# thinner one.
-set eco_trim_setup 100
+# Hold cells on paths under this setup slack are trimmed to the hold margin and a guard. Hold
+# cells go in before routing, on estimated clocks, and the trunk's taps meet differently once
+# extracted. With a bound of 100 ps the bus inputs, which now keep over 100 ps of setup, kept
+# 51 ps of hold above the margin in two HB3xp67 cells a bit (run T04), so every hold cell is
+# taken in. The partition keeps its hold cells, because its hold margin is the thinner one.
+set eco_trim_setup 1000
 set eco_trim_guard 5
 
 # FINISH
