@@ -47,14 +47,23 @@ build/%/final.png: build/%/final.def flow/picture.tcl flow/settings/%.tcl
 	  PICTURE=$@ $(DRAW) flow/picture.tcl > build/$*/layout/final_picture.log 2>&1 \
 	  || { tail -n 30 build/$*/layout/final_picture.log; exit 1; }
 
+# The top's clock picture shows the clock nets' wires over the cells: the trunk along the spine,
+# the taps and the trees below them.
+build/pyu_top/clock.png: build/pyu_top/final.def flow/picture.tcl flow/settings/pyu_top.tcl
+	@test -n "$(DRAW)" || { echo "tools/tools.mk names no DRAW runner for pictures" >&2; exit 1; }
+	LEVEL=pyu_top PLATFORM_DIR=$(LAYOUT_PLATFORM) PART_VIEWS=$(PART_VIEWS) DEF=build/pyu_top/final.def \
+	  STAGE=clock PICTURE=$@ $(DRAW) flow/picture.tcl > build/pyu_top/layout/clock_picture.log 2>&1 \
+	  || { tail -n 30 build/pyu_top/layout/clock_picture.log; exit 1; }
+
 .PHONY: final-pictures final-doc-pictures
-final-pictures: build/pyu_part/final.png build/pyu_top/final.png
+final-pictures: build/pyu_part/final.png build/pyu_top/final.png build/pyu_top/clock.png
 
 # The README and the run records show the routed layouts at a small size.
 final-doc-pictures: final-pictures
 	mkdir -p doc/images
 	convert build/pyu_top/final.png -resize 560x doc/images/pyu_top_layout.png
 	convert build/pyu_part/final.png -resize 200x doc/images/pyu_part_layout.png
+	convert build/pyu_top/clock.png -resize 700x doc/images/pyu_top_clock.png
 
 # CONTINUOUS INTEGRATION
 # Both levels are taken through routing and the ECO to their final netlists, which the

@@ -11,9 +11,11 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF)
 
-set supply [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "grid"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
+set supply [expr {$stage eq "grid"}]
+set clock [expr {$stage eq "clock"}]
 set options {}
-foreach {control value} [list "Nets/Power" $supply "Nets/Ground" $supply "Nets/Signal" false "Nets/Clock" false \
+foreach {control value} [list "Nets/Power" $supply "Nets/Ground" $supply "Nets/Signal" false "Nets/Clock" $clock \
                            "Blockages/Routing" false "Blockages/Placement" false] {
   lappend options -display_option [list $control $value]
 }
