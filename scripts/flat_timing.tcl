@@ -163,6 +163,28 @@ proc spread {arrivals clock} {
   return [list [expr {$last - $first}] $detail]
 }
 
+# Mean arrivals by region: each partition's flops and SRAMs apart, and the top's registers by
+# the first level of their names. These are figures for the run records, not checks.
+proc region_latencies {arrivals clock} {
+  set groups {}
+  foreach sink [dict get $arrivals $clock] {
+    lassign $sink arrival pin
+    if {[regexp {^(u_part[0-9]+)/} $pin -> partition]} {
+      set group [expr {$pin in $::sram_pins ? "$partition SRAM" : "$partition flops"}]
+    } else {
+      regexp {^[^./]+} [string map {\\ ""} $pin] group
+      set group "top $group"
+    }
+    dict lappend groups $group $arrival
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    puts [format "%-4s %-22s %s %-24s mean %6.1f ps, %6.1f to %6.1f ps over %d clock pins" INFO latency_$clock \
+      $::corner $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+}
+
 # MODES
 # The constraints of each mode are read on a newly linked design, which drops those of the mode
 # before. The SDCs also leave global variables behind that clash between modes (outside is a
@@ -191,6 +213,7 @@ foreach {mode sdc} $modes {
   if {$mode eq "func"} {
     lassign [spread $arrivals clk] width detail
     puts [format "%-4s %-22s %s" INFO spread_clk "$detail, no limit"]
+    region_latencies $arrivals clk
   } else {
     foreach clock $phase_clocks {
       lassign [spread $arrivals $clock] width detail
