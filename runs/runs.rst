@@ -401,6 +401,46 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0
      - 0
      - 3,369.2 / 2,352.7
+   * - T02
+     - ``9e76e36`` and the trunk, uncommitted
+     - both
+     - routing failed at the top (4,845 violations)
+     - +5.7 / -94.2 (GR)
+     -
+     - +10.6 / +10.1 (tree)
+     - 1,315
+     - 4,845
+     -
+   * - T03
+     - ``9e76e36`` and the trunk, uncommitted
+     - both
+     - routed, ECO, GDS
+     - +18.8 / +10.1
+     - 0
+     - +10.6 / +9.9 (FF)
+     - 1
+     - 0
+     - 3,321.5 / 2,366.5
+   * - T04
+     - ``9e76e36`` and the trunk, spaced rule, uncommitted
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +22.4
+     - 0
+     - +11.5 (FF)
+     - 1
+     - 0
+     - 2,263.4
+   * - T05
+     - T04 with the ECO's trim over every hold cell
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +22.5
+     - 0
+     - +11.5 (FF)
+     - 1
+     - 0
+     - 2,187.9
 
 Bench and sign-off runs:
 
