@@ -12,17 +12,18 @@ it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
 behind it in *Davao-PYU specification*. Every figure below names the run that
 made it. Runs before R12 are listed in the run table.
 
-These notes describe release 1.2 (tag ``release-1.2``, commit ``6d911df``).
-Its views come from run R18, which ran ``make signoff`` with
-``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``21fdc86``, and then
-``make handoff HANDOFF_RUN=R18`` on a checkout of ``6d911df``. That commit
-adds R18's records and one setting, with which the hand-off's top models read
-the partition's slow view as written and not its balance copy (see
-`Clocks`_). A top laid out from it repeated R18's final DEF byte for byte.
-Both levels give SIGNOFF PASS (the partition with 28 checks, the top with
-30), and every one of the project's own checks passes, flat timing across
-the levels included, so the block is signed off. Releases 1.1 (run R15) and
-1.0 (run R12) are described in this file as it stood at their tags.
+These notes describe release 1.3 (tag ``release-1.3``, built from commit ``d84a2af``).
+Its views come from run R19, which ran ``make signoff`` with
+``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``d84a2af``, and then
+``make handoff HANDOFF_RUN=R19`` on the same build folder. The partition
+gives SIGNOFF PASS (28 checks). The top gives SIGNOFF FAIL on one item, its
+static drop on VSS at 1.728% against its share of 1.7%, and passes its 29
+other checks and every one of the project's own checks, flat timing across
+the levels included. Release 1.3 is therefore not signed off. Release 1.2
+(tag ``release-1.2``, commit ``6d911df``, run R18) is the signed-off release,
+and this file as it stood at that commit describes it. Release 1.3 differs
+from it in the clock distribution (see `Clocks`_) and in the top's hold
+cells, and its ports, pins, outline and modes are the same.
 
 Views
 -----
@@ -34,12 +35,13 @@ together with ``manifest.csv``, which gives each file's level, mode, corner,
 run, the commit of the scripts that wrote it and its SHA-256 checksum, and
 says which figures are estimates. It also gives the checksums of the eight
 inputs that the views were written from: each level's finish database, judged
-DEF, sign-off report and shift-mode drop log. The hand-off of run R18 wrote 62
-views, 38 of them marked as estimates, and the manifest gives every view run
-R18 and commit ``6d911df``. The databases can stand in another build
+DEF, sign-off report and shift-mode drop log. The hand-off of run R19 wrote
+62 views, 38 of them marked as estimates, and the manifest gives every view
+run R19 and commit ``d84a2af`` (marked as modified, because the release run
+had renewed ``runs/signoff.csv`` in its checkout). The databases can stand in another build
 folder::
 
-    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R18 \
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R19 \
       HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
 
 The two sign-off folders are those of the whole sign-off runs of each level
@@ -90,11 +92,12 @@ optimistic. The SDC and SDF keep the drivers, as sign-off reads them.
 
 The kit has one set of extraction rules, so a single SPEF serves all three
 corners. Sign-off extracts again with its own via resistances, and its
-figures are the project's. In run R18 the hand-off sessions read the top's
-setup at SS as +16.9 ps in functional mode and +43.8 ps in shift mode, where
-sign-off reads +18.7 ps and +73.3 ps. The partition's functional setup at SS
-reads +12.8 ps against sign-off's +18.0 ps. A timing figure read on these
-views can therefore differ from the sign-off figures by up to about 30 ps.
+figures are the project's. In run R19 the hand-off sessions read the top's
+setup at SS as +22.5 ps in functional mode and +73.6 ps in shift mode, where
+sign-off reads +35.1 ps and +84.9 ps, and its hold at FF as +8.7 ps where
+sign-off reads +7.8 ps. The partition's functional setup at SS reads +20.0 ps
+against sign-off's +24.9 ps. A timing figure read on these views can
+therefore differ from the sign-off figures by up to about 15 ps.
 
 SRAM model
 ~~~~~~~~~~
@@ -129,21 +132,27 @@ Clocks
      - 3.333 ns
      - Shift mode only, made from ``clk`` by the phase gates
 
-The block's tree is balanced across the top's flops and the partitions'
-flops, so its registers are clocked well after the ``clk`` pin. Sign-off of
-run R18 reads the mean clock arrival at the top's port registers as
-629.9 ps at SS, 445.6 ps at TT and 341.7 ps at FF, and at the register block
-on ``pclk`` as 114.1, 80.5 and 61.8 ps. Inside each partition the tree takes
-a further 223 ps at SS from its ``clk`` pin to the mean of its flops, 196 ps
-along its shortest branch and 305 ps to its SRAMs, whose clocks pass their
-access gates (the partition's layout of run R18, for a sharp rising edge at
-the pin). The partition's slow view gives the SRAMs' figure as its longest
-clock tree path, so the top's layout balances against a copy of that view
-whose longest path is the flops' mean. Integration must balance the chip's
-clock to ``clk`` against this latency, which each Liberty model gives at its
-corner. For a sharp rising edge the top's functional model at SS gives
-706 ps as its longest ``clk`` tree path and 566 ps as its shortest (hand-off
-of run R18).
+``clk`` enters at the west edge at the spine and runs east along the spine
+channel as a trunk of five buffers. Each phase gate takes the trunk segment
+nearest to it: one gate for each partition pair, which drives the two
+partitions' ``clk`` pins directly, and one for each region of the top's
+registers, with a tree below it. The taps are balanced so that the top's
+registers meet the partitions' flops, so the block's registers are clocked
+well after the ``clk`` pin. Sign-off of run R19 reads the mean clock arrival
+at the top's port registers as 430.3 ps at SS, 314.4 ps at TT and 249.7 ps at
+FF, and at the register block on ``pclk`` as 87.6, 64.7 and 52.2 ps. Flat
+timing of R19 reads the top's regions at 413.7 to 468.3 ps at SS and the
+partitions' flops at 430.7 to 441.0 ps. Inside each partition the tree takes
+a further 160.5 ps at SS from its ``clk`` pin to the mean of its flops,
+136.3 ps along its shortest branch and 255.4 ps to its SRAMs, whose clocks
+pass their access gates (the partition's views of run R19, for a sharp rising
+edge at the pin). The partition's slow view gives the SRAMs' figure as its
+longest clock tree path, so the top's layout balances against a copy of that
+view whose longest path is the flops' mean. Integration must balance the
+chip's clock to ``clk`` against this latency, which each Liberty model gives
+at its corner. For a sharp rising edge the top's functional model at SS gives
+524 ps as its longest ``clk`` tree path and 383 ps as its shortest
+(hand-off of run R19).
 
 Port budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The budgets, as the specification gives them, are
@@ -364,7 +373,7 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
      - 592
 
 That is 35,216 scan cells. Every chain shifts, captures and loads in the
-gate-level scan simulations of runs R12, R15 and R18, and each phase gate pulses
+gate-level scan simulations of runs R12, R15, R18 and R19, and each phase gate pulses
 once in a shift window and twice in the capture window. The reset
 synchronizers, the phase counter, ``scan_phase`` and the register block's
 flops are in no chain. In run R18, 165 of the top's 2,533 registers were
@@ -400,36 +409,37 @@ mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
      - Run
    * - partition
      - func
-     - 0.516%
-     - 0.486%
-     - R18 sign-off
+     - 0.481%
+     - 0.492%
+     - R19 sign-off
    * - top
      - func
-     - 1.419%
-     - 1.482%
-     - R18 sign-off
+     - 1.594%
+     - 1.728% (over the share of 1.7%)
+     - R19 sign-off
    * - partition
      - shift
-     - 0.496%
-     - 0.475%
-     - R18 own check
+     - 0.478%
+     - 0.470%
+     - R19 own check
    * - top
      - shift
-     - 0.470%
-     - 0.493%
-     - R18 own check
+     - 0.565%
+     - 0.591%
+     - R19 own check
 
 The functional figures are the sign-off ir check at the power of its power
-check, the testbench's sustained workload: 11.52 mW for one partition
-(``test=stream_pair``) and 117.44 mW for the top (``test=workload`` from
-1,083 to 3,582 ns). The top's run counts each partition with the 11.52 mW of
-its own run, 92.14 mW for the eight. The shift figures are the project's
+check, the testbench's sustained workload: 11.13 mW for one partition
+(``test=stream_pair``) and 113.11 mW for the top (``test=workload`` from
+1,083 to 3,582 ns). The top's run counts each partition with the 11.13 mW of
+its own run, 89.06 mW for the eight. The shift figures are the project's
 shift-mode drop check, with every clock gate open and half the scan cells
-toggling in each shift period: 7.93 mW for one partition and 72.32 mW for
-the top with the partitions at their own shift peak (run R18's own checks,
-which its hand-off repeated with the same figures).
+toggling in each shift period: 7.71 mW for one partition and 70.33 mW for
+the top with the partitions at their own shift peak (run R19's own checks).
 
-Both levels' drops pass their shares in both modes. They are drops at the
+Both levels' drops pass their shares in both modes but one: the top's
+functional drop on VSS is 0.028 points over its share, at (90.396, 135) um in
+the spine channel. They are drops at the
 peak, with ideal supplies at the bump points, so the package and the bumps
 themselves are not counted. The hand-off tables also scale them by 1.25. The
 top's functional drop is worst at (246.6, 136.6) um on VSS, in the spine
@@ -496,18 +506,30 @@ kept. The check passed on every edge of both levels in runs R12, R15 and R18.
 Open items
 ----------
 
-Nothing stands against the views of run R18 in ``signoff/pending``. What
+One item stands against the views of run R19 in ``signoff/pending``: the
+top's functional drop on VSS (see `Supplies and IR drop`_). What
 integration should know:
 
 - The SRAM is the kit's abstract model, typical timing only and no layout
   (see `SRAM model`_), so 38 of the 62 views are estimates.
-- The thinnest margins are hold at FF (+8.9 ps in the partition, +9.1 ps at
-  the top, against 8 ps of hold uncertainty already taken) and the top's
-  hold buffers (6.94% of its cell area against 7%).
+- The thinnest margins are the top's drop on VSS, which misses, and hold at
+  FF (+9.4 ps in the partition, +7.8 ps at the top, against 8 ps of hold
+  uncertainty already taken).
 - Dynamic drop and current density were not analysed, and no ATPG patterns
   were made.
 
-Release 1.2 differs from release 1.1 in the balance of the clock tree
+Release 1.3 differs from release 1.2 in the clock distribution: a trunk of
+five BUFx16f along the spine on M6 at twice the spacing, one phase-0 gate
+for each spine region (an RTL change after freeze, proved equal), the taps
+balanced below the trunk, and an LVT tree in the partition at a slew aim of
+60 ps. The top's registers are clocked at 430 ps instead of 630 ps, the
+partition's flops 160.5 ps after its pin instead of 223 ps, and the clock
+network of the whole design draws 12.22 mW instead of 15.38 mW. The top's
+ECO trims every hold cell to its margin, which took its hold buffers from
+6.94% to 2.51% of its cell area. The partition has 22,780 cells and the top
+17,840.
+
+Release 1.2 differed from release 1.1 in the balance of the clock tree
 across the levels (findings R3-24 to R3-26 of *Design review of the
 architecture plan*). The top's tree aligns its registers with the
 partitions' flops instead of their SRAMs, which put the partitions' flops

@@ -441,6 +441,16 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 1
      - 0
      - 2,187.9
+   * - R19
+     - ``d84a2af``
+     - both
+     - routed, ECO, GDS, sign-off
+     - +24.9 / +35.1 (sign-off)
+     - 0
+     - +9.4 / +7.8 (FF)
+     - 0 / 1
+     - 0
+     - 3,321.5 / 2,187.9
 
 Bench and sign-off runs:
 
@@ -588,3 +598,23 @@ Bench and sign-off runs:
      - ``6d911df``
      - ``make handoff HANDOFF_RUN=R18`` on R18's build folder
      - 62 views and their manifest in 173 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 706 ps as its longest ``clk`` tree path and 566 ps as its shortest; tag ``release-1.2``; see ``r18_design_signed_off.rst``
+   * - K01
+     - ``70ace72``
+     - ``make rc-fit`` on R18's build folder
+     - the estimates' layer values fitted to R18's extraction, clock and signal nets weighed alike; see ``k01_estimate_fit.rst``
+   * - K02
+     - ``a3a89b3``
+     - a partition laid out in a used build folder and in an empty one
+     - every stage's stamp names its constraints and views; see ``k02_repeatable_stages.rst``
+   * - R19 sign-off (release 1.3)
+     - ``d84a2af``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder, empty build folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF FAIL on ``ir`` (29 passed), drop 1.594% VDD and 1.728% VSS against 1.7%, setup +35.1 ps func and +84.9 ps shift, hold +7.8 ps, mean clock arrival 430.3 ps; all 10 own checks pass: hold buffers partition 4.49% and top 2.51%, phase spreads 105.8 to 114.8 ps, flat setup +22.5 ps; see ``r19_release_1_3.rst``
+   * - CI
+     - ``d84a2af``
+     - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R19
+     - ``make ci``: 17 passed in 40 minutes
+   * - H04 (release 1.3)
+     - ``d84a2af``
+     - ``make handoff HANDOFF_RUN=R19`` on R19's build folder
+     - 62 views and their manifest in 207 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 524 ps as its longest ``clk`` tree path and 383 ps as its shortest; tag ``release-1.3``; see ``r19_release_1_3.rst``
