@@ -12,7 +12,7 @@ it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
 behind it in *Davao-PYU specification*. Every figure below names the run that
 made it. Runs before R12 are listed in the run table.
 
-These notes describe release 1.3 (tag ``release-1.3``, built from commit ``d84a2af``).
+These notes describe release 1.3 (tag ``release-1.3``, commit ``74abcf4``, built from ``d84a2af``).
 Its views come from run R19, which ran ``make signoff`` with
 ``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``d84a2af``, and then
 ``make handoff HANDOFF_RUN=R19`` on the same build folder. The partition
