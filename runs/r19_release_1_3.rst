@@ -9,7 +9,9 @@ below the trunk, the partition's LVT tree, and the ECO's trim over every
 hold cell. It took 63 minutes, with ``make ci`` on another clean checkout
 beside it. The partition repeated run T03's and the top run T05's layout
 (same cell counts and slacks at every stage), apart from the trunk buffers'
-new names::
+new names. The partition's final DEF and GDS are byte for byte those of the
+scratch build folder of runs T03 to T05, which held earlier stages, and of
+the CI run's clean build; the top's final DEF equals the CI run's::
 
     SIGNOFF PASS pyu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL pyu_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, faults, record
