@@ -768,7 +768,7 @@ module pyu_part_tb;
     step();
   endtask
 
-  // Loads every word of the listed slots and requires each to be predicted exactly.
+  // Loads every word of the listed slots, and each must read a value that the model predicts.
   task automatic check_slots(int thread, bit [3:0] slots);
     int open_before = model.loads_open;
     for (int s = 0; s < 4; s++) begin
@@ -1726,8 +1726,7 @@ module pyu_part_tb;
     end
     if (model.loads_open != 0) bench_fail($sformatf("%0d loads had no predicted value", model.loads_open));
     $display("NOTE %0d handshakes completed in reset", closed_handshakes);
-    // a store to slot 3 that a reset cut leaves its word unknown
-    check_slots(31, 4'b0111);
+    check_slots(31, 4'b1111);
 
     // the earlier rounds, with the links cleared at each reset
     offer_in_reset = 0;

@@ -337,8 +337,9 @@ package pyu_ref_pkg;
       base_hidden[w] = 0;
     endfunction
 
-    // The banks keep their contents over a reset. A write that the cycle before the reset
-    // edge may or may not make leaves its words unknown, and a march cut short leaves all.
+    // The banks keep their contents over a reset. A beat still to be written leaves its words
+    // unknown, and a march cut short leaves all. A word with a store still queued reads either
+    // its old value or the stored one.
     function void enter_reset();
       if (bist_on) forget_banks();
       for (int pair = 0; pair < 2; pair++) begin
@@ -352,7 +353,31 @@ package pyu_ref_pkg;
         forget_word({seen.thread, seen.slot, index[1:0], 1'b1});
       end
       for (int i = 0; i < lsq.size(); i++) begin
-        if (lsq[i].write) forget_word(lsq[i].addr);
+        if (lsq[i].write) cut_store(lsq[i].addr, lsq[i].data);
+      end
+    endfunction
+
+    // Each value is entered as a store of the reset cycle. None of them hides another, and
+    // every later write hides them all.
+    function void cut_store(int word, bit [63:0] value);
+      bit [63:0] values [$];
+      bit        open;
+      bit        known = 0;
+      write_t    w;
+      candidates(word, now + 1, values, open);
+      if (open) return;
+      foreach (values[i]) begin
+        if (values[i] == value) known = 1;
+      end
+      if (!known) values.push_back(value);
+      hist[word].delete();
+      base_hidden[word] = 1;
+      w.fill = 0;
+      w.t = now;
+      w.y = now;
+      foreach (values[i]) begin
+        w.value = values[i];
+        hist[word].push_back(w);
       end
     endfunction
 
