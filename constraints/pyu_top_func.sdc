@@ -46,6 +46,15 @@ set reset_gated_ports [get_ports {m_axi_arvalid m_axi_rready core*_yield_ready c
 set_max_delay -ignore_clock_latency 808 -from [get_ports rst_n] -to $reset_gated_ports
 set_false_path -hold -from [get_ports rst_n] -to $reset_gated_ports
 
+# The pin gates the handshake inputs behind those ports as well: the cores' valids and resume
+# readies on their way into the partitions, ARREADY into the AR register and RVALID into the R
+# register. It must reach them in the cycle in which it falls, so these paths keep the same bound.
+# A rising pin reaches them only while the partitions and those registers are still in reset, so
+# they need no hold check either.
+set reset_gated_inputs [get_pins {u_part*/core_yield_valid u_part*/core_resume_ready u_part*/core_ls_valid u_axi_ar.*/D u_axi_r.beat_valid*/D}]
+set_max_delay -ignore_clock_latency 808 -from [get_ports rst_n] -to $reset_gated_inputs
+set_false_path -hold -from [get_ports rst_n] -to $reset_gated_inputs
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -326,6 +326,12 @@ module pyu_top
   logic [7:0]            part_resume_valid;
   logic [7:0]            part_ls_ready;
   logic [7:0]            part_ls_rvalid;
+  logic                  ar_ready;
+  logic                  r_valid;
+  logic                  apb_select;
+  logic [7:0]            part_yield_valid;
+  logic [7:0]            part_resume_ready;
+  logic [7:0]            part_ls_valid;
 
   // RESETS
   pyu_top_reset u_reset (
@@ -462,7 +468,7 @@ module pyu_top
     .in_ready     (node3_ready),
     .in_data      (node3_data),
     .m_axi_arvalid(ar_valid),
-    .m_axi_arready(m_axi_arready),
+    .m_axi_arready(ar_ready),
     .m_axi_araddr (m_axi_araddr),
     .m_axi_arid   (m_axi_arid),
     .m_axi_arlen  (m_axi_arlen),
@@ -479,7 +485,7 @@ module pyu_top
     .clk          (clk_west),
     .rst_n        (reset_top_n),
     .reset_early_n(reset_west_n),
-    .m_axi_rvalid (m_axi_rvalid),
+    .m_axi_rvalid (r_valid),
     .m_axi_rready (r_ready),
     .m_axi_rdata  (m_axi_rdata),
     .m_axi_rid    (m_axi_rid),
@@ -512,7 +518,7 @@ module pyu_top
   pyu_top_regs u_regs (
     .pclk           (pclk),
     .preset_n       (preset_n),
-    .apb_psel       (apb_psel),
+    .apb_psel       (apb_select),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
@@ -622,6 +628,12 @@ module pyu_top
   assign m_axi_rready = r_ready & rst_n;
   assign apb_pready = apb_ready & presetn & preset_n;
 
+  // The handshake inputs take the same gates, so no logic behind a port acts on a transfer
+  // that the port does not show.
+  assign ar_ready = m_axi_arready & rst_n & reset_west_n;
+  assign r_valid = m_axi_rvalid & rst_n;
+  assign apb_select = apb_psel & presetn & preset_n;
+
   // The partitions hold these low with their own rst_n, so the pin covers the cycles before it.
   assign core0_yield_ready = part_yield_ready[0] & rst_n;
   assign core0_resume_valid = part_resume_valid[0] & rst_n;
@@ -656,6 +668,32 @@ module pyu_top
   assign core7_ls_ready = part_ls_ready[7] & rst_n;
   assign core7_ls_rvalid = part_ls_rvalid[7] & rst_n;
 
+  // Inputs from the cores, gated as their readies and valids are
+  assign part_yield_valid[0] = core0_yield_valid & rst_n;
+  assign part_resume_ready[0] = core0_resume_ready & rst_n;
+  assign part_ls_valid[0] = core0_ls_valid & rst_n;
+  assign part_yield_valid[1] = core1_yield_valid & rst_n;
+  assign part_resume_ready[1] = core1_resume_ready & rst_n;
+  assign part_ls_valid[1] = core1_ls_valid & rst_n;
+  assign part_yield_valid[2] = core2_yield_valid & rst_n;
+  assign part_resume_ready[2] = core2_resume_ready & rst_n;
+  assign part_ls_valid[2] = core2_ls_valid & rst_n;
+  assign part_yield_valid[3] = core3_yield_valid & rst_n;
+  assign part_resume_ready[3] = core3_resume_ready & rst_n;
+  assign part_ls_valid[3] = core3_ls_valid & rst_n;
+  assign part_yield_valid[4] = core4_yield_valid & rst_n;
+  assign part_resume_ready[4] = core4_resume_ready & rst_n;
+  assign part_ls_valid[4] = core4_ls_valid & rst_n;
+  assign part_yield_valid[5] = core5_yield_valid & rst_n;
+  assign part_resume_ready[5] = core5_resume_ready & rst_n;
+  assign part_ls_valid[5] = core5_ls_valid & rst_n;
+  assign part_yield_valid[6] = core6_yield_valid & rst_n;
+  assign part_resume_ready[6] = core6_resume_ready & rst_n;
+  assign part_ls_valid[6] = core6_ls_valid & rst_n;
+  assign part_yield_valid[7] = core7_yield_valid & rst_n;
+  assign part_resume_ready[7] = core7_resume_ready & rst_n;
+  assign part_ls_valid[7] = core7_ls_valid & rst_n;
+
   // Toward the partitions the gates take each partition's own rst_n, from the spine register
   // beside it, so no request or beat crosses into a partition in reset.
   assign req_ready[0] = req_grant[0] & part_rst_n[0];
@@ -680,7 +718,7 @@ module pyu_top
   pyu_part u_part0 (
     .clk                (clk_pair[0]),
     .rst_n              (part_rst_n[0]),
-    .core_yield_valid   (core0_yield_valid),
+    .core_yield_valid   (part_yield_valid[0]),
     .core_yield_ready   (part_yield_ready[0]),
     .core_yield_thread  (core0_yield_thread),
     .core_yield_mask    (core0_yield_mask),
@@ -690,12 +728,12 @@ module pyu_top
     .core_yield_prio    (core0_yield_prio),
     .core_yield_timeout (core0_yield_timeout),
     .core_resume_valid  (part_resume_valid[0]),
-    .core_resume_ready  (core0_resume_ready),
+    .core_resume_ready  (part_resume_ready[0]),
     .core_resume_thread (core0_resume_thread),
     .core_resume_cause  (core0_resume_cause),
     .core_resume_landed (core0_resume_landed),
     .core_resume_error  (core0_resume_error),
-    .core_ls_valid      (core0_ls_valid),
+    .core_ls_valid      (part_ls_valid[0]),
     .core_ls_ready      (part_ls_ready[0]),
     .core_ls_write      (core0_ls_write),
     .core_ls_addr       (core0_ls_addr),
@@ -727,7 +765,7 @@ module pyu_top
   pyu_part u_part1 (
     .clk                (clk_pair[0]),
     .rst_n              (part_rst_n[1]),
-    .core_yield_valid   (core1_yield_valid),
+    .core_yield_valid   (part_yield_valid[1]),
     .core_yield_ready   (part_yield_ready[1]),
     .core_yield_thread  (core1_yield_thread),
     .core_yield_mask    (core1_yield_mask),
@@ -737,12 +775,12 @@ module pyu_top
     .core_yield_prio    (core1_yield_prio),
     .core_yield_timeout (core1_yield_timeout),
     .core_resume_valid  (part_resume_valid[1]),
-    .core_resume_ready  (core1_resume_ready),
+    .core_resume_ready  (part_resume_ready[1]),
     .core_resume_thread (core1_resume_thread),
     .core_resume_cause  (core1_resume_cause),
     .core_resume_landed (core1_resume_landed),
     .core_resume_error  (core1_resume_error),
-    .core_ls_valid      (core1_ls_valid),
+    .core_ls_valid      (part_ls_valid[1]),
     .core_ls_ready      (part_ls_ready[1]),
     .core_ls_write      (core1_ls_write),
     .core_ls_addr       (core1_ls_addr),
@@ -774,7 +812,7 @@ module pyu_top
   pyu_part u_part2 (
     .clk                (clk_pair[1]),
     .rst_n              (part_rst_n[2]),
-    .core_yield_valid   (core2_yield_valid),
+    .core_yield_valid   (part_yield_valid[2]),
     .core_yield_ready   (part_yield_ready[2]),
     .core_yield_thread  (core2_yield_thread),
     .core_yield_mask    (core2_yield_mask),
@@ -784,12 +822,12 @@ module pyu_top
     .core_yield_prio    (core2_yield_prio),
     .core_yield_timeout (core2_yield_timeout),
     .core_resume_valid  (part_resume_valid[2]),
-    .core_resume_ready  (core2_resume_ready),
+    .core_resume_ready  (part_resume_ready[2]),
     .core_resume_thread (core2_resume_thread),
     .core_resume_cause  (core2_resume_cause),
     .core_resume_landed (core2_resume_landed),
     .core_resume_error  (core2_resume_error),
-    .core_ls_valid      (core2_ls_valid),
+    .core_ls_valid      (part_ls_valid[2]),
     .core_ls_ready      (part_ls_ready[2]),
     .core_ls_write      (core2_ls_write),
     .core_ls_addr       (core2_ls_addr),
@@ -821,7 +859,7 @@ module pyu_top
   pyu_part u_part3 (
     .clk                (clk_pair[1]),
     .rst_n              (part_rst_n[3]),
-    .core_yield_valid   (core3_yield_valid),
+    .core_yield_valid   (part_yield_valid[3]),
     .core_yield_ready   (part_yield_ready[3]),
     .core_yield_thread  (core3_yield_thread),
     .core_yield_mask    (core3_yield_mask),
@@ -831,12 +869,12 @@ module pyu_top
     .core_yield_prio    (core3_yield_prio),
     .core_yield_timeout (core3_yield_timeout),
     .core_resume_valid  (part_resume_valid[3]),
-    .core_resume_ready  (core3_resume_ready),
+    .core_resume_ready  (part_resume_ready[3]),
     .core_resume_thread (core3_resume_thread),
     .core_resume_cause  (core3_resume_cause),
     .core_resume_landed (core3_resume_landed),
     .core_resume_error  (core3_resume_error),
-    .core_ls_valid      (core3_ls_valid),
+    .core_ls_valid      (part_ls_valid[3]),
     .core_ls_ready      (part_ls_ready[3]),
     .core_ls_write      (core3_ls_write),
     .core_ls_addr       (core3_ls_addr),
@@ -868,7 +906,7 @@ module pyu_top
   pyu_part u_part4 (
     .clk                (clk_pair[2]),
     .rst_n              (part_rst_n[4]),
-    .core_yield_valid   (core4_yield_valid),
+    .core_yield_valid   (part_yield_valid[4]),
     .core_yield_ready   (part_yield_ready[4]),
     .core_yield_thread  (core4_yield_thread),
     .core_yield_mask    (core4_yield_mask),
@@ -878,12 +916,12 @@ module pyu_top
     .core_yield_prio    (core4_yield_prio),
     .core_yield_timeout (core4_yield_timeout),
     .core_resume_valid  (part_resume_valid[4]),
-    .core_resume_ready  (core4_resume_ready),
+    .core_resume_ready  (part_resume_ready[4]),
     .core_resume_thread (core4_resume_thread),
     .core_resume_cause  (core4_resume_cause),
     .core_resume_landed (core4_resume_landed),
     .core_resume_error  (core4_resume_error),
-    .core_ls_valid      (core4_ls_valid),
+    .core_ls_valid      (part_ls_valid[4]),
     .core_ls_ready      (part_ls_ready[4]),
     .core_ls_write      (core4_ls_write),
     .core_ls_addr       (core4_ls_addr),
@@ -915,7 +953,7 @@ module pyu_top
   pyu_part u_part5 (
     .clk                (clk_pair[2]),
     .rst_n              (part_rst_n[5]),
-    .core_yield_valid   (core5_yield_valid),
+    .core_yield_valid   (part_yield_valid[5]),
     .core_yield_ready   (part_yield_ready[5]),
     .core_yield_thread  (core5_yield_thread),
     .core_yield_mask    (core5_yield_mask),
@@ -925,12 +963,12 @@ module pyu_top
     .core_yield_prio    (core5_yield_prio),
     .core_yield_timeout (core5_yield_timeout),
     .core_resume_valid  (part_resume_valid[5]),
-    .core_resume_ready  (core5_resume_ready),
+    .core_resume_ready  (part_resume_ready[5]),
     .core_resume_thread (core5_resume_thread),
     .core_resume_cause  (core5_resume_cause),
     .core_resume_landed (core5_resume_landed),
     .core_resume_error  (core5_resume_error),
-    .core_ls_valid      (core5_ls_valid),
+    .core_ls_valid      (part_ls_valid[5]),
     .core_ls_ready      (part_ls_ready[5]),
     .core_ls_write      (core5_ls_write),
     .core_ls_addr       (core5_ls_addr),
@@ -962,7 +1000,7 @@ module pyu_top
   pyu_part u_part6 (
     .clk                (clk_pair[3]),
     .rst_n              (part_rst_n[6]),
-    .core_yield_valid   (core6_yield_valid),
+    .core_yield_valid   (part_yield_valid[6]),
     .core_yield_ready   (part_yield_ready[6]),
     .core_yield_thread  (core6_yield_thread),
     .core_yield_mask    (core6_yield_mask),
@@ -972,12 +1010,12 @@ module pyu_top
     .core_yield_prio    (core6_yield_prio),
     .core_yield_timeout (core6_yield_timeout),
     .core_resume_valid  (part_resume_valid[6]),
-    .core_resume_ready  (core6_resume_ready),
+    .core_resume_ready  (part_resume_ready[6]),
     .core_resume_thread (core6_resume_thread),
     .core_resume_cause  (core6_resume_cause),
     .core_resume_landed (core6_resume_landed),
     .core_resume_error  (core6_resume_error),
-    .core_ls_valid      (core6_ls_valid),
+    .core_ls_valid      (part_ls_valid[6]),
     .core_ls_ready      (part_ls_ready[6]),
     .core_ls_write      (core6_ls_write),
     .core_ls_addr       (core6_ls_addr),
@@ -1009,7 +1047,7 @@ module pyu_top
   pyu_part u_part7 (
     .clk                (clk_pair[3]),
     .rst_n              (part_rst_n[7]),
-    .core_yield_valid   (core7_yield_valid),
+    .core_yield_valid   (part_yield_valid[7]),
     .core_yield_ready   (part_yield_ready[7]),
     .core_yield_thread  (core7_yield_thread),
     .core_yield_mask    (core7_yield_mask),
@@ -1019,12 +1057,12 @@ module pyu_top
     .core_yield_prio    (core7_yield_prio),
     .core_yield_timeout (core7_yield_timeout),
     .core_resume_valid  (part_resume_valid[7]),
-    .core_resume_ready  (core7_resume_ready),
+    .core_resume_ready  (part_resume_ready[7]),
     .core_resume_thread (core7_resume_thread),
     .core_resume_cause  (core7_resume_cause),
     .core_resume_landed (core7_resume_landed),
     .core_resume_error  (core7_resume_error),
-    .core_ls_valid      (core7_ls_valid),
+    .core_ls_valid      (part_ls_valid[7]),
     .core_ls_ready      (part_ls_ready[7]),
     .core_ls_write      (core7_ls_write),
     .core_ls_addr       (core7_ls_addr),

@@ -27,10 +27,12 @@ module pyu_top_cdc (
   // SETTINGS TO CLK
   // The clk side takes settings and commands only while presetn is high. Otherwise
   // rst_n released before presetn lets it take a request from a register block that
-  // has not been reset yet.
+  // has not been reset yet. It stops listening before the register block's reset drops
+  // the request and listens again only after, so that reset may drop it.
   pyu_top_cdc_handshake #(.WIDTH(17)) u_settings (
     .src_clk   (pclk),
     .src_rst_n (preset_n),
+    .src_drop_n(preset_n),
     .src_send  (settings_send),
     .src_data  (settings_data),
     .src_start (settings_start),
@@ -79,9 +81,11 @@ module pyu_top_cdc (
   // STATUS TO PCLK
   // The pclk copy is cleared while the clk domain is not ready. A clk reset that pclk
   // does not see leaves the old copy until the next snapshot, a few pclk cycles later.
+  // A request that the clk reset finds in flight completes, and only presetn drops it.
   pyu_top_cdc_handshake #(.WIDTH(56)) u_status (
     .src_clk   (clk),
     .src_rst_n (rst_n),
+    .src_drop_n(preset_clk_n),
     .src_send  (1'b1),
     .src_data  (status_snapshot),
     .src_start (),

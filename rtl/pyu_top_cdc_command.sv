@@ -14,16 +14,23 @@ module pyu_top_cdc_command (
 
   logic       pending;
   logic       request;
+  logic       echo;
   logic       request_sync;
   logic       request_seen;
+  logic       echo_sync;
   logic       acknowledge;
   logic       refuse;
-  logic [1:0] answer_sync;
+  logic       token;
+  logic [2:0] answer_sync;
+  logic       token_sync;
   logic       acknowledge_sync;
 
   // PCLK SIDE
+  // A token that differs from echo is a clk reset that pclk has not yet answered. It refuses
+  // for the one cycle in which echo takes it, so whatever is pending then fails.
+  assign token_sync = answer_sync[2];
   assign acknowledge_sync = answer_sync[0];
-  assign refused = answer_sync[1];
+  assign refused = answer_sync[1] || token_sync != echo;
   assign done = request && acknowledge_sync;
   assign fail = (request && !acknowledge_sync && refused) || (pending && !request && refused);
 
@@ -31,6 +38,7 @@ module pyu_top_cdc_command (
     if (!preset_n) begin
       pending <= 1'b0;
       request <= 1'b0;
+      echo <= 1'b0;
     end else begin
       if (start) begin
         pending <= 1'b1;
@@ -42,22 +50,21 @@ module pyu_top_cdc_command (
       end else if (done || fail) begin
         request <= 1'b0;
       end
+      echo <= token_sync;
     end
   end
 
-  pyu_sync #(.WIDTH(2)) u_sync_answer (
+  pyu_sync #(.WIDTH(3)) u_sync_answer (
     .clk  (pclk),
     .rst_n(1'b1),
-    .d    ({refuse, acknowledge}),
+    .d    ({token, refuse, acknowledge}),
     .q    (answer_sync)
   );
 
   // CLK SIDE
-  // refuse is set by reset and clears only once the request is seen low, so a
-  // request that was high across a clk reset is answered with an error and never
-  // starts BIST. Neither synchronizer is reset, or the request would look low for
-  // two cycles after a reset and clear refuse. The request is read as low while
-  // presetn is low, since the pclk side is then being reset.
+  // No synchronizer is reset, or the other side's level would look low for two cycles
+  // after a reset. The request is read as low while presetn is low, since the pclk side is
+  // then being reset.
   pyu_sync #(.WIDTH(1)) u_sync_request (
     .clk  (clk),
     .rst_n(1'b1),
@@ -65,15 +72,34 @@ module pyu_top_cdc_command (
     .q    (request_sync)
   );
 
+  pyu_sync #(.WIDTH(1)) u_sync_echo (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (echo),
+    .q    (echo_sync)
+  );
+
   assign request_seen = request_sync && preset_clk_n;
 
+  // Each clk reset leaves a token that pclk has not echoed yet, even when an answer to an
+  // earlier reset is still crossing, since the reset is longer than the synchronizer.
+  always_ff @(posedge clk) begin
+    if (!preset_clk_n) begin
+      token <= 1'b0;
+    end else if (!rst_n) begin
+      token <= !echo_sync;
+    end
+  end
+
+  // refuse holds from the reset until pclk has echoed its token and the request is seen low.
+  // A request that was raised before pclk answered is then failed and never starts BIST.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refuse <= 1'b1;
       acknowledge <= 1'b0;
       bist_start <= 1'b0;
     end else begin
-      refuse <= refuse && request_seen;
+      refuse <= refuse && !(echo_sync == token && !request_seen);
       acknowledge <= request_seen && !refuse;
       bist_start <= request_seen && !refuse && !acknowledge;
     end

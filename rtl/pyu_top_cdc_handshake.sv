@@ -4,6 +4,7 @@ module pyu_top_cdc_handshake #(
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             src_drop_n,      // drops the request, only while the destination cannot take it
   input  logic             src_send,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_start,
@@ -24,15 +25,16 @@ module pyu_top_cdc_handshake #(
   logic [WIDTH-1:0] held;
 
   // SOURCE SIDE
-  // A transfer starts only with both request and acknowledge low, so a new transfer
-  // never completes on the acknowledge of one that a reset cut short.
+  // A transfer starts only with both request and acknowledge low. The source's own reset
+  // stops new transfers but leaves a request in flight to finish its round trip, because
+  // the destination may already have taken it and load held afterwards.
   // Neither synchronizer is reset, because a reset one would show the other side's
   // level as low for two cycles after a reset.
   assign src_idle = !request && !acknowledge_sync;
-  assign src_start = src_send && src_idle;
+  assign src_start = src_send && src_idle && src_rst_n && src_drop_n;
 
   always_ff @(posedge src_clk) begin
-    if (!src_rst_n) begin
+    if (!src_drop_n) begin
       request <= 1'b0;
     end else if (src_start) begin
       request <= 1'b1;

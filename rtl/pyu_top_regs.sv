@@ -42,6 +42,7 @@ module pyu_top_regs (
   logic [7:0]  bist_done;
   logic [31:0] bist_fail;
   logic [15:0] drops;
+  logic [55:0] status_copy;
   logic [31:0] read_data;
 
   // DECODE
@@ -56,9 +57,11 @@ module pyu_top_regs (
   assign command_start = bist_write && !refused;
 
   // READ DATA
-  assign bist_done = status_data[55:48];
-  assign bist_fail = status_data[47:16];
-  assign drops = status_data[15:0];
+  // The copies are cleared one cycle after clk_ready falls, so they are masked in that cycle.
+  assign status_copy = clk_ready ? status_data : 56'd0;
+  assign bist_done = status_copy[55:48];
+  assign bist_fail = status_copy[47:16];
+  assign drops = status_copy[15:0];
   assign in_flight = dirty || !settings_idle || !clk_ready;
 
   always_comb begin

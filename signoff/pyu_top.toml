@@ -66,15 +66,16 @@ reason = "no writable register field lies above bit 15, as the register map give
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.settings_ready", "u_cdc.u_command.acknowledge", "u_cdc.u_command.refuse", "u_cdc.u_command.request",
-  "u_cdc.u_settings.acknowledge", "u_cdc.u_settings.request", "u_cdc.u_status.acknowledge", "u_cdc.u_status.request"]
-reason = "request and acknowledge of the settings, command and status handshakes, each through two flops"
+from = ["u_cdc.settings_ready", "u_cdc.u_command.acknowledge", "u_cdc.u_command.echo", "u_cdc.u_command.refuse",
+  "u_cdc.u_command.request", "u_cdc.u_command.token", "u_cdc.u_settings.acknowledge", "u_cdc.u_settings.request",
+  "u_cdc.u_status.acknowledge", "u_cdc.u_status.request"]
+reason = "single-bit levels, each through two flops: request and acknowledge of the settings, command and status handshakes; the command's refusal and reset token, held on clk until the pclk echo of the token returns; and the clk side's ready flag, cleared by the clk reset and set by the first settings taken after it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.u_settings.held", "u_cdc.u_status.held"]
 to = ["u_cdc.u_settings.dst_data", "u_cdc.u_status.dst_data"]
-reason = "held words, loaded on the far side only after the synchronized request, and stable until the acknowledge returns"
+reason = "held words, loaded on the far side only after the synchronized request, and stable until the acknowledge returns, since neither side's own reset ends a request in flight that the far side can still take"
 
 [[crossing]]
 scheme = "reset"
