@@ -268,13 +268,13 @@ Neighbour's bus
 ---------------
 
 ``bus_in[575:0]`` enters on the west edge and leaves as ``bus_out[575:0]`` on
-the east edge exactly two ``clk`` cycles later, in every mode and in reset.
-The two stages stand in the west column and the east strip, have no reset and
-no enable, and are scanned. ``bus_out`` is unknown until ``bus_in`` has been
-known for two cycles. Both ends have 375 ps outside the block. On the west
-edge ``bus_in[575:288]`` lies above ``clk`` and ``rst_n`` and
-``bus_in[287:0]`` below, and ``bus_out`` spans 76.7 to 187.1 um on the east
-edge (the floorplan of runs R12, R15 and R18).
+the east edge exactly two ``clk`` cycles later while ``test_mode`` is low,
+in reset too. The two stages stand in the west column and the east strip,
+have no reset and no enable, and are scanned. ``bus_out`` is unknown until
+``bus_in`` has been known for two cycles. Both ends have 375 ps outside the
+block. On the west edge ``bus_in[575:288]`` lies above ``clk`` and
+``rst_n`` and ``bus_in[287:0]`` below, and ``bus_out`` spans 76.7 to 187.1
+um on the east edge (the floorplan of runs R12, R15 and R18).
 
 AXI4 and APB
 ------------
@@ -324,10 +324,10 @@ R15 and R18).
 
 The APB3 slave runs on ``pclk`` with a 12-bit byte address, decoded in full.
 Every transfer completes in its first access cycle, except a CMD write that
-starts BIST, which completes within 8 ``pclk`` cycles. Unmapped and unaligned
-offsets complete with PSLVERR 1. ``apb_pwdata`` bits 31 to 16 are not read,
-because no writable field lies above bit 15. The register map is in
-*Davao-PYU ports and registers*, section *Register block*.
+starts BIST, which completes within 8 ``pclk`` cycles after its setup phase.
+Unmapped and unaligned offsets complete with PSLVERR 1. ``apb_pwdata`` bits
+31 to 16 are not read, because no writable field lies above bit 15. The
+register map is in *Davao-PYU ports and registers*, section *Register block*.
 
 Memory BIST
 -----------

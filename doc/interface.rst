@@ -375,7 +375,8 @@ yield is taken:
   yield with mask 0 wakes in this cycle with cause 3, and a yield whose wait
   already holds wakes in this cycle with cause 0 or 1.
 
-A taken yield with fetch mask 0 leaves the queue in that cycle. One that
+A taken yield with fetch mask 0 leaves the queue in that cycle, unless the
+head's entry leaves in it or, during a BIST, it is the head itself. One that
 fetches stays there until the head of the queue takes its fetches. The head
 takes the fetches of a taken yield, and of the yield being taken in that
 cycle, unless either of these applies, judged on the state at the start of
@@ -558,15 +559,18 @@ readies are low from cycle n+1 until the cycle in which ``bist_done`` rises.
 From the cycle after, the readies follow their other conditions again.
 
 The partition first drains. Yields in the yield queue are taken as usual,
-but the head takes no more fetches until the march has ended, so a taken
-yield's fetches that are still in the queue wait, and their slots stay
-unlanded. Requests already queued are issued, their beats are written and
-threads wake and are offered as usual. Loads and stores in the queue take
-their pairs and loads return. The march starts in the first cycle in which
-every slot's count is zero, the request queue and ``req_*`` are empty, the
-load and store queue is empty, no load read is in flight, and no beat is
-buffered. Its sequence is
-in *Davao-PYU specification*, section *Memory BIST*. Every beat seen during
+but from cycle n+1 the head takes no fetches, so a taken yield's fetches that
+are still in the queue wait, and their slots stay unlanded. The head takes
+fetches again from the cycle in which ``bist_done`` rises. Requests already
+queued are issued, their beats are written and threads wake and are offered
+as usual. Loads and stores in the queue take their pairs and loads return.
+The drain ends in the first cycle, from n+1 on, in which every slot's count
+is zero, the request queue and ``req_*`` are empty, the load and store queue
+is empty, no load read is in flight and no beat is buffered, judged on the
+state at the start of the cycle. A load counts as in flight in the cycle
+after its bank read. The march follows, and ``bist_done`` rises 10 ROWS + 2
+cycles after the cycle in which the drain ends. The march's sequence is in
+*Davao-PYU specification*, section *Memory BIST*. Every beat seen during
 the march is dropped, because no slot has a fill in flight, and threads that
 time out are still offered.
 
@@ -580,15 +584,16 @@ Reset of the partition
 
 A partition is in reset in every cycle that follows a cycle in which ``rst_n``
 was presented low. It then shows every output at its reset value, and every
-parked thread, count, queue, buffer, offer and BIST state is cleared. The
-banks keep their contents, which can be half of a line cut by the reset, and
-a yield after the reset that waits for that slot without fetching it wakes at
-once. Parked, queued and ready threads are lost, so the core restarts them.
-Let ``rst_n`` be presented low from cycle p to cycle q. Each ready and valid
-is its register gated by ``rst_n``, so it is low from cycle p itself, and it
-is 0 rather than unknown while ``rst_n`` is low at power-up. The registers
-hold their reset values from cycle p+1 to cycle q+1, so the readies and
-valids stay low until cycle q+1, the first cycle with ``rst_n`` high.
+parked thread, count, error bit, queue, buffer, offer and BIST state is
+cleared. The banks keep their contents, which can be half of a line cut by
+the reset, and a yield after the reset that waits for that slot without
+fetching it wakes at once. Parked, queued and ready threads are lost, so the
+core restarts them. Let ``rst_n`` be presented low from cycle p to cycle q.
+Each ready and valid is its register gated by ``rst_n``, so it is low from
+cycle p itself, and it is 0 rather than unknown while ``rst_n`` is low at
+power-up. The registers hold their reset values from cycle p+1 to cycle q+1,
+so the readies and valids stay low until cycle q+1, the first cycle with
+``rst_n`` high.
 
 .. list-table::
    :header-rows: 1
@@ -700,8 +705,9 @@ Where requests meet
    * - A yield that fetches a slot that has one or two fills in flight
      - The count goes up, the request is issued behind the others, and the
        slot lands when every fill in flight has had its last beat written.
-       Its data is then the newest fill's. The error bit is cleared at
-       taking and set by any error beat written after, older fills included.
+       Its data is then the newest fill's. The error bit is cleared when the
+       head takes the fetch and set by any error beat written after, older
+       fills included.
    * - A yield that would need a fourth fill in one slot
      - It is taken and parked in the cycle after its transfer. Its fetches
        wait at the head of the yield queue until that slot's oldest fill has
@@ -1055,8 +1061,9 @@ throughput as ``FIGURE fill_beats_per_kcycle`` (at least 1,000).
 Bus pipeline
 ~~~~~~~~~~~~
 
-``bus_out`` in cycle n+2 equals ``bus_in`` of cycle n, in every mode and in
-reset. The top bench reports ``FIGURE bus_latency_cycles`` (exactly 2).
+``bus_out`` in cycle n+2 equals ``bus_in`` of cycle n while ``test_mode`` is
+low, in reset too. The top bench reports ``FIGURE bus_latency_cycles``
+(exactly 2).
 
 Register block
 ~~~~~~~~~~~~~~
@@ -1131,7 +1138,8 @@ during a transfer is sent by the next one, even if its value is unchanged.
 STATUS[9] is 1 from the cycle after such a write until the clk side has
 acknowledged a set that carries it, and whenever STATUS[8] reads 0. While the
 clk domain is out of reset, the copies take a written value within 10 pclk
-cycles after the write completes.
+cycles after the write completes, and STATUS[9] falls within 16 pclk cycles
+after the last such write completes.
 
 * ``cfg_enable`` of every partition is the enable copy, one spine register
   later, in the same cycle for all partitions.
@@ -1147,10 +1155,10 @@ A CMD write with [0] = 1 made while STATUS[8] reads 0 completes in its first
 access cycle with PSLVERR 1 and has no effect. Otherwise the command is sent
 to the clk side, which presents ``bist_start`` to every partition in one cycle
 and acknowledges. The write completes with the acknowledge, within 8 pclk
-cycles, with PSLVERR 0. If the clk domain enters reset before it acts on
-the command, the write completes with PSLVERR 1 and the command has no
-effect. A command still pending when the clk domain leaves reset is refused
-in the same way and is never carried out.
+cycles after its setup phase, with PSLVERR 0. If the clk domain enters reset
+before it acts on the command, the write completes with PSLVERR 1 and the
+command has no effect. A command still pending when the clk domain leaves
+reset is refused in the same way and is never carried out.
 
 Status
 ^^^^^^
@@ -1265,17 +1273,17 @@ presetn alone
 
 The register block is cleared. CTRL and TICK read 0, and the register block
 sends these values to the clk side after the reset, so ``cfg_enable`` falls
-and the ticks stop within 16 pclk cycles. The clk side stops taking
-settings and commands within three clk cycles after ``presetn`` falls at the
-port, and takes them again within three clk cycles after it rises. The clk
-copies of the settings keep their values until the reset values arrive, and
-a command that the clk side has not yet acknowledged is lost with the
-register block's state. Nothing
-else on clk is reset: parked threads stay parked (their timeouts stop
-counting without ticks), fills, requests and resumes go on, and a running
-BIST finishes. For up to 12 pclk cycles after the reset, STATUS[8:0],
-BIST_FAIL and DROPS may read 0 and STATUS[9] may read 1, before the first
-refresh.
+and the ticks stop within 16 pclk cycles after ``presetn`` rises at the port.
+The clk side stops taking settings and commands within three clk cycles after
+``presetn`` falls at the port, and takes them again within three clk cycles
+after it rises. The clk copies of the settings keep their values until the
+reset values arrive, and a command that the clk side has not yet acknowledged
+is lost with the register block's state. Nothing else on clk is reset:
+parked threads stay parked (their timeouts stop counting without ticks),
+fills, requests and resumes go on, and a running BIST finishes. For up to 12
+pclk cycles after the reset, STATUS[7:0], STATUS[8], BIST_FAIL and DROPS may
+each read 0, independently of the others (STATUS can read 0x300 while every
+``bist_done`` is high), and STATUS[9] may read 1.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1301,10 +1309,13 @@ two clk periods before the next pulse of any gate.
 
 ``scan_phase`` toggles at every ``shift_clk0`` pulse while ``test_mode`` is
 high, twice in a capture window, and is 0 while ``test_mode`` is low or the
-clk domain is in reset. A chain of phase p shifts at the ``shift_clk`` p
-pulse, p clk periods after ``shift_clk0``. Its ``scan_in``
-must be stable around that pulse and its ``scan_out`` changes after it, each
-within 1.3 ns (the specification's limit).
+clk domain is in reset. In test mode the gates are still open at the edge
+that begins cycle b+6 (see `Resets`_), the first after the clk domain leaves
+reset, so every phase pulses there once, and ``scan_phase`` toggles there
+and reads 1 until the next ``shift_clk0`` pulse. A chain of phase p shifts at
+the ``shift_clk`` p pulse, p clk periods after ``shift_clk0``. Its
+``scan_in`` must be stable around that pulse and its ``scan_out`` changes
+after it, each within 1.3 ns (the specification's limit).
 
 .. list-table:: Scan pin order
    :header-rows: 1

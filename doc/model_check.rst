@@ -336,22 +336,23 @@ ports and registers* already states it, the section is named.
   contents (section *Reset of the partition*), which can be half of a line
   cut by the reset, and a yield after the reset that waits for a slot without
   fetching it lands at once on that data.
-* **Error bit.** With the error bit cleared at taking and set by every error
-  beat written after (section *Where requests meet*), an error of the newest
-  fill is never missed, but an older fill's error is reported for a slot that
-  holds the newest fill's good data (run ``protocol_strict_error``). In the
-  trace, a thread fetches slot 0 without waiting and resumes, fetches and
-  waits for slot 0 again while the first fill is in flight, and that first
-  fill ends with an error. The specification states this, and firmware must read the bit as
+* **Error bit.** With the error bit cleared when the head takes the fetch
+  and set by every error beat written after (section *Where requests
+  meet*), an error of the newest fill is never missed, but an older fill's
+  error is reported for a slot that holds the newest fill's good data (run
+  ``protocol_strict_error``). In the trace, a thread fetches slot 0 without
+  waiting and resumes, fetches and waits for slot 0 again while the first
+  fill is in flight, and that first fill ends with an error. The
+  specification states this, and firmware must read the bit as
   "some fill since the last fetch failed". A bit that equals the newest
   fill's response would need clearing at the first beat of each fill
   instead.
-* **BIST.** ``core_yield_ready`` low is not enough. A yield already in the
+* **BIST.** ``core_yield_ready`` low is not enough. A fetch already in the
   yield queue must not be taken until the march has ended, or its beats are
   written into banks being marched (mutant ``protocol_accept_in_bist``,
-  section *Memory BIST*). The march must also wait until the fetches of every
-  parked yield have been taken and their fills written. The drain always
-  ends, because nothing that has been taken waits for a yield that is held.
+  section *Memory BIST*). The march must also wait until the fills of every
+  fetch already taken have been written. The drain always ends, because
+  nothing that has been taken waits for a fetch that is held.
 * **Fourth fill.** The wait always ends (liveness), because the three fills
   in flight need nothing from the held yield. It holds the fetches of every
   yield behind it, of every thread, for up to one memory round trip, but no

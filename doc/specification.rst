@@ -74,11 +74,10 @@ store port reaches the banks from the core edge.
 * **Yield queue.** A yield names the thread, a wait mask and a fetch mask over
   the four slots, a 34-bit line address per fetched slot, the wake mode (all
   or any), a priority class (0 to 3, 3 highest) and a 16-bit timeout in
-  ticks. It is transferred into a four-entry queue, and outside BIST it is
-  taken in the next cycle, which parks the thread. A parked yield that fetches
-  keeps its entry until its fetches are taken, in order, at the head. Fetches
-  go to an eight-entry request queue and from there to the top, one request
-  per line.
+  ticks. It is transferred into a four-entry queue and taken in the next
+  cycle, which parks the thread. A parked yield that fetches keeps its entry
+  until its fetches are taken, in order, at the head. Fetches go to an
+  eight-entry request queue and from there to the top, one request per line.
 * **Fill tracker.** Each of the THREADS x 4 slots counts its fills in flight
   (0 to 3) and the beats of the current fill. The fills of one slot share one
   AXI ID, so they return in order, and a slot has landed when its count is
@@ -141,7 +140,7 @@ Cycle 0 is the cycle in which the last beat is presented at the partition's
 The partition's bound is six cycles from the last beat at its input to the
 resume at its output, with no other thread ready, and firmware budgets assume
 it. It holds for every thread whose yield has been transferred into the
-yield queue, outside BIST, when the last beat is presented.
+yield queue when the last beat is presented.
 
 The argument rests on parking. Every yield is taken in the cycle after its
 transfer, whatever it fetches, because taking needs neither request room nor
@@ -156,14 +155,11 @@ cycle -1 or earlier is parked by cycle 0, and one transferred in cycle 0 is
 taken in cycle 1 on the counts after the beat's write. Both therefore wake in
 cycle 1, or 2 when a load held the pair, and are offered in cycle 4, or 5.
 
-The only wait left is the wait to be taken. Outside BIST it is the one cycle
-after the transfer. A BIST holds the yields that are still queued until the
-march has ended, and they are then taken one a cycle, in order, so that a
-yield transferred in the first cycles after a march can wait up to four
-cycles. The march begins only when no fill is in flight and no parked
-yield's fetches are left in the queue, so a beat that lands in that window
-belongs to a fill requested after the march. The bound is not claimed for a
-yield while it waits there, nor for a yield that has not been transferred.
+The only wait left is the wait to be taken, the one cycle after the
+transfer, during a BIST too. A BIST holds only the fetches that the head has
+not yet taken, and the march starts with those fetches still queued, so
+their slots stay unlanded until the fills requested after the march land.
+The bound is not claimed for a yield that has not been transferred.
 ``core_yield_ready`` is low while four yields are queued, and all of them but
 the newest are then parked behind a held head, so the wait for a transfer
 lasts no longer than the head's hold: one memory round trip for a fourth
@@ -506,8 +502,10 @@ Capture therefore gives exactly two clk pulses, launch and capture at speed,
 to every flop, with a closed cycle on each side, and the gates stay closed
 after it until ``scan_en`` rises. Capture runs on ``clk`` and is timed as
 functional. While the clk domain is in reset every gate is open, so that the
-synchronous resets reach every flop in test mode too, and after reset the
-generator is in an idle window.
+synchronous resets reach every flop in test mode too. The gates are still
+open at the first edge after the clk domain leaves reset, so every phase
+pulses there once and ``scan_phase`` toggles to 1, which it holds until the
+next ``shift_clk0`` pulse. The generator is then in an idle window.
 
 The tester changes ``scan_en`` at most 1.3 ns after a ``shift_clk0`` pulse.
 The sample that decides the next window is taken two clk periods (1.67 ns)
@@ -1113,7 +1111,7 @@ partition bench replays (``test=cases``). These findings bind the design, and
 * The error bit covers every fill since the slot was last fetched, so an
   older fill's error can be reported with the newest fill's good line.
   Firmware reads it as "some fill since the last fetch failed".
-* Yields still in the yield queue are not taken until the march has ended,
+* Fetches still in the yield queue are not taken until the march has ended,
   or their beats would be written into banks being marched.
 * The memory must forget its reads on ``rst_n``, and the spine's valid
   registers take the reset no later than the partitions. After a reset a
