@@ -71,9 +71,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=rst_alone",
+      "+test=rst_alone+rst_command+rst_status",
       "+test=preset_alone",
-      "+test=rst_ports",
+      "+test=rst_ports+rst_refused",
       "+test=preset_ports",
       "+test=bist",
       "+test=errors",

@@ -35,3 +35,4 @@ tb/pyu_top_tb_pkg.sv
 tb/pyu_top_memory.sv
 tb/pyu_top_core.sv
 tb/pyu_top_tb.sv
+tb/pyu_top_tb_checks.sv

@@ -316,6 +316,70 @@ module pyu_top_tb;
     .scan_phase    (scan_phase)
   );
 
+  // BENCH-DRIVEN LINKS
+  // The bench can take over a core link, or ARREADY and the R channel, to present a handshake in
+  // exact cycles around a reset. The models' own outputs are then ignored.
+  logic          own_link          [PARTITIONS];
+  logic          own_yield_valid   [PARTITIONS];
+  logic [4:0]    own_yield_thread  [PARTITIONS];
+  logic [3:0]    own_yield_mask    [PARTITIONS];
+  logic [3:0]    own_yield_fetch   [PARTITIONS];
+  logic [33:0]   own_yield_line    [PARTITIONS];   // every slot's line
+  logic          own_resume_ready  [PARTITIONS];
+  logic          own_ls_valid      [PARTITIONS];
+  logic          own_ls_write      [PARTITIONS];
+  logic [9:0]    own_ls_addr       [PARTITIONS];
+  logic [63:0]   own_ls_wdata      [PARTITIONS];
+  logic          own_memory;
+  logic          own_arready;
+  logic          own_rvalid;
+  logic [9:0]    own_rid;
+  logic [127:0]  own_rdata;
+
+  logic          memory_arready;
+  logic          memory_rvalid;
+  logic [127:0]  memory_rdata;
+  logic [9:0]    memory_rid;
+  logic [1:0]    memory_rresp;
+  logic          memory_rlast;
+
+  logic          model_yield_valid   [PARTITIONS];
+  logic [4:0]    model_yield_thread  [PARTITIONS];
+  logic [3:0]    model_yield_mask    [PARTITIONS];
+  logic [3:0]    model_yield_fetch   [PARTITIONS];
+  logic [135:0]  model_yield_lines   [PARTITIONS];
+  logic          model_yield_all     [PARTITIONS];
+  logic [1:0]    model_yield_prio    [PARTITIONS];
+  logic [15:0]   model_yield_timeout [PARTITIONS];
+  logic          model_resume_ready  [PARTITIONS];
+  logic          model_ls_valid      [PARTITIONS];
+  logic          model_ls_write      [PARTITIONS];
+  logic [9:0]    model_ls_addr       [PARTITIONS];
+  logic [63:0]   model_ls_wdata      [PARTITIONS];
+
+  for (genvar c = 0; c < PARTITIONS; c++) begin : g_link
+    assign core_yield_valid[c]   = own_link[c] ? own_yield_valid[c] : model_yield_valid[c];
+    assign core_yield_thread[c]  = own_link[c] ? own_yield_thread[c] : model_yield_thread[c];
+    assign core_yield_mask[c]    = own_link[c] ? own_yield_mask[c] : model_yield_mask[c];
+    assign core_yield_fetch[c]   = own_link[c] ? own_yield_fetch[c] : model_yield_fetch[c];
+    assign core_yield_lines[c]   = own_link[c] ? {4{own_yield_line[c]}} : model_yield_lines[c];
+    assign core_yield_all[c]     = own_link[c] ? 1'b1 : model_yield_all[c];
+    assign core_yield_prio[c]    = own_link[c] ? 2'd3 : model_yield_prio[c];
+    assign core_yield_timeout[c] = own_link[c] ? 16'd0 : model_yield_timeout[c];
+    assign core_resume_ready[c]  = own_link[c] ? own_resume_ready[c] : model_resume_ready[c];
+    assign core_ls_valid[c]      = own_link[c] ? own_ls_valid[c] : model_ls_valid[c];
+    assign core_ls_write[c]      = own_link[c] ? own_ls_write[c] : model_ls_write[c];
+    assign core_ls_addr[c]       = own_link[c] ? own_ls_addr[c] : model_ls_addr[c];
+    assign core_ls_wdata[c]      = own_link[c] ? own_ls_wdata[c] : model_ls_wdata[c];
+  end
+
+  assign m_axi_arready = own_memory ? own_arready : memory_arready;
+  assign m_axi_rvalid  = own_memory ? own_rvalid : memory_rvalid;
+  assign m_axi_rdata   = own_memory ? own_rdata : memory_rdata;
+  assign m_axi_rid     = own_memory ? own_rid : memory_rid;
+  assign m_axi_rresp   = own_memory ? 2'd0 : memory_rresp;
+  assign m_axi_rlast   = own_memory ? 1'b0 : memory_rlast;
+
   // MEMORY
   logic       memory_active;
   int         memory_ready_mode;
@@ -346,7 +410,7 @@ module pyu_top_tb;
     .echo_last      (echo_last),
     .offer_in_reset (memory_offer_in_reset),
     .arvalid        (m_axi_arvalid),
-    .arready        (m_axi_arready),
+    .arready        (memory_arready),
     .araddr         (m_axi_araddr),
     .arid           (m_axi_arid),
     .arlen          (m_axi_arlen),
@@ -356,12 +420,12 @@ module pyu_top_tb;
     .arcache        (m_axi_arcache),
     .arprot         (m_axi_arprot),
     .arqos          (m_axi_arqos),
-    .rvalid         (m_axi_rvalid),
+    .rvalid         (memory_rvalid),
     .rready         (m_axi_rready),
-    .rdata          (m_axi_rdata),
-    .rid            (m_axi_rid),
-    .rresp          (m_axi_rresp),
-    .rlast          (m_axi_rlast),
+    .rdata          (memory_rdata),
+    .rid            (memory_rid),
+    .rresp          (memory_rresp),
+    .rlast          (memory_rlast),
     .outstanding    (memory_outstanding),
     .echoes         (memory_echoes),
     .failures       (memory_failures)
@@ -478,26 +542,26 @@ module pyu_top_tb;
       .directed_accept_cycle (directed_accept_cycle[c]),
       .directed_resume_cycle (directed_resume_cycle[c]),
       .directed_delay        (directed_delay[c]),
-      .yield_valid           (core_yield_valid[c]),
+      .yield_valid           (model_yield_valid[c]),
       .yield_ready           (core_yield_ready[c]),
-      .yield_thread          (core_yield_thread[c]),
-      .yield_mask            (core_yield_mask[c]),
-      .yield_fetch           (core_yield_fetch[c]),
-      .yield_lines           (core_yield_lines[c]),
-      .yield_all             (core_yield_all[c]),
-      .yield_prio            (core_yield_prio[c]),
-      .yield_timeout         (core_yield_timeout[c]),
+      .yield_thread          (model_yield_thread[c]),
+      .yield_mask            (model_yield_mask[c]),
+      .yield_fetch           (model_yield_fetch[c]),
+      .yield_lines           (model_yield_lines[c]),
+      .yield_all             (model_yield_all[c]),
+      .yield_prio            (model_yield_prio[c]),
+      .yield_timeout         (model_yield_timeout[c]),
       .resume_valid          (core_resume_valid[c]),
-      .resume_ready          (core_resume_ready[c]),
+      .resume_ready          (model_resume_ready[c]),
       .resume_thread         (core_resume_thread[c]),
       .resume_cause          (core_resume_cause[c]),
       .resume_landed         (core_resume_landed[c]),
       .resume_error          (core_resume_error[c]),
-      .ls_valid              (core_ls_valid[c]),
+      .ls_valid              (model_ls_valid[c]),
       .ls_ready              (core_ls_ready[c]),
-      .ls_write              (core_ls_write[c]),
-      .ls_addr               (core_ls_addr[c]),
-      .ls_wdata              (core_ls_wdata[c]),
+      .ls_write              (model_ls_write[c]),
+      .ls_addr               (model_ls_addr[c]),
+      .ls_wdata              (model_ls_wdata[c]),
       .ls_rvalid             (core_ls_rvalid[c]),
       .ls_rdata              (core_ls_rdata[c]),
       .ar_valid              (m_axi_arvalid),
@@ -539,7 +603,7 @@ module pyu_top_tb;
 
   function automatic int total_failures();
     int total;
-    total = failures + memory_failures;
+    total = failures + memory_failures + bound_failures;
     for (int c = 0; c < PARTITIONS; c++) total += core_failures[c];
     return total;
   endfunction
@@ -2240,10 +2304,480 @@ module pyu_top_tb;
     summary();
   endtask
 
+  // BENCH-DRIVEN CORE LINKS
+  logic        took_yield  [PARTITIONS];
+  logic        took_access [PARTITIONS];
+  logic        load_back   [PARTITIONS];
+  logic [63:0] load_data   [PARTITIONS];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < PARTITIONS; c++) begin
+      took_yield[c]  <= core_yield_valid[c] === 1'b1 && core_yield_ready[c] === 1'b1;
+      took_access[c] <= core_ls_valid[c] === 1'b1 && core_ls_ready[c] === 1'b1;
+      load_back[c]   <= core_ls_rvalid[c] === 1'b1;
+      load_data[c]   <= core_ls_rdata[c];
+    end
+  end
+
+  function automatic logic [9:0] word_address(int thread, int slot, int beat, int half);
+    return {5'(thread), 2'(slot), 2'(beat), 1'(half)};
+  endfunction
+
+  task automatic own_links(logic value);
+    for (int c = 0; c < PARTITIONS; c++) begin
+      own_link[c]         = value;
+      own_yield_valid[c]  = 1'b0;
+      own_resume_ready[c] = 1'b1;
+      own_ls_valid[c]     = 1'b0;
+    end
+  endtask
+
+  // Presents an access from the next negedge until it is taken, and returns at the negedge after the transfer
+  task automatic link_access(int core, logic write, logic [9:0] address, logic [63:0] data);
+    int waited;
+    @(negedge clk);
+    own_ls_valid[core] = 1'b1;
+    own_ls_write[core] = write;
+    own_ls_addr[core]  = address;
+    own_ls_wdata[core] = data;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!took_access[core] && waited < 4000);
+    own_ls_valid[core] = 1'b0;
+    if (!took_access[core]) fail($sformatf("core %0d took no access to %h in %0d cycles", core, address, waited));
+  endtask
+
+  task automatic link_load(int core, logic [9:0] address, output logic [63:0] data);
+    int waited;
+    link_access(core, 1'b0, address, 64'd0);
+    waited = 0;
+    while (!load_back[core] && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    data = load_back[core] ? load_data[core] : 'x;
+    if (!load_back[core]) fail($sformatf("core %0d returned no data for a load of %h", core, address));
+  endtask
+
+  task automatic link_yield(int core, int thread, logic [3:0] mask, logic [3:0] fetch, logic [33:0] line);
+    int waited;
+    @(negedge clk);
+    own_yield_valid[core]  = 1'b1;
+    own_yield_thread[core] = 5'(thread);
+    own_yield_mask[core]   = mask;
+    own_yield_fetch[core]  = fetch;
+    own_yield_line[core]   = line;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!took_yield[core] && waited < 4000);
+    own_yield_valid[core] = 1'b0;
+    if (!took_yield[core]) fail($sformatf("core %0d took no yield of thread %0d in %0d cycles", core, thread, waited));
+  endtask
+
+  // Just after a short reset STATUS can still read the clk domain as ready, so the wait begins once the
+  // clk logic has left reset and pclk has since taken the ready flag through its synchronizer
+  task automatic settings_after_rst(string what);
+    clk_cycles(RESET_LAG + 1);
+    repeat (3) @(posedge pclk);
+    wait_status(32'h300, 32'h100, 100, what);
+  endtask
+
+  // HANDSHAKES REFUSED IN A RESET OF rst_n ALONE
+  // Round k presents each handshake input in cycle a+k alone, while rst_n is low from cycle a to a+11 and
+  // the port shows its ready or valid low: a store on core 2, a yield that fetches on core 3, the ready for
+  // an offer that core 4 held, ARREADY for a pending read, and an R beat for a slot of core 5 that has a
+  // fill in flight. After the reset none of them may show. The words stored before it read back, no AR
+  // is presented and no thread is offered.
+  logic       refused_watch;
+  logic [1:0] refused_seen;                  // an AR and an offer already reported in this round
+
+  always @(posedge clk) begin
+    if (refused_watch) begin
+      if (m_axi_arvalid !== 1'b0 && !refused_seen[0]) begin
+        refused_seen[0] <= 1'b1;
+        fail($sformatf("m_axi_arvalid %b with ARID %h after rst_n fell, with no yield taken since", m_axi_arvalid, m_axi_arid));
+      end
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (core_resume_valid[c] !== 1'b0 && !refused_seen[1]) begin
+          refused_seen[1] <= 1'b1;
+          fail($sformatf("core%0d_resume_valid %b for thread %0d after rst_n fell, with no yield taken since", c,
+                         core_resume_valid[c], core_resume_thread[c]));
+        end
+      end
+    end
+  end
+
+  task automatic refused_round(int k);
+    int          thread;
+    logic [9:0]  store_address;
+    logic [63:0] fill_words [2];
+    logic [63:0] data;
+    int          waited;
+    string       what;
+    thread        = 8 + k;
+    what          = $sformatf("presented in cycle a+%0d", k);
+    store_address = word_address(thread, 2, 2, 1);
+
+    // A store taken and written before the reset
+    link_access(2, 1'b1, store_address, 64'h0123_4567_89ab_cdef);
+    link_load(2, store_address, data);
+    if (data !== 64'h0123_4567_89ab_cdef) fail($sformatf("core 2 read back %h for the store before the reset", data));
+
+    // Beat 0 of a slot that then has a fill in flight, whose read waits at AR
+    memory_active = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      fill_words[h] = {$urandom, $urandom};
+      link_access(5, 1'b1, word_address(thread, 1, 0, h), fill_words[h]);
+    end
+    link_yield(5, thread, 4'b0000, 4'b0010, 34'h0_5a5a_0000 + 34'(k));
+    waited = 0;
+    while (!(m_axi_arvalid === 1'b1 && m_axi_arid == {3'd5, 5'(thread), 2'd1}) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 200) fail("core 5: the fetch before the reset did not reach AR");
+
+    // An offer that the core holds
+    own_resume_ready[4] = 1'b0;
+    link_yield(4, thread, 4'b0000, 4'b0000, 34'd0);
+    waited = 0;
+    while (core_resume_valid[4] !== 1'b1 && waited < 50) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (core_resume_valid[4] !== 1'b1) fail("core 4: no thread offered before the reset");
+
+    // rst_n low from cycle a to a+11
+    @(negedge clk);
+    own_memory          = 1'b1;
+    own_rid             = {3'd5, 5'(thread), 2'd1};
+    own_rdata           = {$urandom, $urandom, $urandom, $urandom};
+    own_ls_write[2]     = 1'b1;
+    own_ls_addr[2]      = store_address;
+    own_ls_wdata[2]     = 64'hdead_0000_0000_0000;
+    own_yield_thread[3] = 5'(thread);
+    own_yield_mask[3]   = 4'b0000;
+    own_yield_fetch[3]  = 4'b0001;
+    own_yield_line[3]   = 34'h0_a5a5_0000 + 34'(k);
+    rst_n = 1'b0;
+    refused_seen  = 2'b00;
+    refused_watch = 1'b1;
+    for (int step = 0; step < 12; step++) begin
+      own_ls_valid[2]     = step == k;
+      own_yield_valid[3]  = step == k;
+      own_resume_ready[4] = step == k;
+      own_arready         = step == k;
+      own_rvalid          = step == k;
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    own_memory    = 1'b0;
+    memory_active = 1'b1;
+
+    // With the settings back, the words stored before the reset read back
+    settings_after_rst("settings after rst_n");
+    link_load(2, store_address, data);
+    if (data !== 64'h0123_4567_89ab_cdef) begin
+      fail($sformatf("a store on core 2 %s with core2_ls_ready low was written: the word reads %h", what, data));
+    end
+    for (int h = 0; h < 2; h++) begin
+      link_load(5, word_address(thread, 1, 0, h), data);
+      if (data !== fill_words[h]) begin
+        fail($sformatf("an R beat %s with m_axi_rready low was written to core 5 thread %0d slot 1: half %0d reads %h, expected %h",
+                       what, thread, h, data, fill_words[h]));
+      end
+    end
+    clk_cycles(20);
+    refused_watch = 1'b0;
+  endtask
+
+  // A CMD write presented from the pclk cycle in which presetn falls, and dropped before the register block
+  // leaves reset, starts no BIST. A march would close the readies and overwrite row 0 of bank 0.
+  task automatic refused_command();
+    logic [63:0] pattern;
+    logic [63:0] data;
+    int          waited;
+    logic        open;
+    pattern = {$urandom, $urandom} | 64'd1;
+    link_access(0, 1'b1, word_address(0, 0, 0, 0), pattern);
+    @(negedge pclk);
+    presetn     = 1'b0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_CMD;
+    apb_pwdata  = 32'd1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (2) @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    repeat (2) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (PRESET_LAG) @(negedge pclk);
+    apb_write(REG_CTRL, 32'd1);
+    settle();
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      open = 1'b1;
+      for (int c = 0; c < PARTITIONS; c++) if (core_yield_ready[c] !== 1'b1 || core_ls_ready[c] !== 1'b1) open = 1'b0;
+    end while (!open && waited < 40);
+    if (!open) fail("the readies stayed low after a CMD write presented while presetn was low");
+    link_load(0, word_address(0, 0, 0, 0), data);
+    if (data !== pattern) fail($sformatf("a CMD write presented while presetn was low changed row 0 of core 0 to %h", data));
+  endtask
+
+  task automatic run_rst_refused();
+    start_up(0);
+    core_checking = 1'b0;
+    own_links(1'b1);
+    for (int k = 0; k <= RESET_LAG; k++) refused_round(k);
+    refused_command();
+  endtask
+
+  // BIST COMMAND AGAINST A RESET OF rst_n ALONE
+  // A CMD write meets an rst_n pulse of 4 or 8 clk cycles, which starts 0 to 21 clk cycles after the pclk edge
+  // that begins the write's setup phase. Each partition holds a word in row 0 of bank 0, which the first
+  // march element overwrites, so a BIST that the reset cut short still shows there.
+  logic command_watch;
+  logic command_acted;                       // the readies fell for BIST before rst_n did
+  int   command_points [4];                  // refused, carried out before the reset, refused after it began, carried out after
+
+  always @(posedge clk) begin
+    if (command_watch && rst_n) begin
+      for (int c = 0; c < PARTITIONS; c++) if (core_yield_ready[c] !== 1'b1) command_acted <= 1'b1;
+    end
+  end
+
+  task automatic store_rows(logic [63:0] words [PARTITIONS]);
+    for (int c = 0; c < PARTITIONS; c++) link_access(c, 1'b1, word_address(0, 0, 0, 0), words[c]);
+  endtask
+
+  task automatic command_point(int start, int length, logic [63:0] words [PARTITIONS]);
+    logic [31:0] unused;
+    logic [63:0] data;
+    logic        slverr;
+    logic        changed;
+    logic        open;
+    int          waited;
+    string       what;
+    what = $sformatf("CMD write with rst_n low for %0d clk cycles from %0d after its setup edge", length, start);
+    @(posedge pclk);
+    command_acted = 1'b0;
+    command_watch = 1'b1;
+    fork
+      begin
+        @(negedge pclk);
+        apb_transfer(1'b1, REG_CMD, 32'd1, unused, slverr, 1'b1);
+      end
+      begin
+        @(posedge clk);
+        repeat (start) @(posedge clk);
+        @(negedge clk);
+        command_watch = 1'b0;
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    settings_after_rst({what, ": settings after the reset"});
+
+    // A march after the reset keeps the readies low, and a second reset cuts it short
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      open = 1'b1;
+      for (int c = 0; c < PARTITIONS; c++) if (core_yield_ready[c] !== 1'b1 || core_ls_ready[c] !== 1'b1) open = 1'b0;
+    end while (!open && waited < 40);
+    if (!open) begin
+      fail($sformatf("%s: completed with PSLVERR %0d, and BIST ran after the reset", what, slverr));
+      command_points[3]++;
+      @(negedge clk);
+      rst_n = 1'b0;
+      clk_cycles(4);
+      rst_n = 1'b1;
+      settings_after_rst("settings after the reset that cut BIST");
+      store_rows(words);
+      return;
+    end
+
+    changed = 1'b0;
+    for (int c = 0; c < PARTITIONS; c++) begin
+      link_load(c, word_address(0, 0, 0, 0), data);
+      if (data !== words[c]) changed = 1'b1;
+    end
+    if (!slverr && !command_acted && !changed) begin
+      fail($sformatf("%s: completed with PSLVERR 0, but no BIST began before the reset", what));
+    end
+    if (command_acted || changed) begin
+      command_points[slverr ? 2 : 1]++;
+      store_rows(words);
+    end else begin
+      command_points[0]++;
+    end
+  endtask
+
+  task automatic run_rst_command();
+    logic [63:0] words [PARTITIONS];
+    start_up(0);
+    core_checking = 1'b0;
+    own_links(1'b1);
+    for (int c = 0; c < PARTITIONS; c++) words[c] = {$urandom, $urandom} | 64'd1;
+    store_rows(words);
+    command_points = '{default: 0};
+    for (int length = 4; length <= 8; length += 4) begin
+      for (int start = 0; start <= 21; start++) command_point(start, length, words);
+    end
+    $display("command sweep: %0d refused, %0d carried out before the reset, %0d refused after BIST began, %0d carried out after the reset",
+             command_points[0], command_points[1], command_points[2], command_points[3]);
+  endtask
+
+  // STATUS THROUGH A RESET OF rst_n ALONE
+  // STATUS is read back to back while rst_n pulses low, placed half a pclk period later against the reads
+  // in each round. The rounds with resets of 4 to 12 clk cycles follow a BIST, so that STATUS[7:0] has bits
+  // to clear, and every round follows a stray burst, so that DROPS has. The last rounds also read DROPS and
+  // BIST_FAIL, which can be judged only between two reads of STATUS[8] 0. Their resets are longer, so that
+  // two such reads can fall before a copy that the reset did not clear is refreshed.
+  task automatic status_reads(logic mixed, string what);
+    logic [31:0] data;
+    logic [31:0] copy_data;
+    logic [11:0] address;
+    logic [11:0] copy_address;
+    logic        copy_read;
+    logic        low_before;
+    logic        seen_low;
+    logic        done;
+    int          reads;
+    copy_read  = 1'b0;
+    low_before = 1'b0;
+    seen_low   = 1'b0;
+    done       = 1'b0;
+    reads      = 0;
+    while (!done && reads < 400) begin
+      address = !mixed || reads % 2 == 0 ? REG_STATUS : reads % 4 == 1 ? REG_DROPS : REG_BIST_FAIL;
+      apb_read(address, data, 1'b0, 1'b1);
+      reads++;
+      if (address != REG_STATUS) begin
+        copy_read    = 1'b1;
+        copy_address = address;
+        copy_data    = data;
+      end else begin
+        if (data[8] === 1'b0) begin
+          seen_low = 1'b1;
+          if (data[7:0] !== 8'd0 || data[9] !== 1'b1) fail($sformatf("%s: STATUS reads %h with STATUS[8] 0", what, data));
+          if (copy_read && low_before && copy_data !== 32'd0) begin
+            fail($sformatf("%s: register %h reads %h between two reads of STATUS[8] 0", what, copy_address, copy_data));
+          end
+        end
+        done       = seen_low && data[9:8] == 2'b01;
+        low_before = data[8] === 1'b0;
+        copy_read  = 1'b0;
+      end
+    end
+    if (!done) fail($sformatf("%s: STATUS[8] did not read 0 and then 1 in %0d reads", what, reads));
+  endtask
+
+  task automatic stray_drops(int partition);
+    logic [31:0] data;
+    stray_id = {3'(partition), 5'd31, 2'd3};
+    stray_requests++;
+    for (int k = 0; k < 60; k++) begin
+      apb_read(REG_DROPS, data);
+      if (data == 32'd4) break;
+    end
+    if (data != 32'd4) fail($sformatf("DROPS reads %0d after a stray burst of four beats", data));
+  endtask
+
+  task automatic status_round(int round, int length, logic with_bist);
+    string what;
+    what = $sformatf("round %0d, rst_n low for %0d clk cycles", round, length);
+    if (with_bist) begin
+      apb_write(REG_CMD, 32'd1);
+      wait_status(32'h3ff, 32'h1ff, 300, "BIST before the reset");
+    end
+    stray_drops(round);
+    @(negedge pclk);
+    fork
+      status_reads(!with_bist, what);
+      begin
+        #((30 + 5 * round) * 1ns);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    apb_expect(REG_STATUS, 32'h3ff, 32'h100, {what, ": STATUS after the reset"});
+    apb_expect(REG_DROPS, 32'hffff_ffff, 32'd0, {what, ": DROPS after the reset"});
+  endtask
+
+  // A status source that starts a transfer at the edge at which it leaves a long reset then makes one
+  // every six pclk cycles, so the bench knows the pclk edges at which the destination's first flop takes
+  // a request. A four-cycle reset placed just after such an edge ends before that request's word is
+  // loaded, and the source must not load a new word before the round trip is complete.
+  task automatic status_hazard(int attempt);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(48);
+    rst_n = 1'b1;
+    repeat (RESET_LAG) @(posedge clk);
+    @(posedge pclk);
+    stray_id = {3'(attempt), 5'd30, 2'd2};
+    stray_requests++;
+    repeat (12 + attempt) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(4);
+    rst_n = 1'b1;
+    settings_after_rst("settings after a reset against the status crossing");
+  endtask
+
+  task automatic run_rst_status();
+    start_up(0);
+    status_round(0, 4, 1'b1);
+    status_round(1, 9, 1'b1);
+    status_round(2, 5, 1'b1);
+    status_round(3, 12, 1'b1);
+    status_round(4, 48, 1'b0);
+    status_round(5, 96, 1'b0);
+    for (int attempt = 0; attempt < 3; attempt++) status_hazard(attempt);
+    apb_expect(REG_STATUS, 32'h3ff, 32'h100, "STATUS after the resets");
+    apb_expect(REG_DROPS, 32'hffff_ffff, 32'd0, "DROPS after the resets");
+  endtask
+
   // MAIN
+  task automatic run_test(string test);
+    case (test)
+      "workload":     run_workload();
+      "rst_alone":    run_rst_alone();
+      "preset_alone": run_preset_alone();
+      "rst_ports":    run_rst_ports();
+      "preset_ports": run_preset_ports();
+      "bist":         run_bist();
+      "errors":       run_errors();
+      "timeouts":     run_timeouts();
+      "order":        run_order();
+      "fills":        run_fills();
+      "fill_sweep":   run_fill_sweep();
+      "scan_static":  run_scan_static();
+      "rst_refused":  run_rst_refused();
+      "rst_command":  run_rst_command();
+      "rst_status":   run_rst_status();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
   initial begin
     string test;
     int seed;
+    int first;
     failures       = 0;
     cycle          = 0;
     reset_cycles   = 0;
@@ -2287,6 +2821,15 @@ module pyu_top_tb;
     pressure_thread = -1;
     pressure_slot  = 0;
     echo_last      = 1'b0;
+    refused_watch  = 1'b0;
+    command_watch  = 1'b0;
+    command_acted  = 1'b0;
+    own_memory     = 1'b0;
+    own_arready    = 1'b0;
+    own_rvalid     = 1'b0;
+    own_rid        = '0;
+    own_rdata      = '0;
+    own_links(1'b0);
     for (int d = 0; d < 8; d++) bus_mismatch[d] = 1'b0;
     for (int c = 0; c < PARTITIONS; c++) begin
       directed_requests[c] = 0;
@@ -2306,21 +2849,14 @@ module pyu_top_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     $display("test %s, seed %0d, clk period %0d ps", test, seed, clk_low_ps + clk_high_ps);
 
-    case (test)
-      "workload":     run_workload();
-      "rst_alone":    run_rst_alone();
-      "preset_alone": run_preset_alone();
-      "rst_ports":    run_rst_ports();
-      "preset_ports": run_preset_ports();
-      "bist":         run_bist();
-      "errors":       run_errors();
-      "timeouts":     run_timeouts();
-      "order":        run_order();
-      "fills":        run_fills();
-      "fill_sweep":   run_fill_sweep();
-      "scan_static":  run_scan_static();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may chain tests, as in +test=rst_ports+rst_refused
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        run_test(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     clk_cycles(10);
     $display("run ended at cycle %0d", cycle);

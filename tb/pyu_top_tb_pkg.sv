@@ -23,6 +23,9 @@ package pyu_top_tb_pkg;
   localparam logic [1:0] CAUSE_TIMEOUT = 2'd2;
   localparam logic [1:0] CAUSE_NOWAIT  = 2'd3;
 
+  // Failures of the checkers that the RTL runs bind into the design
+  int bound_failures = 0;
+
   // Lines at or above this address take the memory's slow latency
   localparam logic [33:0] SLOW_LINES = 34'h3_0000_0000;
 
