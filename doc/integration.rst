@@ -240,7 +240,9 @@ cycle a to cycle b and ``presetn`` from ``pclk`` cycle a to cycle b:
      - 0
 
 The memory side must drop every read that it has not completed when
-ARESETn falls and hold RVALID low in reset, as AXI4 requires. A transfer in
+ARESETn falls, as AXI4 requires. A beat that it presents while
+``m_axi_rready`` is low is not taken, and no input handshake acts inside the
+top while its port refuses the transfer. A transfer in
 the cycle before a pin falls completes and is lost with the reset state,
 and a payload can keep its last value in the cycles in which its valid is
 held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives

@@ -1197,7 +1197,11 @@ Every ready and valid at a port is its register gated by the level's reset
 pin and, at the top, by a synchronized copy of it as well. The pin holds it
 low from the cycle in which the pin falls, and the copy and the registers'
 reset values hold it low until the logic behind the port has left reset. No
-transfer is accepted in those cycles, and none is presented.
+transfer is accepted in those cycles, and none is presented. The top's
+handshake inputs (``core<c>_yield_valid``, ``core<c>_ls_valid``,
+``core<c>_resume_ready``, ``m_axi_arready``, ``m_axi_rvalid`` and
+``apb_psel``) pass the same gates before any logic acts on them, so nothing
+behind a port acts on a transfer that the port refuses.
 
 .. list-table::
    :header-rows: 1
@@ -1228,11 +1232,8 @@ with the reset, and the memory side must drop every read that it has not
 completed, as the testbench's memory model does. Inside the top,
 ``req_ready`` toward partition c and its ``fill_valid`` are low while that
 partition's ``rst_n`` is low and in the first cycle after, so no request
-leaves a partition in reset and no beat enters one. The R register takes a
-beat with its own ready register, which is low only from cycle a+4, so in
-cycles a to a+3 the top relies on the memory side holding RVALID low in
-reset, as AXI4 requires. A beat taken there anyway is cleared with the rest
-of the clk side's state.
+leaves a partition in reset and no beat enters one. A beat that the memory
+side presents while ``m_axi_rready`` reads 0 is not taken.
 
 A transfer in the cycle before the pin falls completes at the port and is
 lost with the reset state. In the cycles in which a valid is held low by

@@ -235,7 +235,10 @@ registers hold their reset values. A ready or valid is thus low from the
 cycle in which the pin falls until the logic behind it has left reset, and
 it is 0, not unknown, while the pin is low at power-up. The cost is one gate
 per handshake bit and a path from each pin to its ports, timed against the
-port budgets (see `Port budgets`_). A transfer in the cycle before the pin
+port budgets (see `Port budgets`_). The top's handshake inputs from the
+cores, the memory and APB pass the same gates before any logic acts on them,
+so the partitions, the AR and R registers and the register block never act
+on a transfer that the port refuses. A transfer in the cycle before the pin
 falls still completes and is lost with the reset state. The exact cycles are
 in *Davao-PYU ports and registers*, section *Resets*.
 
