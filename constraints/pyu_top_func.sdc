@@ -63,9 +63,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The layout's ECO can also ask the AXI4 inputs for a margin beyond their budget
+# (sdc_axi_input_margin), for the reason given there. Sign-off leaves it unset.
+set axi_input_margin [expr {[info exists ::sdc_axi_input_margin] ? $::sdc_axi_input_margin : 0}]
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]
 set axi_outputs [get_ports m_axi_* -filter "direction == output"]
-set_input_delay {*}$outside -max 420 $axi_inputs
+set_input_delay {*}$outside -max [expr {420 + $axi_input_margin}] $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 420 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs

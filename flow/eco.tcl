@@ -208,11 +208,21 @@ if {$trim_passes > 0} {
 # of reconvergence credit against it. Flat timing takes its reference in a partition and gives
 # them 28 ps, so run L02 met bus_out[407] by 43.7 ps at the top and missed it by 18.1 ps flat.
 # The repair therefore sees the bus outputs with the difference added to their budget.
+# The AXI4 inputs meet the opposite case: flat timing takes a later mean arrival than the
+# partitions' timing views give (458.99 ps against 446.22 ps in run R20), so ARREADY, which
+# passes the reset gate and the AR register's next-state logic, met by 11.8 ps here and missed
+# by 1.0 ps flat. The repair sees the AXI4 inputs with that difference and a guard added.
 if {[info exists eco_bus_output_margin]} {
   set ::sdc_bus_output_margin $eco_bus_output_margin
   read_constraints_again
   puts [format "ECO: setup %.1f ps at SS with %.1f ps more on the bus outputs" \
     [worst_slack -max -scene SS] $eco_bus_output_margin]
+}
+if {[info exists eco_axi_input_margin]} {
+  set ::sdc_axi_input_margin $eco_axi_input_margin
+  read_constraints_again
+  puts [format "ECO: setup %.1f ps at SS with %.1f ps more on the AXI4 inputs" \
+    [worst_slack -max -scene SS] $eco_axi_input_margin]
 }
 
 # REPAIR
@@ -226,7 +236,7 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 }
 
 # EXTRACTED TIMING AFTER
-unset -nocomplain ::sdc_bus_output_margin
+unset -nocomplain ::sdc_bus_output_margin ::sdc_axi_input_margin
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/eco_after.spef
 read_spef $layout_dir/eco_after.spef

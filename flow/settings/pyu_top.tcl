@@ -199,6 +199,7 @@ set max_supply_layer M9
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_bus_output_margin 65            ;# the flat reference's lower reconvergence credit, run L02
+set eco_axi_input_margin 20             ;# the flat reference's later mean arrival, 12.8 ps in run R20
 # Hold cells on paths under this setup slack are trimmed to the hold margin and a guard. Hold
 # cells go in before routing, on estimated clocks, and the trunk's taps meet differently once
 # extracted. With a bound of 100 ps the bus inputs, which now keep over 100 ps of setup, kept
