@@ -451,6 +451,26 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 0 / 1
      - 0
      - 3,321.5 / 2,187.9
+   * - P08
+     - ``f884d0f`` with M8 and M9 at 6.25 um (not adopted)
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +5.6
+     - 0
+     - +10.1 (FF)
+     - 2
+     - 0
+     - 2,290.9
+   * - R20
+     - ``f884d0f``, ECO of ``43328d4``
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +21.6
+     - 0
+     - +10.0 (FF)
+     - 2
+     - 0
+     - 2,251.0
 
 Bench and sign-off runs:
 
