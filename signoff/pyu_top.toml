@@ -78,6 +78,12 @@ to = ["u_cdc.u_settings.dst_data", "u_cdc.u_status.dst_data"]
 reason = "held words, loaded on the far side only after the synchronized request, and stable until the acknowledge returns, since neither side's own reset ends a request in flight that the far side can still take"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.core_yield_valid", "u_part*.core_ls_valid", "u_part*.core_resume_ready", "u_axi_ar.*", "u_axi_r.beat_valid"]
+reason = "the pin gates each handshake input in the cycle in which it falls, as it gates the port's own ready or valid, so no logic behind a port acts on a transfer that the port refuses; the ports document counts rst_n in clk cycles, and the constraints hold these paths, like the port gates, to one clk period less the setup uncertainty (808 ps); a rising pin reaches these registers and partition inputs only while the synchronized reset still holds them and the partitions in reset. A pin that falls outside that timing can leave one of them metastable, as it can the core's or the memory's register behind a gated port"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 to = ["u_reset.u_sync_clk.stage1", "u_reset.u_sync_pclk.stage1", "u_reset.u_sync_preset_clk.stage1"]
