@@ -2388,7 +2388,7 @@ module pyu_top_tb;
 
   // HANDSHAKES REFUSED IN A RESET OF rst_n ALONE
   // Round k presents each handshake input in cycle a+k alone, while rst_n is low from cycle a to a+11 and
-  // the port shows its ready or valid low: a store on core 2, a yield that fetches on core 3, the ready for
+  // the port shows its ready or valid low: a store on every core, a yield that fetches on core 3, the ready for
   // an offer that core 4 held, ARREADY for a pending read, and an R beat for a slot of core 5 that has a
   // fill in flight. After the reset none of them may show. The words stored before it read back, no AR
   // is presented and no thread is offered.
@@ -2414,6 +2414,7 @@ module pyu_top_tb;
   task automatic refused_round(int k);
     int          thread;
     logic [9:0]  store_address;
+    logic [63:0] old_words [PARTITIONS];
     logic [63:0] fill_words [2];
     logic [63:0] data;
     int          waited;
@@ -2422,10 +2423,13 @@ module pyu_top_tb;
     what          = $sformatf("presented in cycle a+%0d", k);
     store_address = word_address(thread, 2, 2, 1);
 
-    // A store taken and written before the reset
-    link_access(2, 1'b1, store_address, 64'h0123_4567_89ab_cdef);
-    link_load(2, store_address, data);
-    if (data !== 64'h0123_4567_89ab_cdef) fail($sformatf("core 2 read back %h for the store before the reset", data));
+    // A store taken and written before the reset, on every core
+    for (int c = 0; c < PARTITIONS; c++) begin
+      old_words[c] = 64'h0123_4567_89ab_cde0 | 64'(c);
+      link_access(c, 1'b1, store_address, old_words[c]);
+      link_load(c, store_address, data);
+      if (data !== old_words[c]) fail($sformatf("core %0d read back %h for the store before the reset", c, data));
+    end
 
     // Beat 0 of a slot that then has a fill in flight, whose read waits at AR
     memory_active = 1'b0;
@@ -2456,9 +2460,11 @@ module pyu_top_tb;
     own_memory          = 1'b1;
     own_rid             = {3'd5, 5'(thread), 2'd1};
     own_rdata           = {$urandom, $urandom, $urandom, $urandom};
-    own_ls_write[2]     = 1'b1;
-    own_ls_addr[2]      = store_address;
-    own_ls_wdata[2]     = 64'hdead_0000_0000_0000;
+    for (int c = 0; c < PARTITIONS; c++) begin
+      own_ls_write[c] = 1'b1;
+      own_ls_addr[c]  = store_address;
+      own_ls_wdata[c] = 64'hdead_0000_0000_0000 | 64'(c);
+    end
     own_yield_thread[3] = 5'(thread);
     own_yield_mask[3]   = 4'b0000;
     own_yield_fetch[3]  = 4'b0001;
@@ -2467,7 +2473,7 @@ module pyu_top_tb;
     refused_seen  = 2'b00;
     refused_watch = 1'b1;
     for (int step = 0; step < 12; step++) begin
-      own_ls_valid[2]     = step == k;
+      for (int c = 0; c < PARTITIONS; c++) own_ls_valid[c] = step == k;
       own_yield_valid[3]  = step == k;
       own_resume_ready[4] = step == k;
       own_arready         = step == k;
@@ -2480,9 +2486,11 @@ module pyu_top_tb;
 
     // With the settings back, the words stored before the reset read back
     settings_after_rst("settings after rst_n");
-    link_load(2, store_address, data);
-    if (data !== 64'h0123_4567_89ab_cdef) begin
-      fail($sformatf("a store on core 2 %s with core2_ls_ready low was written: the word reads %h", what, data));
+    for (int c = 0; c < PARTITIONS; c++) begin
+      link_load(c, store_address, data);
+      if (data !== old_words[c]) begin
+        fail($sformatf("a store on core %0d %s with core%0d_ls_ready low was written: the word reads %h", c, what, c, data));
+      end
     end
     for (int h = 0; h < 2; h++) begin
       link_load(5, word_address(thread, 1, 0, h), data);
