@@ -638,3 +638,11 @@ Bench and sign-off runs:
      - ``d84a2af``
      - ``make handoff HANDOFF_RUN=R19`` on R19's build folder
      - 62 views and their manifest in 207 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 524 ps as its longest ``clk`` tree path and 383 ps as its shortest; tag ``release-1.3``; see ``r19_release_1_3.rst``
+   * - R21 sign-off
+     - ``265ce03``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder, empty build folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF FAIL on ``crossings`` (29 passed): 116 crossings a mode from ``rst_n`` into the gated handshake inputs had no entry; top mutants 29 of 30 caught (two gates on ``core_ls_valid`` survived); drop 1.386% VDD and 1.664% VSS; all 10 own checks pass; see ``r21_crossings_and_survivors.rst``
+   * - CI
+     - ``265ce03``
+     - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R21
+     - ``make ci``: 17 passed in 18 minutes
