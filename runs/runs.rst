@@ -646,3 +646,15 @@ Bench and sign-off runs:
      - ``265ce03``
      - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R21
      - ``make ci``: 17 passed in 18 minutes
+   * - R23 sign-off (release 1.4)
+     - ``e65b368``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder, empty build folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.386% VDD and 1.664% VSS, setup +26.7 ps func and +86.7 ps shift, hold +11.4 ps, mutants 30 of 30; all 10 own checks pass: flat setup +20.2 ps and hold +27.8 ps at SS, hold buffers partition 4.49% and top 4.56%, phase spreads 105.3 to 106.6 ps; the design is signed off; see ``r23_release_1_4.rst``
+   * - CI
+     - ``e65b368``
+     - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R23
+     - ``make ci``: 17 passed in 17 minutes
+   * - H05 (release 1.4)
+     - ``e65b368``
+     - ``make handoff HANDOFF_RUN=R23`` on R23's build folder
+     - 62 views and their manifest in 87 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 509.5 ps as its longest ``clk`` tree path and 371.8 ps as its shortest; tag ``release-1.4``; see ``r23_release_1_4.rst``
