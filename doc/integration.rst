@@ -197,8 +197,9 @@ held low while ``test_mode`` is low.
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins, and each passes a
-two-flop synchronizer in the west column. Every flop resets synchronously.
+Both resets are active low, and each passes a two-flop synchronizer in the
+west column. The row of ``rst_n`` in *Davao-PYU ports and registers* gives
+when that pin may fall. Every flop resets synchronously.
 The reset of ``rst_n`` then passes two more registers, so the top's clk logic
 and all eight partitions take it at the same edge. ``rst_n`` is also the AXI4
 port's ARESETn. ``rst_n`` must be low for at least four ``clk`` cycles and
@@ -247,10 +248,9 @@ held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives
 every cycle and the first transfer after each reset. The gates were added
 after the RTL freeze (findings R3-1 to R3-5 of *Design review of the
 architecture plan*) and are in the layouts of runs R12, R15, R18, R19 and
-R23. The gates on the handshake inputs are in the layout of run R23: the
-``rst_n`` pin reaches them without a synchronizer, so it must be presented
-on a ``clk`` cycle and reach them within 808 ps, as the constraints time it
-for the port gates too.
+R23. The gates on the handshake inputs are in the layout of run R23. The
+``rst_n`` pin reaches them without a synchronizer, and the constraints time
+it to them within 808 ps, as they do to the port gates.
 
 In runs R12, R15, R18, R19 and R23 the four-state reset simulations passed on the RTL and
 the final netlists of both levels. At the top they ran with ``rst_n``

@@ -794,9 +794,10 @@ Top ports
      - in
      - 1
      -
-     - Reset of the clk domain, active low, synchronized in the top. Also the
-       AXI4 port's ARESETn. Holds the clk side's readies and valids low in
-       its own cycle.
+     - Reset of the clk domain, active low. Its fall must be presented on a
+       ``clk`` cycle, and its rise is synchronized in the top. Also the AXI4
+       port's ARESETn. Holds the clk side's readies and valids low in its
+       own cycle.
    * - ``pclk``
      - in
      - 1
