@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=rst_alone+rst_command+rst_status",
       "+test=preset_alone",
-      "+test=rst_ports+rst_refused",
+      "+test=rst_ports+rst_refused+rst_ready",
       "+test=preset_ports",
       "+test=bist",
       "+test=errors",

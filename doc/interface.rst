@@ -1101,8 +1101,8 @@ written.
      - RO
      - 0
      - [7:0] ``bist_done`` of partition p at bit p. [8] clk domain ready:
-       out of reset and holding the settings sent after it. [9] settings in
-       flight.
+       out of reset, holding the settings sent after it, and taking
+       commands. [9] settings in flight.
    * - 0x010
      - BIST_FAIL
      - RO
@@ -1134,8 +1134,9 @@ CTRL and TICK are stored on the pclk side and read back from there. Both are
 sent together, as one set, to their clk copies by a request and acknowledge
 handshake through two-flop synchronizers, and the copies change in one clk
 cycle. A set is sent when a write of CTRL or TICK has come since the last
-set started, or while STATUS[8] reads 0, and no set is in flight. A write
-during a transfer is sent by the next one, even if its value is unchanged.
+set started, or while the ready flag (see `Status`_) is seen cleared, and no
+set is in flight. A write during a transfer is sent by the next one, even if
+its value is unchanged.
 STATUS[9] is 1 from the cycle after such a write until the clk side has
 acknowledged a set that carries it, and whenever STATUS[8] reads 0. While the
 clk domain is out of reset, the copies take a written value within 10 pclk
@@ -1166,10 +1167,15 @@ Status
 
 STATUS[7:0], BIST_FAIL and DROPS are pclk copies of clk-side values,
 refreshed continuously by the same kind of handshake. A change on the clk
-side shows in reads within 12 pclk cycles. STATUS[8] is a clk-side flag,
-cleared by the clk reset and set when the clk side takes the first set of
-settings after it, seen through a two-flop synchronizer. While STATUS[8]
-reads 0, the other status copies read 0 and STATUS[9] reads 1.
+side shows in reads within 12 pclk cycles.
+
+STATUS[8] reads 1 when the register block sees the clk side's ready flag set
+and no longer refuses commands after a clk reset. The ready flag is cleared
+by the clk reset, set when the clk side takes the first set of settings
+after it, and seen through a two-flop synchronizer. The refusal lasts until
+the command crossing has answered the reset, which can take a few pclk
+cycles longer than the flag. While STATUS[8] reads 0, the other status
+copies read 0 and STATUS[9] reads 1.
 
 Resets
 ------

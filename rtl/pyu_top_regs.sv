@@ -37,7 +37,7 @@ module pyu_top_regs (
   logic        finish;
   logic        known;
   logic        bist_write;
-  logic        refused;             // CMD gets PSLVERR while STATUS reads the clk domain as not ready
+  logic        ready;               // STATUS[8]
   logic        in_flight;
   logic [7:0]  bist_done;
   logic [31:0] bist_fail;
@@ -53,22 +53,24 @@ module pyu_top_regs (
   assign finish = apb_psel && apb_penable && apb_pready;
   assign known = apb_paddr == ADDR_CTRL || apb_paddr == ADDR_TICK || apb_paddr == ADDR_CMD || apb_paddr == ADDR_STATUS || apb_paddr == ADDR_BIST_FAIL || apb_paddr == ADDR_DROPS;
   assign bist_write = start && apb_pwrite && apb_paddr == ADDR_CMD && apb_pwdata[0];
-  assign refused = command_refused || !clk_ready;
-  assign command_start = bist_write && !refused;
+  // STATUS[8] takes in the command's refusal as well as clk_ready, because after a long clk reset
+  // the refusal outlasts clk_ready's rise by a few pclk cycles while the reset's token returns.
+  assign ready = clk_ready && !command_refused;
+  assign command_start = bist_write && ready;
 
   // READ DATA
   // The copies are cleared one cycle after clk_ready falls, so they are masked in that cycle.
-  assign status_copy = clk_ready ? status_data : 56'd0;
+  assign status_copy = ready ? status_data : 56'd0;
   assign bist_done = status_copy[55:48];
   assign bist_fail = status_copy[47:16];
   assign drops = status_copy[15:0];
-  assign in_flight = dirty || !settings_idle || !clk_ready;
+  assign in_flight = dirty || !settings_idle || !ready;
 
   always_comb begin
     case (apb_paddr)
       ADDR_CTRL: read_data = {31'd0, enable};
       ADDR_TICK: read_data = {16'd0, period};
-      ADDR_STATUS: read_data = {22'd0, in_flight, clk_ready, bist_done};
+      ADDR_STATUS: read_data = {22'd0, in_flight, ready, bist_done};
       ADDR_BIST_FAIL: read_data = bist_fail;
       ADDR_DROPS: read_data = {16'd0, drops};
       default: read_data = 32'd0;

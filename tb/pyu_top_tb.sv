@@ -2760,6 +2760,118 @@ module pyu_top_tb;
     apb_expect(REG_DROPS, 32'hffff_ffff, 32'd0, "DROPS after the resets");
   endtask
 
+  // BIST COMMAND RIGHT AFTER STATUS[8] RISES
+  // Each round resets rst_n alone while STATUS is read back to back, and writes CMD = 1 in the transfer
+  // after the first read of STATUS[8] 1. The next round's reset cuts the march short, and only the last
+  // march runs to the end. A refused command of this kind shows only in windows of reset length and phase
+  // against pclk, so the rounds of 42, 108, 112 and 184 cycles stand in the middle of such windows.
+  int  ready_rounds;
+  int  ready_refused;                        // commands refused after STATUS[8] read 1
+  int  ready_no_march;                       // commands after which a partition's readies were open
+  int  ready_waits [2];                      // fewest and most access cycles of an accepted command
+  real ready_late_ns;                        // latest read of STATUS[8] 0 after cycle b+5
+
+  task automatic ready_round(int length, int delay_ps, logic march);
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic        slverr;
+    logic        seen_low;
+    int          reads;
+    int          open_cycles;
+    realtime     started;
+    realtime     last_low;
+    realtime     ready_by;
+    string       what;
+    what = $sformatf("rst_n low for %0d clk cycles from %0d ps after a read began", length, delay_ps);
+    ready_rounds++;
+    seen_low = 1'b0;
+    reads    = 0;
+    last_low = 0;
+    ready_by = 0;
+    @(negedge pclk);
+    fork
+      begin
+        do begin
+          started = $realtime;
+          apb_read(REG_STATUS, data, 1'b0, 1'b1);
+          reads++;
+          if (data[8] === 1'b0) begin
+            seen_low = 1'b1;
+            last_low = started + 5ns;        // the setup phase's pclk edge, half a period after the start
+            if (data !== 32'h200) fail($sformatf("%s: STATUS reads %h with STATUS[8] 0", what, data));
+          end
+        end while (!(seen_low && data[8] === 1'b1) && reads < 200);
+        if (reads == 200) fail($sformatf("%s: STATUS[8] did not read 0 and then 1 in %0d reads", what, reads));
+        apb_transfer(1'b1, REG_CMD, 32'd1, unused, slverr, 1'b1);
+      end
+      begin
+        #(delay_ps * 1ps);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+        // cycle b+5 ends RESET_LAG + 1 clk periods after rst_n rises, as in run_rst_alone
+        ready_by = $realtime + (RESET_LAG + 1) * (clk_low_ps + clk_high_ps) * 1ps;
+      end
+    join
+
+    if ((last_low - ready_by) / 1ns > ready_late_ns) ready_late_ns = (last_low - ready_by) / 1ns;
+    if (last_low > ready_by + 8 * 10ns) begin
+      fail($sformatf("%s: STATUS[8] read 0 at %.1f pclk cycles after cycle b+5", what, (last_low - ready_by) / 10ns));
+    end
+
+    // The command read as ready is sent, and the write completes with the acknowledge
+    if (slverr !== 1'b0 || apb_access_cycles == 1) begin
+      ready_refused++;
+      fail($sformatf("%s: CMD write right after STATUS read %h completed in %0d access cycles with PSLVERR %0d",
+                     what, data, apb_access_cycles, slverr));
+    end else begin
+      if (apb_access_cycles > 8) fail($sformatf("%s: CMD write took %0d access cycles", what, apb_access_cycles));
+      if (apb_access_cycles < ready_waits[0]) ready_waits[0] = apb_access_cycles;
+      if (apb_access_cycles > ready_waits[1]) ready_waits[1] = apb_access_cycles;
+    end
+
+    // bist_start closes every partition's readies, which nothing else does with enable set
+    open_cycles = 0;
+    repeat (48) begin
+      @(negedge clk);
+      for (int c = 0; c < PARTITIONS; c++) begin
+        if (core_yield_ready[c] !== 1'b0 || core_ls_ready[c] !== 1'b0) begin
+          open_cycles++;
+          break;
+        end
+      end
+    end
+    if (open_cycles != 0) begin
+      ready_no_march++;
+      fail($sformatf("%s: a partition's readies were open in %0d of the 48 clk cycles after the CMD write, so no BIST began",
+                     what, open_cycles));
+    end
+    if (march) begin
+      wait_status(32'h0ff, 32'h0ff, 300, {what, ": BIST_DONE after the command"});
+      apb_expect(REG_BIST_FAIL, 32'hffff_ffff, 32'd0, {what, ": BIST_FAIL after the march"});
+    end
+  endtask
+
+  task automatic run_rst_ready();
+    int lengths [9];
+    int delays  [9];
+    lengths = '{4, 42, 8, 112, 12, 150, 108, 200, 184};
+    delays  = '{2500, 3000, 6500, 4000, 9000, 7500, 7000, 5500, 4000};
+    start_up(0);
+    core_checking  = 1'b0;
+    own_links(1'b1);
+    ready_rounds   = 0;
+    ready_refused  = 0;
+    ready_no_march = 0;
+    ready_waits    = '{1000, 0};
+    ready_late_ns  = -1000.0;
+    for (int r = 0; r < 9; r++) ready_round(lengths[r], delays[r], r == 8);
+    if (ready_waits[0] > ready_waits[1]) ready_waits[0] = 0;
+    $display("ready sweep: %0d resets of 4 to 200 clk cycles, %0d commands refused, %0d without a march, sent ones in %0d to %0d access cycles, STATUS[8] 0 at most %.1f ns after cycle b+5",
+             ready_rounds, ready_refused, ready_no_march, ready_waits[0], ready_waits[1], ready_late_ns);
+  endtask
+
   // MAIN
   task automatic run_test(string test);
     case (test)
@@ -2778,6 +2890,7 @@ module pyu_top_tb;
       "rst_refused":  run_rst_refused();
       "rst_command":  run_rst_command();
       "rst_status":   run_rst_status();
+      "rst_ready":    run_rst_ready();
       default:        fail($sformatf("unknown test %s", test));
     endcase
   endtask
