@@ -202,6 +202,96 @@ if {$trim_passes > 0} {
     [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds every register at a port within 5% of the period of the mean clock arrival. The
+# trunk's eastern taps come out later on extracted wires than on the estimates that balanced them,
+# so a port register later than the mean by more than eco_port_skew takes its clock from the net
+# ahead of its leaf buffer, about one buffer delay earlier. Arrivals are taken midway between
+# early and late, as the mean is.
+proc clock_latency {pin} {
+  with_output_to_variable text {report_arrival -scene SS -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+if {[info exists eco_port_skew]} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+
+  # Scan and test inputs are held in functional mode, so they make no register a port register.
+  set held_inputs [concat scan_en $static_inputs]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend held_inputs [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $held_inputs && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set late {}
+  set mean [mean_clock_arrival clk SS]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $clock_pins $name/CLK] || [dict exists $late $name]} {
+      continue
+    }
+    set latency [clock_latency [dict get $clock_pins $name/CLK]]
+    if {$latency - $mean > $eco_port_skew} {
+      dict set late $name $latency
+    }
+  }
+
+  set early_nets [dict create]
+  set moved 0
+  dict for {name latency} $late {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set leaf_net [$iterm getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      puts [format "Port register clock: %s at %.1f ps against %.1f, behind %s, not moved" \
+        $name $latency $mean [$leaf getName]]
+      continue
+    }
+    if {$moved == 0} {
+      global_route -start_incremental
+    }
+    set early_net [[$leaf findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $early_net
+    dict set early_nets [$leaf_net getName] $leaf_net
+    dict set early_nets [$early_net getName] $early_net
+    incr moved
+    puts [format "Port register clock: %s at %.1f ps against %.1f, moved ahead of %s" \
+      $name $latency $mean [$leaf getName]]
+  }
+  if {$moved > 0} {
+    dict for {net_name net} $early_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -congestion_report_file $layout_dir/congestion_clock.rpt
+    detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+    connect_supplies
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $layout_dir/eco_before.spef
+    read_spef $layout_dir/eco_before.spef
+    read_constraints_again
+    puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF after moving %d port register clocks" \
+      [worst_slack -max -scene SS] [worst_slack -min -scene FF] $moved]
+  }
+}
+
 # BUS OUTPUT MARGIN
 # Port budgets count from the register nearest the mean clock arrival. At the top that is one of
 # the east bus stage's flops, and the bus outputs, launched from the same branch, get up to 81 ps

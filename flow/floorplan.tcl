@@ -470,18 +470,23 @@ if {$level eq "pyu_part"} {
     lappend groups $name [column_region $name $patterns]
   }
   grow_groups 3
-  proc rows_for {group width} {
+  proc rows_for {group width {density 0}} {
+    if {$density == 0} {
+      set density $::column_density
+    }
     set area 0.0
     foreach inst [$group getInsts] {
       set area [expr {$area + [master_area [$inst getMaster]]}]
     }
-    return [expr {max(4, ceil($area / $::column_density / $width / $::row_height))}]
+    return [expr {max(4, ceil($area / $density / $width / $::row_height))}]
   }
   set band 0.0
   foreach {name place patterns} $regions {
     if {[llength $place] == 1} {
       lassign [dict get $columns $place] low high
-      set band [expr {max($band, ceil([rows_for [dict get $groups $name] [expr {$high - $low}]] / 2.0) * $row_height)}]
+      set density [expr {$place eq "east" ? $east_band_density : $column_density}]
+      set rows [rows_for [dict get $groups $name] [expr {$high - $low}] $density]
+      set band [expr {max($band, ceil($rows / 2.0) * $row_height)}]
     }
   }
   foreach {name place patterns} $regions {

@@ -29,6 +29,9 @@ set channel_width 5.76
 set macro_halo {0 0.54}                ;# x is set to half the channel, so channels get no rows
 set east_least 14.0                    ;# rows under 14 um beside a macro get no tap
 set column_density 0.5
+# The spine's bus wires leave the channel inside the east band, and the router needs room there
+# for their vias down to the second bus stage.
+set east_band_density 0.4
 set tap_distance 25
 
 # REGIONS
@@ -200,6 +203,7 @@ set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_bus_output_margin 65            ;# the flat reference's lower reconvergence credit, run L02
 set eco_axi_input_margin 20             ;# the flat reference's later mean arrival, 12.8 ps in run R20
+set eco_port_skew 30                    ;# sign-off allows 41.65 ps, and read 0.6 ps more than the flow in run R24
 # Hold cells on paths under this setup slack are trimmed to the hold margin and a guard. Hold
 # cells go in before routing, on estimated clocks, and the trunk's taps meet differently once
 # extracted. With a bound of 100 ps the bus inputs, which now keep over 100 ps of setup, kept
