@@ -74,7 +74,7 @@
       "+test=rst_alone+rst_command+rst_status",
       "+test=preset_alone",
       "+test=rst_ports+rst_refused+rst_ready",
-      "+test=preset_ports",
+      "+test=preset_ports+rst_in_preset",
       "+test=bist",
       "+test=errors",
       "+test=timeouts",

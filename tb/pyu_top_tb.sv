@@ -1469,6 +1469,37 @@ module pyu_top_tb;
     summary();
   endtask
 
+  // RESET OF rst_n WITHIN presetn
+  // rst_n pulses while presetn is low, after CTRL 1 has reached the clk side. The clk side takes nothing
+  // from the register block until presetn is back, so the readies stay closed from the fall of rst_n,
+  // through the reset settings, until CTRL is written again.
+  task automatic run_rst_in_preset();
+    logic open;
+    start_up(0);
+    clk_cycles(4);
+    open = 1'b1;
+    for (int c = 0; c < PARTITIONS; c++) if (core_yield_ready[c] !== 1'b1 || core_ls_ready[c] !== 1'b1) open = 1'b0;
+    if (!open) fail("the readies are not open with CTRL 1 before presetn");
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (2) @(negedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    enable_closed = 1'b1;
+    clk_cycles(8);
+    rst_n = 1'b1;
+    $display("rst_n released at cycle %0d with presetn low", cycle);
+
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    apb_expect(REG_CTRL, 32'hffff_ffff, 32'd0, "CTRL after presetn");
+    wait_status(32'h300, 32'h100, 100, "reset settings after presetn");
+    clk_cycles(100);
+    enable_closed = 1'b0;
+    switch_enable(1'b1);
+  endtask
+
   // MEMORY BIST WITH FILLS IN FLIGHT
   task automatic run_bist();
     longint done_seen [PARTITIONS];
@@ -2891,6 +2922,7 @@ module pyu_top_tb;
       "rst_command":  run_rst_command();
       "rst_status":   run_rst_status();
       "rst_ready":    run_rst_ready();
+      "rst_in_preset": run_rst_in_preset();
       default:        fail($sformatf("unknown test %s", test));
     endcase
   endtask
