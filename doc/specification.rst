@@ -449,6 +449,15 @@ stage, whose branch the bus outputs share, so the top credited them up to
 ECO repairs with the bus outputs' budget raised by 65 ps for that, and
 sign-off times them at 375 ps.
 
+The trunk's eastern taps come out later on extracted wires than on the
+estimates that balanced them. The ECO therefore moves the clock pin of any
+register at a ``clk`` port that lies more than 30 ps after the mean to the
+net ahead of its leaf buffer, about one buffer delay (30 to 40 ps at SS)
+earlier. That keeps it inside sign-off's port skew window of 41.65 ps (5% of
+the period), which it measures the same way, midway between early and late
+arrival. In run R24 the step moved column 3's two reset copies from 481.0 to
+450.0 ps against a mean of 439.8 ps.
+
 Each phase's clock arrivals lie within 120 ps across its flops, at every
 corner, which the project's own script holds. A partition's ``clk`` port gets
 the gated clock of its phase at the boundary, and its shift-mode clock on that
@@ -846,6 +855,12 @@ the west column takes the rest.
   register at the tree's root), the register block, the shift clock generator
   and reset synchronizers, and the first bus stage.
 * The second bus stage stands in the east strip, beside ``bus_out``.
+* Both bus stages take a band of their column at the spine's height. The
+  band is sized for the east stage's cells at 40% of its area, against 50%
+  for the other column regions, because the spine's bus wires leave the
+  channel inside it and the router needs room there for their vias. In run
+  R24 the band's middle at 66% left 1,415 router violations, and at 44% it
+  routed clean.
 * The spine channel holds the spine registers, the reset pipeline, the phase
   gates at the trunk's taps and the request tree's nodes, with each
   first-level node in its column between partitions k and k+4.

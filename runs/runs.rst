@@ -471,6 +471,36 @@ the clock tree is built. Overflow and DRC counts stay empty until routing.
      - 2
      - 0
      - 2,251.0
+   * - R24 first
+     - ``1fe274a``
+     - ``pyu_top``
+     - detailed routing, stopped at 1,415 violations
+     - +14.8 (global route)
+     - 0
+     - +10.0 (FF)
+     - 27
+     - 1,415
+     - 2,286.4
+   * - R24 second
+     - ``1fe274a`` with the east band at 40%
+     - ``pyu_top``
+     - routed, ECO, GDS
+     - +6.8 (flow), +26.8 (sign-off)
+     - 0
+     - +10.1 / +9.5 (FF)
+     - 0
+     - 0
+     - 2,297.5
+   * - R24 third
+     - ``8861d4c``
+     - ``pyu_top``
+     - routed, ECO with port register clocks, GDS
+     - +6.8 (flow), +26.8 (sign-off)
+     - 0
+     - +10.1 / +9.5 (FF)
+     - 0
+     - 0
+     - 2,297.6
 
 Bench and sign-off runs:
 
