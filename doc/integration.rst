@@ -12,15 +12,15 @@ it. Behaviour at the ports is in *Davao-PYU ports and registers* and the plan
 behind it in *Davao-PYU specification*. Every figure below names the run that
 made it. Runs before R12 are listed in the run table.
 
-These notes describe release 1.4 (tag ``release-1.4``, built from
-``e65b368``). Its views come from run R23, which ran ``make signoff`` with
-``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``e65b368``, and then
-``make handoff HANDOFF_RUN=R23`` on the same build folder. Both levels give
+These notes describe release 1.5 (tag ``release-1.5``, built from
+``7afebf2``). Its views come from run R26, which ran ``make signoff`` with
+``SIGNOFF_OPTIONS=--record`` on a clean checkout of ``7afebf2``, and then
+``make handoff HANDOFF_RUN=R26`` on the same build folder. Both levels give
 SIGNOFF PASS (28 checks at the partition, 30 at the top), and every one of
 the project's own checks passes, flat timing across the levels included.
-Release 1.4 differs from release 1.3 in the top's reset behaviour at its
-ports (see `Resets`_ and `Open items`_), and its ports, pins, outline, clock
-distribution and modes are the same.
+Release 1.5 differs from release 1.4 in STATUS[8] and in the top's layout
+(see `Open items`_), and its ports, pins, outline, clock distribution and
+modes are the same.
 
 Views
 -----
@@ -32,13 +32,13 @@ together with ``manifest.csv``, which gives each file's level, mode, corner,
 run, the commit of the scripts that wrote it and its SHA-256 checksum, and
 says which figures are estimates. It also gives the checksums of the eight
 inputs that the views were written from: each level's finish database, judged
-DEF, sign-off report and shift-mode drop log. The hand-off of run R23 wrote
+DEF, sign-off report and shift-mode drop log. The hand-off of run R26 wrote
 62 views, 38 of them marked as estimates, and the manifest gives every view
-run R23 and commit ``e65b368`` (marked as modified, because the release run
+run R26 and commit ``7afebf2`` (marked as modified, because the release run
 had renewed ``runs/signoff.csv`` in its checkout). The databases can stand in another build
 folder::
 
-    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R23 \
+    make handoff HANDOFF_BUILD=DIR HANDOFF_RUN=R26 \
       HANDOFF_SIGNOFF_pyu_part=SIGNOFF_OUT_PART HANDOFF_SIGNOFF_pyu_top=SIGNOFF_OUT_TOP
 
 The two sign-off folders are those of the whole sign-off runs of each level
@@ -89,13 +89,13 @@ optimistic. The SDC and SDF keep the drivers, as sign-off reads them.
 
 The kit has one set of extraction rules, so a single SPEF serves all three
 corners. Sign-off extracts again with its own via resistances, and its
-figures are the project's. In run R23 the hand-off sessions read the top's
-setup at SS as +21.6 ps in functional mode and +45.2 ps in shift mode, where
-sign-off reads +26.7 ps and +86.7 ps, and its hold at FF as +11.8 ps where
-sign-off reads +11.4 ps. The partition's functional setup at SS reads +20.0 ps
+figures are the project's. In run R26 the hand-off sessions read the top's
+setup at SS as +3.6 ps in functional mode and +65.8 ps in shift mode, where
+sign-off reads +26.8 ps and +71.2 ps, and its hold at FF as +10.4 ps where
+sign-off reads +9.5 ps. The partition's functional setup at SS reads +20.0 ps
 against sign-off's +24.9 ps. A timing figure read on these views can
-therefore differ from the sign-off figures, by up to 41.5 ps in run R23 (the
-top's setup in shift mode, where the views are the more pessimistic).
+therefore differ from the sign-off figures, by up to 23.2 ps in run R26 (the
+top's functional setup, where the views are the more pessimistic).
 
 SRAM model
 ~~~~~~~~~~
@@ -136,21 +136,21 @@ nearest to it: one gate for each partition pair, which drives the two
 partitions' ``clk`` pins directly, and one for each region of the top's
 registers, with a tree below it. The taps are balanced so that the top's
 registers meet the partitions' flops, so the block's registers are clocked
-well after the ``clk`` pin. Sign-off of run R23 reads the mean clock arrival
-at the top's port registers as 418.4 ps at SS, 305.8 ps at TT and 242.6 ps at
-FF, and at the register block on ``pclk`` as 91.8, 67.7 and 54.4 ps. Flat
-timing of R23 reads the top's regions at 405.9 to 448.8 ps at SS and the
-partitions' flops at 419.5 to 427.2 ps. Inside each partition the tree takes
+well after the ``clk`` pin. Sign-off of run R26 reads the mean clock arrival
+at the top's port registers as 435.6 ps at SS, 320.0 ps at TT and 255.1 ps at
+FF, and at the register block on ``pclk`` as 77.6, 55.9 and 44.4 ps. Flat
+timing of R26 reads the top's regions at 420.6 to 479.9 ps at SS and the
+partitions' flops at 438.3 to 453.6 ps. Inside each partition the tree takes
 a further 160.5 ps at SS from its ``clk`` pin to the mean of its flops,
 136.3 ps along its shortest branch and 255.4 ps to its SRAMs, whose clocks
 pass their access gates (the partition's views of run R19, whose layout run
-R23 repeated, for a sharp rising edge at the pin). The partition's slow view gives the SRAMs' figure as its
+R26 repeated, for a sharp rising edge at the pin). The partition's slow view gives the SRAMs' figure as its
 longest clock tree path, so the top's layout balances against a copy of that
 view whose longest path is the flops' mean. Integration must balance the
 chip's clock to ``clk`` against this latency, which each Liberty model gives
 at its corner. For a sharp rising edge the top's functional model at SS gives
-509.5 ps as its longest ``clk`` tree path and 371.8 ps as its shortest
-(hand-off of run R23).
+534.2 ps as its longest ``clk`` tree path and 382.8 ps as its shortest
+(hand-off of run R26).
 
 Port budgets count from the mean clock arrival at the block's port registers,
 not from the ``clk`` pin. The budgets, as the specification gives them, are
@@ -247,12 +247,13 @@ and a payload can keep its last value in the cycles in which its valid is
 held low by the pin. *Davao-PYU ports and registers*, section *Resets*, gives
 every cycle and the first transfer after each reset. The gates were added
 after the RTL freeze (findings R3-1 to R3-5 of *Design review of the
-architecture plan*) and are in the layouts of runs R12, R15, R18, R19 and
-R23. The gates on the handshake inputs are in the layout of run R23. The
+architecture plan*) and are in the layouts of runs R12, R15, R18, R19, R23
+and R26. The gates on the handshake inputs are in the layouts of runs R23
+and R26. The
 ``rst_n`` pin reaches them without a synchronizer, and the constraints time
 it to them within 808 ps, as they do to the port gates.
 
-In runs R12, R15, R18, R19 and R23 the four-state reset simulations passed on the RTL and
+In runs R12, R15, R18, R19, R23 and R26 the four-state reset simulations passed on the RTL and
 the final netlists of both levels. At the top they ran with ``rst_n``
 released while ``presetn`` was still low, before the register block had been
 reset, and after ``presetn`` had risen. They judge only that each control
@@ -377,7 +378,7 @@ west edge, interleaved in pairs after ``test_mode``, ``scan_en`` and
      - 592
 
 That is 35,216 scan cells. Every chain shifts, captures and loads in the
-gate-level scan simulations of runs R12, R15, R18, R19 and R23, and each phase gate pulses
+gate-level scan simulations of runs R12, R15, R18, R19, R23 and R26, and each phase gate pulses
 once in a shift window and twice in the capture window. The reset
 synchronizers, the phase counter, ``scan_phase`` and the register block's
 flops are in no chain. In run R18, 165 of the top's 2,533 registers were
@@ -415,35 +416,35 @@ mode's peak, which is 2.4% at the peak, split as 0.7% to the partition and
      - func
      - 0.481%
      - 0.492%
-     - R23 sign-off
+     - R26 sign-off
    * - top
      - func
-     - 1.386%
-     - 1.664%
-     - R23 sign-off
+     - 1.297%
+     - 1.332%
+     - R26 sign-off
    * - partition
      - shift
      - 0.478%
      - 0.470%
-     - R23 own check
+     - R26 own check
    * - top
      - shift
-     - 0.558%
-     - 0.655%
-     - R23 own check
+     - 0.541%
+     - 0.557%
+     - R26 own check
 
 The functional figures are the sign-off ir check at the power of its power
 check, the testbench's sustained workload: 11.13 mW for one partition
-(``test=stream_pair``) and 113.16 mW for the top (``test=workload`` from
+(``test=stream_pair``) and 112.38 mW for the top (``test=workload`` from
 1,083 to 3,582 ns). The top's run counts each partition with the 11.13 mW of
 its own run, 89.06 mW for the eight. The shift figures are the project's
 shift-mode drop check, with every clock gate open and half the scan cells
-toggling in each shift period: 7.71 mW for one partition and 70.33 mW for
-the top with the partitions at their own shift peak (run R23's own checks).
+toggling in each shift period: 7.71 mW for one partition and 70.13 mW for
+the top with the partitions at their own shift peak (run R26's own checks).
 
 Both levels' drops pass their shares in both modes. The top's functional
-drop on VSS keeps 0.036 points to its share, at (101.088, 135) um in the
-spine channel, where its VDD drop is worst too. They are drops at the peak,
+drop on VSS keeps 0.368 points to its share, at (154.98, 136.62) um in the
+spine channel, and its VDD drop is worst nearby, at (161.325, 135.81) um. They are drops at the peak,
 with ideal supplies at the bump points, so the package and the bumps
 themselves are not counted. The hand-off tables also scale them by 1.25.
 Dynamic drop and current density were not analysed.
@@ -503,24 +504,33 @@ straight out from its partition's pin.
 ``make handoff`` writes each pin's place into ``pyu_top_pins.csv`` and checks
 the order of every edge against the floorplan settings, where the orders are
 kept. The check passed on every edge of both levels in runs R12, R15, R18,
-R19 and R23.
+R19, R23 and R26.
 
 Open items
 ----------
 
-Nothing stands against the views of run R23 in ``signoff/pending``. What
+Nothing stands against the views of run R26 in ``signoff/pending``. What
 integration should know:
 
 - The SRAM is the kit's abstract model, typical timing only and no layout
   (see `SRAM model`_), so 38 of the 62 views are estimates.
-- The thinnest margins are the top's drop on VSS (1.664% against 1.7%) and
-  hold at FF (+9.4 ps in the partition, +11.4 ps at the top, against 8 ps of
-  hold uncertainty already taken).
+- The thinnest margins are hold at FF (+9.4 ps in the partition, +9.5 ps at
+  the top, against 8 ps of hold uncertainty already taken) and flat setup
+  at SS (+6.6 ps at the AXI4 address outputs).
 - The crossings from the ``rst_n`` pin into the gated handshake inputs are
   listed in the top's sign-off configuration and not verified by sign-off
   (see `Resets`_).
 - Dynamic drop and current density were not analysed, and no ATPG patterns
   were made.
+
+Release 1.5 differs from release 1.4 in STATUS[8], which reads 1 only
+while the register block would send a CMD write, and in the top's layout.
+Its east bus band is sized at 40% cell density, so both bus bands are
+37.8 um tall instead of 30.2 um, and its ECO moves the clock of a port
+register that lies over 30 ps after the mean ahead of its leaf buffer (two
+reset copies of column 3). The top has 19,541 cells (18,754 in release 1.4),
+its hold buffers take 4.91% of its cell area (4.56%), and its drop reads
+1.297% and 1.332% (1.386% and 1.664%).
 
 Release 1.4 differs from release 1.3 in the top's RTL: every handshake
 input (the cores' valids and resume readies, ARREADY, RVALID and psel)

@@ -8,6 +8,18 @@ layout. Each layout was judged at global route and routing first, then with
 ``signoff run signoff/pyu_top.toml --only slack,clocks,electrical`` and the
 project's flat timing and cell checks.
 
+The top bench's new test ``rst_ready`` resets ``rst_n`` alone for 4 to 200
+clk cycles and writes CMD = 1 in the transfer after the first read of
+STATUS[8] 1. On the RTL before the change it failed in both simulators at
+the lengths 42, 108, 112 and 184, each with the write completed in its
+first access cycle with PSLVERR 1 and no march::
+
+    BENCH FAIL rst_n low for 42 clk cycles from 3000 ps after a read began: CMD write right after STATUS read 00000300 completed in 1 access cycles with PSLVERR 1 at cycle 832
+
+On the new RTL it passes, every command taking five access cycles, and
+STATUS[8] read 0 at most 43 ns after cycle b+5 against the bound of 80 ns
+(34 ns before the change).
+
 First layout: routing failed
 ----------------------------
 
@@ -107,4 +119,4 @@ phase spreads 111.9, 105.9, 106.1 and 106.3 ps at SS, hold buffers 4.91%
 of the top's cell area and SLVT 10.27% of its cells. The drop read above
 rests on the partitions' figure from run R23 and on a run of the bench
 without cell delays, as every drop figure here does. The release run that
-followed (run R25) judged the third layout in full.
+followed (runs R25 and R26) judged the third layout in full.

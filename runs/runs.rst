@@ -688,3 +688,23 @@ Bench and sign-off runs:
      - ``e65b368``
      - ``make handoff HANDOFF_RUN=R23`` on R23's build folder
      - 62 views and their manifest in 87 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 509.5 ps as its longest ``clk`` tree path and 371.8 ps as its shortest; tag ``release-1.4``; see ``r23_release_1_4.rst``
+   * - R25 sign-off
+     - ``8861d4c``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder, empty build folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.297% VDD and 1.332% VSS, setup +26.8 ps func and +71.2 ps shift, hold +9.5 ps, port skew 26.0 ps; top mutants 29 of 30 caught (the settings handshake's ``dst_load`` stuck at 1 survived); all 10 own checks pass; see ``r26_release_1_5.rst``
+   * - CI
+     - ``8861d4c``
+     - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R25
+     - ``make ci``: 17 passed in 17 minutes
+   * - R26 sign-off (release 1.5)
+     - ``7afebf2``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` from a clean checkout beside the lock folder, empty build folder
+     - ``pyu_part`` SIGNOFF PASS (28 passed); ``pyu_top`` SIGNOFF PASS (30 passed), drop 1.297% VDD and 1.332% VSS, setup +26.8 ps func and +71.2 ps shift, hold +9.5 ps, port skew 26.0 ps, mutants 30 of 30; all 10 own checks pass: flat setup +6.6 ps and hold +24.1 ps at SS, hold buffers partition 4.49% and top 4.91%, phase spreads 105.9 to 111.9 ps; the design is signed off; see ``r26_release_1_5.rst``
+   * - CI
+     - ``7afebf2``
+     - ``.ci/run`` on a clean checkout with an empty build folder and an empty home folder, beside run R26
+     - ``make ci``: 17 passed in 14 minutes
+   * - H06 (release 1.5)
+     - ``7afebf2``
+     - ``make handoff HANDOFF_RUN=R26`` on R26's build folder
+     - 62 views and their manifest in 77 s, 38 marked as estimates; pin orders match the floorplan settings on every edge; the top's SS model gives 534.2 ps as its longest ``clk`` tree path and 382.8 ps as its shortest; tag ``release-1.5``; see ``r26_release_1_5.rst``

@@ -28,17 +28,17 @@ pyu_top,bench_reset_to_yield_cycles,32
 pyu_top,bench_resume_burst_cycles,31
 pyu_top,bench_steady_end_ns,3582
 pyu_top,bench_steady_start_ns,1083
-pyu_top,cell_area_um2,2250.98
+pyu_top,cell_area_um2,2297.59
 pyu_top,core_area_um2,89091.3
 pyu_top,die_area_um2,90412.3
 pyu_top,excepted_endpoints,5688
 pyu_top,exceptions,27
-pyu_top,hold_slack_ns,0.011375
+pyu_top,hold_slack_ns,0.009496
 pyu_top,max_delays_ns,1.641
 pyu_top,multicycles,3
 pyu_top,period_ns,0.833
-pyu_top,power_mw,113.16
-pyu_top,setup_slack_ns,0.026672
-pyu_top,synth_cells,7219
+pyu_top,power_mw,112.381
+pyu_top,setup_slack_ns,0.026758
+pyu_top,synth_cells,7240
 pyu_top,timed_endpoints,21279
-pyu_top,wire_length_um,564885
+pyu_top,wire_length_um,557153
